@@ -44,3 +44,9 @@ uncertainty_ns = [0.05, 0.2]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.05, 0.2]
+
+# Outline at 62% utilization of the routed area, SRAMs included
+# (1,181.28 x 975.24 um at the RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 1160000

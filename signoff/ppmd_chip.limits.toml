@@ -108,3 +108,9 @@ load_ff = 5000
 [[goal]]
 figure = "bench_event_interval_cycles"
 max = 8.0
+
+# Die of the square core that two partitions, the channel, the margins and
+# the band fill, inside the pad ring (3,266 um square at the RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 10700000
