@@ -23,9 +23,11 @@ module ppmd_power_control (
 
   // Keep each clock running until its partition is ready with nothing in flight.
   // An idle partition may stop at any point, since every start restarts it.
+  // Every root gate is open in reset, so that the partitions see clock edges
+  // while their reset is asserted, as the rest of the core does.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clk_en <= '0;
+      clk_en <= '1;
     end else begin
       for (int p = 0; p < 4; p++) begin
         clk_en[p] <= wanted || (clk_en[p] && !(spine_quiet && (partition_ready[p] || idle)));
