@@ -30,8 +30,13 @@ create_clock -name tck -period $jtag_period [get_ports tck]
 # since the tree builder stops on a clock defined at a register output. With
 # test_mode high the mux passes clk itself and no divided clock exists.
 # The search is hierarchical, because synthesis reads the constraints on the
-# design before it is flattened.
-set out_clock_mux [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2*" *u_cell]
+# design before it is flattened. The reset bypass muxes are left out by name.
+set out_clock_mux {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2*" *u_cell] {
+    if {![string match *u_bypass* [get_full_name $cell]]} {
+        lappend out_clock_mux $cell
+    }
+}
 if {[llength $out_clock_mux] != 1} {
     error "expected one output-link clock mux, found [llength $out_clock_mux]"
 }

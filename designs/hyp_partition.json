@@ -4,6 +4,7 @@
     "rtl/ppmd_pkg.sv",
     "rtl/ppmd_sram.sv",
     "rtl/ppmd_clock_gate.sv",
+    "rtl/ppmd_reset_mux.sv",
     "rtl/ppmd_reset_sync.sv",
     "rtl/hyp_window.sv",
     "rtl/hyp_multiplier.sv",
@@ -70,7 +71,8 @@
       "+test=parameters +seed=1",
       "+test=bist +seed=1",
       "+test=frames +seed=1",
-      "+test=restarts +seed=1"
+      "+test=restarts +seed=1",
+      "+test=virus +seed=1"
     ]
   },
   "macros": [

@@ -5,6 +5,7 @@
     "rtl/ppmd_sram.sv",
     "rtl/ppmd_clock_gate.sv",
     "rtl/ppmd_clock_mux.sv",
+    "rtl/ppmd_reset_mux.sv",
     "rtl/ppmd_reset_sync.sv",
     "rtl/ppmd_sync.sv",
     "rtl/hyp_window.sv",
@@ -79,7 +80,8 @@
       "+test=parameters +seed=1",
       "+test=bist +seed=1",
       "+test=frames +seed=1",
-      "+test=restarts +seed=1"
+      "+test=restarts +seed=1",
+      "+test=virus +seed=1"
     ]
   },
   "macros": [

@@ -553,6 +553,11 @@ Resets
 
 Each reset is asserted asynchronously and released synchronously in its own
 domain. No port accepts a transfer while the logic behind it is in reset.
+``rst_n`` and ``ev_rst_n`` also reach the other clock domain of the link FIFO
+as a level, through a plain two-stage synchronizer that the raw reset clears,
+and that level blocks the other side's pointers. Every partition's root
+clock gate is open while the core reset is asserted, so the partitions see
+clock edges in reset, and it closes once the spine is quiet after release.
 
 .. list-table::
    :header-rows: 1
@@ -626,10 +631,13 @@ from a register.
      - Function
    * - ``clk``, ``rst_n``
      - in
-     - Ungated core clock and raw core reset
+     - Ungated core clock and core reset. The top drives ``rst_n`` from its
+       own reset synchronizer, and the partition synchronizes it again on the
+       ungated clock.
    * - ``clk_en``
      - in
-     - Root clock-gate enable, from a top register on the ungated clock
+     - Root clock-gate enable, from a top register on the ungated clock,
+       high while the core reset is asserted
    * - ``evt_valid``, ``evt_delta[23:0]``, ``evt_flags[6:0]``
      - in
      - An event, at most one every 8 cycles

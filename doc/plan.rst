@@ -1021,8 +1021,13 @@ chains are stitched by location after a first global placement. Every clock
 gate, inferred or instantiated, takes its test enable from ``scan_en``, and
 the floorplan step joins the ``SCE`` pins that synthesis tied low (698 in the
 partition). In ``test_mode`` the reset synchronizers are bypassed and the
-SRAMs are disabled. The scan ports stand in the RTL with their outputs tied
-low.
+SRAMs are disabled. The scan ports stand in the RTL. Each of ``scan_in[0]``
+to ``scan_in[7]`` enters one partition chain, whose ``scan_out`` the RTL
+passes to the matching scan output, and the flow adds the top's own flops
+between the partition chain and the pad. The RTL ties ``scan_out[8]`` and
+``scan_out[9]`` low. Every partition input is then the same in the RTL, the
+synthesized netlist and the routed netlist, so equivalence checks compare
+the partitions' pins without exceptions.
 
 .. list-table::
    :header-rows: 1
@@ -1037,7 +1042,7 @@ low.
      - 2,059
    * - Top chains 0 to 7
      - ``clk``
-     - a top segment of 588 or 589 flops, then one partition chain
+     - one partition chain, then a top segment of 588 or 589 flops
      - 2,647 to 2,648
    * - Top chain 8
      - ``ev_clk``

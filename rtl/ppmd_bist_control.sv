@@ -3,6 +3,7 @@
 module ppmd_bist_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        bist_request_toggle_async,
   input  logic        bist_inject_async,
   input  logic        arbiter_idle,
@@ -44,6 +45,7 @@ module ppmd_bist_control (
   logic           refused;
   logic           done;
   logic           fail;
+  logic           engine_clk;
 
   // Request from the test clock domain
   ppmd_sync #(
@@ -126,9 +128,20 @@ module ppmd_bist_control (
     end
   end
 
+  // Clock the engine only while a run is in progress
+  // The engine holds done, fail and idle SRAM controls between runs. The gate
+  // also opens in reset, because the simulator clears a register only on an
+  // edge.
+  ppmd_clock_gate u_engine_gate (
+    .clk(clk),
+    .enable(state != IDLE || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(engine_clk)
+  );
+
   // Top SRAM engine
   ppmd_bist_engine u_engine (
-    .clk(clk),
+    .clk(engine_clk),
     .rst_n(rst_n),
     .start(engine_start),
     .inject(partition_bist_inject),

@@ -230,10 +230,10 @@ module ppmd_core
   );
 
   ppmd_link_fifo u_link_fifo (
-    .test_mode(test_mode),
     .scan_en(scan_en),
     .ev_clk(ev_clk),
     .ev_rst_n(link_rst_n),
+    .raw_ev_rst_n(ev_rst_n),
     .write_blocked(write_blocked),
     .write_full(write_full),
     .write_push(write_push),
@@ -241,6 +241,7 @@ module ppmd_core
     .write_errors_gray(error_count_gray),
     .clk(clk),
     .rst_n(core_rst_n),
+    .raw_rst_n(rst_n),
     .link_reset(link_reset),
     .read_valid(link_valid),
     .read_filled(link_filled),
@@ -469,9 +470,12 @@ module ppmd_core
       .result_data(result_data[p])
     );
 
+    // The partition takes the core reset after the top's synchronizer and
+    // synchronizes it again on the ungated clock, so no raw reset crosses
+    // into a hardened block where the crossing could not be traced.
     hyp_partition u_partition (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(core_rst_n),
       .clk_en(clk_en[p]),
       .evt_valid(evt_valid),
       .evt_delta(evt_delta),
@@ -500,6 +504,9 @@ module ppmd_core
       .scan_in(scan_in[2 * p +: 2]),
       .scan_out(partition_scan_out)
     );
+
+    // Pass the partition chains to their scan outputs
+    assign scan_out[2 * p +: 2] = partition_scan_out;
   end
 
   // Lock arbiter
@@ -662,6 +669,7 @@ module ppmd_core
   ppmd_bist_control u_bist_control (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .bist_request_toggle_async(bist_request_toggle),
     .bist_inject_async(bist_inject),
     .arbiter_idle(state == STATE_IDLE && spine_quiet),
@@ -697,7 +705,9 @@ module ppmd_core
     .bist_status_async(bist_status_full)
   );
 
-  // Scan chains are stitched by the flow
-  assign scan_out = '0;
+  // Leave chains 8 and 9 to the flow
+  // The flow also puts the top's own flops between each partition chain and
+  // its scan output.
+  assign scan_out[9:8] = '0;
 
 endmodule

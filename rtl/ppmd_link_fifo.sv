@@ -1,12 +1,12 @@
 // Link FIFO between ev_clk and clk
 
 module ppmd_link_fifo (
-  input  logic        test_mode,
   input  logic        scan_en,
 
   // Write side
   input  logic        ev_clk,
   input  logic        ev_rst_n,
+  input  logic        raw_ev_rst_n,
   output logic        write_blocked,
   output logic        write_full,
   input  logic        write_push,
@@ -16,6 +16,7 @@ module ppmd_link_fifo (
   // Read side
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        raw_rst_n,
   output logic        link_reset,
   output logic        read_valid,
   output logic        read_filled,
@@ -42,19 +43,21 @@ module ppmd_link_fifo (
   logic [PTR_W-1:0] write_gray_delay [2];
   logic [3:0]       errors_gray_synced;
 
-  // Each side's reset as a level in the other domain
-  ppmd_reset_sync u_read_reset_in_ev (
+  // Take each raw reset into the other domain as a level
+  // These chains have no test bypass, because the level is read as data and
+  // drives no reset pin.
+  ppmd_sync u_read_reset_in_ev (
     .clk(ev_clk),
-    .raw_rst_n(rst_n),
-    .test_mode(test_mode),
-    .rst_n(read_side_ready)
+    .rst_n(raw_rst_n),
+    .async_in(1'b1),
+    .sync_out(read_side_ready)
   );
 
-  ppmd_reset_sync u_write_reset_in_clk (
+  ppmd_sync u_write_reset_in_clk (
     .clk(clk),
-    .raw_rst_n(ev_rst_n),
-    .test_mode(test_mode),
-    .rst_n(write_side_ready)
+    .rst_n(raw_ev_rst_n),
+    .async_in(1'b1),
+    .sync_out(write_side_ready)
   );
 
   assign write_blocked = !read_side_ready;

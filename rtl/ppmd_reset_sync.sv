@@ -21,6 +21,13 @@ module ppmd_reset_sync (
   end
 
   // Bypass in test mode so that scan controls every reset pin
-  assign rst_n = test_mode ? raw_rst_n : stage2;
+  // The bypass is a cell of its own, because synthesis otherwise merges it
+  // with the logic around it and leaves the raw reset a path past stage2.
+  ppmd_reset_mux u_bypass (
+    .synchronized_rst_n(stage2),
+    .raw_rst_n(raw_rst_n),
+    .test_mode(test_mode),
+    .rst_n(rst_n)
+  );
 
 endmodule

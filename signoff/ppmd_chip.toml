@@ -43,7 +43,7 @@ lib = { slow = "build/hyp_partition/hyp_partition_slow_1p08V_125C.lib", typical 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added by the layout flow; the RTL ties scan_out low"
+reason = "the layout flow swaps in scan flops and adds the top's own flops behind each partition chain, which the RTL passes from its scan input pad to its scan output pad, and fills chains 8 and 9, which the RTL ties low"
 
 # Resets in the test modes
 [[crossing]]
@@ -56,7 +56,7 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives every
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ev_rst_n", "trst_n"]
-reason = "each raw reset is released through ppmd_reset_sync in its own domain"
+reason = "each raw reset is released through ppmd_reset_sync in its own domain, and rst_n and ev_rst_n also reach the other domain through a plain two-stage chain in the link FIFO"
 
 # Link FIFO pointers, Gray-coded so that one bit changes per beat
 [[crossing]]
@@ -70,6 +70,13 @@ scheme = "synchroniser"
 from = ["u_core.u_link_fifo.read_gray"]
 to = ["u_core.u_link_fifo.u_read_gray_sync.stage1"]
 reason = "Gray read pointer of the link FIFO, clk into ev_clk through ppmd_sync"
+
+# Link FIFO entries, read under the synchronized write pointer
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_link_fifo.g_entry[*].entry"]
+to = ["u_core.u_event_fifo.word"]
+reason = "an entry is written on the edge that moves the Gray write pointer past it, the read side selects it only after that pointer has passed u_write_gray_sync and two more clk stages, and the writer cannot reuse it until the read pointer has passed it back, so the event FIFO word loads only held data"
 
 # Link error count
 [[crossing]]

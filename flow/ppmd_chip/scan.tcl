@@ -63,6 +63,23 @@ proc separate_clock_makers {order} {
   return $order
 }
 
+# Find the loads of a net through any buffers that placement added
+proc buffered_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      lappend loads {*}[buffered_loads [net_of_pin $inst X]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 proc pad_input_net {index} {
   return [[[[ord::get_db_block] findInst "u_pad_scan_in_$index"] findITerm p2c] getNet]
 }
@@ -80,14 +97,25 @@ proc finish_chain {net index} {
   remove_dead_ties $old
 }
 
-# Chains 0 to 7: a top segment, then one partition chain
-# Each segment takes a slice of the core flops by x, in the order of the
-# partition pins that it ends at, so that no segment crosses the die.
+# Chains 0 to 7: one partition chain, then a top segment
+# The partition chain is entered straight from its scan input pad, as the RTL
+# wires it, so every partition input stays the same from the RTL to the
+# final netlist. Each segment takes a slice of the core flops by x, in the
+# order of the partition pins that it starts at, so that no segment crosses
+# the die.
 set partitions [instances_of $partition_master]
 set targets {}
 for {set chain 0} {$chain < 8} {incr chain} {
-  set partition [lindex $partitions [expr {$chain / 2}]]
-  set pin [$partition findITerm "scan_in\[[expr {$chain % 2}]\]"]
+  set partition ""
+  foreach load [buffered_loads [pad_input_net $chain]] {
+    if {[[$load getMTerm] getName] eq "scan_in\[[expr {$chain % 2}]\]" && [$load getInst] in $partitions} {
+      set partition [$load getInst]
+    }
+  }
+  if {$partition eq ""} {
+    error "scan chain $chain: no partition chain starts at its scan input pad"
+  }
+  set pin [$partition findITerm "scan_out\[[expr {$chain % 2}]\]"]
   lassign [$pin getAvgXY] found x y
   lappend targets [list $x $chain $partition [expr {$chain % 2}]]
 }
@@ -107,23 +135,20 @@ foreach target $targets slice {0 1 2 3 4 5 6 7} {
   foreach item [lrange $core_by_x [expr {$slice * $per_segment}] [expr {($slice + 1) * $per_segment - 1}]] {
     lappend members [lindex $item 1]
   }
-  set order [separate_clock_makers [snake_order $members $strip 1]]
-  set previous [pad_input_net $chain]
+  set order [separate_clock_makers [move_off_end [snake_order $members $strip 1] $sync_first_stage]]
+
+  # Follow the partition chain with the top segment
+  # The segment starts from the net that reaches the pad, because placement
+  # may have buffered the partition's long net to its pad.
+  set previous [[pad_output_term $chain] getNet]
   foreach flop $order {
     set iterm [$flop findITerm SCD]
     $iterm disconnect
     $iterm connect $previous
     set previous [net_of_pin $flop Q]
   }
-
-  # Pass the partition's own chain
-  set entry [$partition findITerm "scan_in\[$partition_chain\]"]
-  set old [$entry getNet]
-  $entry disconnect
-  $entry connect $previous
-  remove_dead_ties $old
-  finish_chain [net_of_pin $partition "scan_out\[$partition_chain\]"] $chain
-  puts "Chain $chain: [llength $order] top flops, then [$partition getName] chain $partition_chain"
+  finish_chain $previous $chain
+  puts "Chain $chain: [$partition getName] chain $partition_chain, then [llength $order] top flops"
 }
 
 # Chains 8 and 9: the event-link and JTAG flops
