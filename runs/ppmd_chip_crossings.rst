@@ -89,3 +89,26 @@ Results
 The last run passes all 14 items in every searched mode. The only entry of
 scheme ``other`` is the test modes' reset bypass (shift and capture), which
 lies on no functional path. The pending row was removed.
+
+Equivalence after the scan order change
+---------------------------------------
+
+With each partition chain entered straight from its ``scan_in`` pad in the
+RTL, the synthesized netlist and the routed netlist, the sign-off command's
+equiv and rtl checks compare the partitions' inputs without exceptions.
+``signoff run --only equiv,rtl`` on the top laid out from commit 612c0d7
+(out folder ``build/sig_eqrtl1``):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 12 s
+   FAIL  rtl          7 of 8 items passed, 210 s
+         fail pending/registers: nothing fails under the pending row ppmd_chip:rtl:registers: remove the row
+         note: not a full proof: 96 of 16255 compare points rest on 20000 random cycles
+               (u_core.u_tracking.u_multiplier.partial_high[10] ...)
+
+The 125 undecided next states of the symbol decision are decided now, so the
+random runs were not at fault: the differing partition inputs had left them
+open. The two 'tool:' rows and the registers row were removed. The 96 points
+that rest on random cycles are the tracking multiplier's restructured partial
+products, as the command's note says.
