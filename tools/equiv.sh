@@ -3,53 +3,110 @@
 
 set -euo pipefail
 
-if [ $# -ne 8 ]; then
-    echo "usage: equiv.sh TOP NETLIST STAGES OUT FILES CLOCKS BLACKBOXES LIBS" >&2
-    exit 2
-fi
-top=$1
-netlist=$2
-stages=$3
-out=$4
-files=$5
-clocks=$6
-blackboxes=$7
-libs=$8
+usage="usage: equiv.sh --top T --netlist N --hints DIR --out DIR --files 'RTL..' --clocks 'C..'
+       [--blackboxes 'M..'] --libs 'LIB..' [--pad-libs 'LIB..'] [--golden-x free|dont_care]"
+blackboxes=""
+pad_libs=""
+golden_x=free
+while [ $# -gt 0 ]; do
+    case $1 in
+        --top) top=$2 ;;
+        --netlist) netlist=$2 ;;
+        --hints) hints=$2 ;;
+        --out) out=$2 ;;
+        --files) files=$2 ;;
+        --clocks) clocks=$2 ;;
+        --blackboxes) blackboxes=$2 ;;
+        --libs) libs=$2 ;;
+        --pad-libs) pad_libs=$2 ;;
+        --golden-x) golden_x=$2 ;;
+        *) echo "$usage" >&2; exit 2 ;;
+    esac
+    shift 2
+done
+for name in top netlist hints out files clocks libs; do
+    if [ -z "${!name:-}" ]; then
+        echo "equiv: --$name is missing" >&2
+        echo "$usage" >&2
+        exit 2
+    fi
+done
 threads=${THREADS:-4}
-budget=${EQUIV_BUDGET_S:-3600}
+budget=${EQUIV_BUDGET_S:-300}
+memory=${EQUIV_MEMORY_GB:-8}
 
-for file in $netlist $files $libs; do
+# Check the inputs
+for file in $netlist $files $libs $pad_libs $hints/hints.lec $hints/ladder.txt; do
     if [ ! -f "$file" ]; then
         echo "equiv: missing $file" >&2
         exit 2
     fi
 done
-if [ ! -f "$stages/hints.lec" ]; then
-    echo "equiv: missing $stages/hints.lec" >&2
+if ls "$hints" | grep -q '\.gz$'; then
+    echo "equiv: $hints holds packed stages, which the checker of this version does not read" >&2
     exit 2
 fi
 
 # Work in the real folder, with every input one folder below it
-# The checker refuses paths through a symbolic link, and build is one.
-rm -rf "$out"
-mkdir -p "$out/in"
+# The checker refuses paths through a symbolic link (build is one) and inputs
+# in its working folder. The stamp that make keeps here stays.
+mkdir -p "$out"
 out=$(realpath "$out")
+find "$out" -mindepth 1 -maxdepth 1 ! -name inputs.sha -exec rm -rf {} +
+mkdir -p "$out/in" "$out/src"
 echo "equiv: $top, $netlist against the RTL in $out"
 
+# Copy the inputs, since the flow may rebuild them during the proof
+cp "$netlist" "$out/in/netlist_as_built.v"
+cp -r "$hints" "$out/in/stages"
+sources=""
+for file in $files; do
+    mkdir -p "$out/src/$(dirname "$file")"
+    cp "$file" "$out/src/$file"
+    sources="$sources $out/src/$file"
+done
+
 # Write the reference without the scan outputs
-# The RTL ties scan_out low, and the chains drive it after the scan step.
+echo "equiv: writing the reference"
 lib_options=""
-for lib in $libs; do lib_options="$lib_options --lib $lib"; done
+for lib in $libs $pad_libs; do lib_options="$lib_options --lib $lib"; done
 box_options=""
 for box in $blackboxes; do box_options="$box_options --blackbox $box"; done
-echo "equiv: writing the reference"
 gatesyn ref --top "$top" $lib_options $box_options --remove-port scan_out \
-    --threads "$threads" --findings "$out/in/findings.txt" -o "$out/in/ref.v" $files \
+    --threads "$threads" --findings "$out/ref_findings.txt" -o "$out/in/ref.v" $sources \
     > "$out/ref.log" 2>&1 || { tail -20 "$out/ref.log"; exit 2; }
+grep "^\(x\|undriven\|full_case\|parallel_case\|latch\|z\) " "$out/ref_findings.txt" \
+    | sed 's/^/equiv: reference finding: /' || true
+
+# Model the pads as the logic that their library gives
+# The checker takes a pad cell for a box, which would cut every clock and
+# constant at the pad ring. Three-state and supply pads stay boxes, so the
+# pins of tdo's pad are compared as they are.
+design_inputs="'in/ref.v.boxes'"
+if [ -n "$pad_libs" ]; then
+    echo "equiv: writing the pad models"
+    gatesyn models $(for lib in $pad_libs; do printf -- "--lib %s " "$lib"; done) \
+        -o "$out/pad_models.v" > "$out/models.log" 2>&1 || { tail -20 "$out/models.log"; exit 2; }
+    python3 - "$out/pad_models.v" "$out/in/pads.v" <<'EOF'
+import re, sys
+source, target = sys.argv[1:]
+modules = re.findall(r"^module\s+(\w+)\s*\(([^)]*)\);(.*?)^endmodule", open(source).read(), re.M | re.S)
+if not modules:
+    sys.exit(f"equiv: no pad model in {source}")
+with open(target, "w") as models:
+    for name, ports, body in modules:
+        if "'bz" in body or not ports.strip():
+            declarations = "".join(line + "\n" for line in body.splitlines() if re.match(r"\s*(input|output)\b", line))
+            models.write(f"(* blackbox *)\nmodule {name}({ports});\n{declarations}endmodule\n")
+        else:
+            models.write(f"module {name}({ports});{body}endmodule\n")
+EOF
+    design_inputs="$design_inputs, 'in/pads.v'"
+fi
 
 # Copy the netlist with scan_out turned into an inner wire
-echo "equiv: copying the netlist"
-python3 - "$netlist" "$out/in/net.v" "$top" <<'EOF'
+echo "equiv: copying the netlist without scan_out"
+python3 - "$out/in/netlist_as_built.v" "$out/in/net.v" "$top" <<'EOF'
 import re, sys
 source, target, top = sys.argv[1:]
 text = open(source).read()
@@ -67,51 +124,59 @@ body = text[header_end:body_end]
 new_body, count = re.subn(r"^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;", r"\1wire\2 scan_out;", body, flags=re.M)
 if count != 1:
     sys.exit(f"equiv: no declaration of scan_out in {source}")
-# Tie the scan-out pads' core pins low, as the RTL ties scan_out
-new_body = re.sub(r"(u_pad_scan_out_\d+\s*\(\s*\.c2p\()[^)]*\)", r"\g<1>1'b0)", new_body)
 open(target, "w").write(text[:start] + new_header + new_body + text[body_end:])
 EOF
-cp -r "$stages" "$out/in/stages"
+rm "$out/in/netlist_as_built.v"
+
+# Give the stages the boxes and pads of the reference
+# Each stage names the boxes as the netlist does, but defines none of them,
+# and the checker leaves out a ladder whose stages it cannot read.
+for stage in "$out"/in/stages/*.v; do
+    cat "$out/in/ref.v.boxes" >> "$stage"
+    if [ -f "$out/in/pads.v" ]; then cat "$out/in/pads.v" >> "$stage"; fi
+done
 
 # Write the job
-lib_list=$(for lib in $libs; do printf "'%s', " "$(realpath $lib)"; done)
+lib_list=$(for lib in $libs; do printf "'%s', " "$(realpath "$lib")"; done)
 clock_list=$(for clock in $clocks; do printf "'%s', " "$clock"; done)
 {
     echo "input_paths:"
-    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
-    echo "  - ['in/net.v', 'in/ref.v.boxes']"
+    echo "  - ['in/ref.v', $design_inputs]"
+    echo "  - ['in/net.v', $design_inputs]"
     echo "verilog_design1_top: '$top'"
     echo "verilog_design2_top: '$top'"
     echo "liberty_files: [${lib_list%, }]"
     echo "mode: replace"
-    echo "golden_x: free"
+    echo "golden_x: $golden_x"
     echo "coarse_cells: true"
     echo "clock: [${clock_list%, }]"
-    echo "constants: {scan_en: 0}"
+    echo "constants: {scan_en: 0, test_mode: 0}"
     # Turn the pulse rule off, so glitches on clocks and resets go unchecked
     # It can't run with several clocks, and with one it finds no partner for
     # registers that feed inferred clock gates (u_scorer.window[3] first).
     echo "control_rule: off"
-    # Add the keys that synthesis names for its hints
-    sed -n 's/^# the job needs //p' "$stages/hints.lec"
+    sed -n 's/^# the job needs //p' "$out/in/stages/hints.lec"
     echo "hints: ['in/stages']"
     echo "threads: $threads"
     echo "budget_wall_s: $budget"
+    echo "budget_rss_gb: $memory"
     echo "report_json: 'report.json'"
     echo "log_file: 'equiv.log'"
 } > "$out/job.yaml"
 
-# Run the checker; only exit 0 is a proof
-echo "equiv: running the checker"
+# Run the checker under a hard stop past its own budget
+# Only exit 0 is a proof. 2 (undecided) and a stop by the time limit fail.
+echo "equiv: running the checker (budget $budget s)"
 start=$(date +%s)
 status=0
-(cd "$out" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
+(cd "$out" && timeout $((budget + 120)) eqcheck --config job.yaml > run.log 2>&1) || status=$?
 seconds=$(( $(date +%s) - start ))
-tail -5 "$out/run.log"
+grep -h "Verdict\|Found difference\|diagnosis" "$out/run.log" | cut -c1-400 | tail -8 || true
 case $status in
     0) echo "equiv: $top equivalent ($seconds s)" ;;
     1) echo "equiv: $top NOT equivalent ($seconds s)" ;;
     2) echo "equiv: $top undecided ($seconds s)" ;;
+    124) echo "equiv: $top stopped after $seconds s" ;;
     *) echo "equiv: $top check failed to run, exit $status ($seconds s)" ;;
 esac
 exit $status

@@ -15,15 +15,26 @@ PNR_VERSION = $(shell laypnr -version 2>&1 | head -1)
 # Simulation: Poppy compiles and runs a testbench in one call
 SIM = poppy sim
 
-# Equivalence: eqcheck runs a job file that equiv.sh writes
-EQUIV = eqcheck --threads $(THREADS) --config
+# Equivalence: equiv.sh writes the reference and a job file, and eqcheck runs it
 EQUIV_SCRIPT = tools/equiv.sh
+EQUIV_VERSION = $(shell eqcheck --version 2>&1 | head -1) $(SYNTH_VERSION)
 EQUIV_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-equiv_libs_ppmd_chip = $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+equiv_pad_libs_ppmd_chip = $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 
-# equiv_command(level, netlist, hints, out, files, clocks, blackboxes, libs)
-equiv_command = THREADS=$(THREADS) $(EQUIV_SCRIPT) $1 $2 $3 $4 "$5" "$6" "$7" "$8"
+# Let an x of the reference take any value at the top
+# ppmd_symbol_decision reads its histogram past the last entry, where the RTL
+# gives x, so the netlist may hold anything there.
+equiv_golden_x_hyp_partition = free
+equiv_golden_x_ppmd_chip = dont_care
+
+# Files that a proof reads besides the netlist, its hints and the RTL
+equiv_tool_files = $(EQUIV_SCRIPT) tools/tools.mk $(EQUIV_LIBS) $(equiv_pad_libs_$1)
+
+# equiv_command(level, netlist, hints, out, files, clocks, blackboxes)
+equiv_command = THREADS=$(THREADS) $(EQUIV_SCRIPT) --top $1 --netlist $2 --hints $3 --out $4 \
+	--files "$5" --clocks "$6" --blackboxes "$7" --libs "$(EQUIV_LIBS)" \
+	--pad-libs "$(equiv_pad_libs_$1)" --golden-x $(equiv_golden_x_$1)
 
 # RTL lint with the team's rules; the kit's models are trusted, not judged
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
