@@ -75,15 +75,28 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 
 # Equivalence
 # The last netlist of the flow is proved against the RTL. Give EQUIV_NETLIST
-# to prove another one, such as the synthesized netlist.
+# to prove another one, such as the synthesized netlist. The stamp holds the
+# netlist, the hints of its synthesis, the RTL and the tool files, so a proof
+# that passed is not run again on the same content.
 equiv_netlist = $(or $(EQUIV_NETLIST),$(lastword $(wildcard build/$1/synth/netlist.v build/$1/final.v)))
 equiv_clocks_hyp_partition = clk
 equiv_clocks_ppmd_chip = clk ev_clk tck
+equiv_run = $(call equiv_command,$1,$(call equiv_netlist,$1),build/$1/synth/hints,build/eq_$1,$(RTL_$1),$(equiv_clocks_$1),$(synth_blackboxes_$1))
+equiv_inputs = $(call equiv_netlist,$1) $(sort $(wildcard build/$1/synth/hints/*)) designs/$1.json $(RTL_$1) $(call equiv_tool_files,$1)
+
+build/eq_%/inputs.sha: FORCE
+	$(call stamp,$@,$(call equiv_inputs,$*),$(EQUIV_VERSION) $(call equiv_run,$*))
+
+build/eq_%/proved: build/eq_%/inputs.sha
+	@echo "equiv: $* from $(call equiv_netlist,$*)"
+	@rm -f $@
+	$(call equiv_run,$*)
+	@touch $@
+
+.PRECIOUS: build/eq_%/inputs.sha
 
 .PHONY: $(addprefix equiv-,$(LEVELS))
-$(addprefix equiv-,$(LEVELS)): equiv-%:
-	@echo "equiv: $* from $(call equiv_netlist,$*)"
-	$(call equiv_command,$*,$(call equiv_netlist,$*),build/$*/synth/hints,build/eq_$*,$(RTL_$*),$(equiv_clocks_$*),$(synth_blackboxes_$*),$(EQUIV_LIBS) $(equiv_libs_$*))
+$(addprefix equiv-,$(LEVELS)): equiv-%: build/eq_%/proved
 
 # Checks
 lint:
@@ -141,7 +154,7 @@ ci-checks: ci-flow
 	python3 scripts/check_floorplan.py --level ppmd_chip --def build/ppmd_chip/place.def
 	$(MAKE) gate-hyp_partition gate-ppmd_chip
 	$(MAKE) equiv-hyp_partition
-	$(MAKE) equiv-ppmd_chip || sh scripts/pending_open.sh equiv_ppmd_chip
+	$(MAKE) equiv-ppmd_chip
 
 # Flat timing and the clock tree across the hierarchy, at the slow and fast corners
 HIER_CORNERS = slow_1p08V_125C fast_1p32V_m40C
