@@ -787,13 +787,13 @@ package ppmd_model;
     endfunction
 
     // Memory BIST over JTAG
-    function bit bist_request(bit inject);
+    function bit bist_request(bit inject, bit faulty_cell = 0);
       if (arb_state != ARB_IDLE) begin
         bist_refused = 1;
         return 0;
       end
       bist_done = 1;
-      bist_fail = inject;
+      bist_fail = inject | faulty_cell;
       bist_refused = 0;
       seeds_invalid = 1;
       fifo.delete();

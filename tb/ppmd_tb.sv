@@ -296,11 +296,28 @@ module ppmd_tb;
         end
       end
     end else begin
+      if (out_sof) mismatch("output link: out_sof high without out_valid");
       if (frame_bytes.size() > 0) mismatch($sformatf("output link: frame cut after %0d bytes", frame_bytes.size()));
       frame_bytes.delete();
       need_idle = 0;
       frame_in_progress = 0;
     end
+  end
+
+  // Forwarded clock at half the core rate, and an idle link in reset
+  realtime out_clk_rise = 0;
+
+  always @(posedge out_clk) begin
+    if (rst_n && monitor_on && out_clk_rise > 0 &&
+        ($realtime - out_clk_rise < 1.99 * period_ns || $realtime - out_clk_rise > 2.01 * period_ns))
+      mismatch($sformatf("output link: out_clk period %0.3f ns", $realtime - out_clk_rise));
+    out_clk_rise = rst_n ? $realtime : 0;
+  end
+
+  always @(negedge rst_n) out_clk_rise = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n && (out_valid || out_sof)) mismatch("output link: not idle in reset");
   end
 
   task automatic take_frame();
@@ -647,6 +664,7 @@ module ppmd_tb;
   bit cyclic_values = 0;
   bit veto_all = 0;
   bit stop_at_dwell_end = 0;
+  bit guard_photon_last = 0;
 
   // Align the fold phase origin on the slot grid
   task automatic align_origin();
@@ -662,10 +680,23 @@ module ppmd_tb;
   // peak window starts among the bins that hold it.
   task automatic send_symbol(int value, bit pulse, int pace);
     longint unsigned times[$];
+    longint unsigned pulse_time;
+    int remaining;
     int dwells;
-    if (pulse) times.push_back(symbol_start + value * SLOT_TICKS + SLOT_TICKS / 2 + SLOT_TICKS / 256);
+    pulse_time = symbol_start + value * SLOT_TICKS + SLOT_TICKS / 2 + SLOT_TICKS / 256;
+    if (pulse) times.push_back(pulse_time);
     if (random_below(100) < noise_percent) times.push_back(symbol_start + random_below(symbol_slots * SLOT_TICKS));
     times.sort();
+
+    // Close the dwell on a photon in the middle of the second-to-last guard slot. A lock then
+    // counts slot positions from that slot, so the guard slots straddle position 0.
+    remaining = model.effective_dwell_events() - model.dwell_count;
+    if (guard_photon_last && (model.arb_state == ARB_ACQUIRING || model.arb_state == ARB_VERIFYING) &&
+        remaining <= times.size() + 1) begin
+      times.delete();
+      if (pulse && remaining > 1) times.push_back(pulse_time);
+      times.push_back(symbol_start + (symbol_slots - 2) * SLOT_TICKS + SLOT_TICKS / 2);
+    end
     foreach (times[i]) begin
       dwells = model.total_dwells;
       send_event_at(times[i], {6'(random_below(64) & 6'h3E), veto_all});
@@ -720,6 +751,46 @@ module ppmd_tb;
     if (model.losses == losses) mismatch("bench: the gap did not lose lock in the model");
   endtask
 
+  // Probe levels and faults
+  // Only scripts/bench_probes.sh builds the bench with tb/ppmd_tb_probes.sv,
+  // whose probes sit inside the design and set these. The steps that use
+  // them run with +probes, which fails when no probe is found.
+  bit probes_wanted = 0;
+  int root_gates_seen = 0;
+  bit clk_en_level[4];
+  int srams_seen = 0;
+  string sram_path[32];
+  int sram_engine[32];
+  int fault_sram = -1;
+  int fault_address = 0;
+  int fault_bit = 0;
+  bit fault_value = 0;
+
+  // Count the cycles in which a partition clock runs while it must be stopped
+  bit watch_stopped_clocks = 0;
+  int open_gate_cycles[4];
+
+  always @(posedge clk) begin
+    if (watch_stopped_clocks)
+      foreach (open_gate_cycles[p])
+        if (clk_en_level[p]) open_gate_cycles[p]++;
+  end
+
+  function automatic bit [3:0] clock_enables();
+    bit [3:0] levels;
+    foreach (clk_en_level[p]) levels[p] = clk_en_level[p];
+    return levels;
+  endfunction
+
+  task automatic wait_clock_enables(bit level, int limit_cycles, string when);
+    if (root_gates_seen != 4) mismatch($sformatf("bench: %0d partition root gates found", root_gates_seen));
+    for (int cycle = 0; cycle < limit_cycles; cycle++) begin
+      @(posedge clk);
+      if (clock_enables() == {4{level}}) return;
+    end
+    mismatch($sformatf("clk_en of the partitions is %04b %s, expected %04b", clock_enables(), when, {4{level}}));
+  endtask
+
   // Check the fields that a test cares about in the last status frame
   task automatic expect_status_field(string name, int word, int high, int low, int unsigned value);
     int unsigned field;
@@ -735,6 +806,7 @@ module ppmd_tb;
     $timeformat(-9, 0, "", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    probes_wanted = $test$plusargs("probes");
     random_state ^= 64'(seed) * 64'hD1B5_4A32_D192_ED03;
     if (random_state == 0) random_state = 1;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
@@ -743,6 +815,7 @@ module ppmd_tb;
     model.verbose_tracking = $test$plusargs("verbose_tracking");
     case (test_name)
       "workload": test_workload();
+      "virus": test_virus();
       "idle": test_idle();
       "resets": test_resets();
       "forwarding": test_forwarding();

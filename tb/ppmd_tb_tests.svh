@@ -89,6 +89,48 @@
     $display("FIGURE event_interval_cycles %0.3f", (long_spacing - short_spacing) / 64.0);
   endtask
 
+  // Power virus: one long dwell at the full event rate
+  // After a short burst the link sends a word every 50 ns, a little faster than the lanes take
+  // events (8 cycles, 51.6 ns), so the FIFO never runs empty and gains only about one word in 30.
+  // The window closes with the last word, while the lanes still have a backlog.
+  localparam int VIRUS_EVENTS = 2048;
+  localparam int VIRUS_BURST = 32;
+
+  task automatic test_virus();
+    realtime started;
+    for (int s = 0; s < 128; s++) begin
+      seed_rate[s] = random32();
+      seed_step[s] = random32();
+    end
+    write_seeds();
+    configure(VIRUS_EVENTS, 8, 1, 0, NO_ACCEPT, 32'h80_0000);
+    write_register(REG_CONTROL, 32'h1);
+    link_idle(20);
+
+    for (int i = 0; i < VIRUS_EVENTS; i++) begin
+      bit [23:0] delta;
+      delta = random32();
+      push_word({1'b0, 6'(random32()) & 6'h3E, 1'b0, delta});
+      if (i >= VIRUS_BURST) push_idle(3);
+      if (i == VIRUS_BURST) begin
+        link_flush();
+        started = $realtime + 1000.0;
+        $display("FIGURE virus_start_ns %0.1f", started);
+      end
+    end
+    link_flush();
+    $display("FIGURE virus_end_ns %0.1f", $realtime);
+    $display("virus: %0d events, one link word every 50 ns after the first %0d", VIRUS_EVENTS, VIRUS_BURST);
+    wait_pause();
+    write_register(REG_CONTROL, 32'h2);
+    request_status();
+    wait_outputs(100);
+    expect_status_field("dropped events", 1, 31, 16, 0);
+    expect_status_field("events_dropped", 0, ST_EVENTS_DROPPED, ST_EVENTS_DROPPED, 0);
+    if (model.corrupt_dwells != 0) mismatch("bench: corrupt dwell in the virus run");
+    if (model.total_dwells != 1) mismatch($sformatf("bench: %0d dwells in the virus run", model.total_dwells));
+  endtask
+
   // Tracking with the partitions stopped
   task automatic test_idle();
     seeds_around_true_rate();
@@ -100,6 +142,11 @@
     start_acquisition();
     acquire_until_lock(10);
     wait_pause();
+
+    // Partition clocks stay stopped for the whole of tracking
+    if (probes_wanted) wait_clock_enables(0, 100, "after the hand-over");
+    foreach (open_gate_cycles[p]) open_gate_cycles[p] = 0;
+    watch_stopped_clocks = probes_wanted;
     cyclic_values = 1;
     send_symbols(40, 8);
     cyclic_values = 0;
@@ -108,9 +155,22 @@
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     request_status();
     wait_outputs(50);
+    watch_stopped_clocks = 0;
+    foreach (open_gate_cycles[p])
+      if (open_gate_cycles[p] != 0) mismatch($sformatf("partition %0d: clk_en high in %0d cycles while tracking", p,
+                                                       open_gate_cycles[p]));
     if (model.symbols_decided < 400) mismatch($sformatf("bench: only %0d symbols decided", model.symbols_decided));
     if (model.erasures * 10 > model.symbols_decided) mismatch("bench: the model decided mostly erasures");
     $display("model: %0d symbols decided, %0d erasures", model.symbols_decided, model.erasures);
+
+    // A stop leaves them stopped, and the next acquisition starts them again
+    write_register(REG_CONTROL, 32'h2);
+    if (probes_wanted) wait_clock_enables(0, 200, "after a stop");
+    write_register(REG_CONTROL, 32'h1);
+    if (probes_wanted) begin
+      wait_clock_enables(1, 200, "after a start");
+      $display("%0t ns: partition clocks run again", $realtime);
+    end
   endtask
 
   // Same-bin forwarding: pairs of one lane share rate and step
@@ -142,6 +202,13 @@
       end
       wait_pause();
     end
+
+    // Pile a dwell into one bin of every hypothesis: a few random deltas, then deltas of 0, so
+    // that every count passes 128 and the shared pairs pass 256
+    write_register(REG_DWELL_EVENTS, 150);
+    dwell_size = 150;
+    for (int i = 0; i < dwell_size; i++) send_delta(i < 10 ? 24'(random32()) : 24'd0, 7'd0);
+    wait_pause();
     wait_outputs(100);
     $display("model: %0d same-bin pairs", model.same_bin_events);
     if (model.same_bin_events < 100) mismatch("bench: too few same-bin events");
@@ -529,6 +596,31 @@
     wait_outputs(50);
   endtask
 
+  // One stuck cell in one SRAM, which the engine that tests it must report
+  // The other engines pass, so the result at the TAP and in status word 7 is
+  // that engine's own.
+  task automatic bist_with_stuck_cell(int engine, bit value);
+    int candidates[$];
+    for (int i = 0; i < srams_seen; i++)
+      if (sram_engine[i] == engine) candidates.push_back(i);
+    if (candidates.size() == 0) begin
+      mismatch($sformatf("bench: no SRAM model found for BIST engine %0d", engine));
+      return;
+    end
+    fault_address = random_below(256);
+    fault_bit = random_below(32);
+    fault_value = value;
+    fault_sram = candidates[random_below(candidates.size())];
+    $display("%0t ns: BIST with bit %0d of word %0d stuck at %0d in %s", $realtime, fault_bit,
+             fault_address, value, sram_path[fault_sram]);
+    request_bist(0);
+    void'(model.bist_request(0, 1));
+    wait_bist(1);
+    fault_sram = -1;
+    request_status();
+    wait_outputs(20);
+  endtask
+
   // Memory BIST over JTAG
   task automatic test_bist();
     bit [4:0] status;
@@ -542,6 +634,15 @@
     request_bist(1);
     void'(model.bist_request(1));
     wait_bist(1);
+
+    // Every engine alone, each polarity
+    if (probes_wanted) begin
+      if (srams_seen != 20) mismatch($sformatf("bench: %0d SRAM models found", srams_seen));
+      for (int engine = 0; engine <= 4; engine++) begin
+        bist_with_stuck_cell(engine, 0);
+        bist_with_stuck_cell(engine, 1);
+      end
+    end
 
     // Pause states, BYPASS and an unused code
     tap_shift_ir_paused(IR_IDCODE, captured);
@@ -674,6 +775,7 @@
     #20;
     model.core_reset();
     dwell_offset = 0;
+    if (probes_wanted) wait_clock_enables(1, 4, "in reset");
     repeat (4) @(posedge clk);
     if (out_valid !== 1'b0) mismatch("output link not idle in reset");
     send_symbols(2, 0);
@@ -742,6 +844,7 @@
     #20;
     model.core_reset();
     full_frames_seen = model.frames_made - model.optional_frames;
+    if (probes_wanted) wait_clock_enables(1, 4, "in reset while tracking");
     repeat (4) @(posedge clk);
     @(posedge ev_clk);
     #2 rst_n = 1;
@@ -765,6 +868,7 @@
     write_register(REG_VERIFY_DWELLS, 3);
     write_register(REG_TRACK, TRACKING_SETTING);
     write_register(REG_FRAME, 4);
+    guard_photon_last = 1;
     start_acquisition();
     send_dwells(1);
 
@@ -784,10 +888,21 @@
       end
     join
     acquire_until_lock(8);
+    guard_photon_last = 0;
     wait_pause();
+
+    // Without noise in the sync periods the guard positions stay empty, so the quietest run of
+    // guard positions wraps past the last position
+    noise_percent = 0;
     cyclic_values = 1;
-    send_symbols(30, 8);
+    send_symbols(TRACKING_SETTING[23:16], 8);
+    noise_percent = 50;
+    send_symbols(14, 8);
     cyclic_values = 0;
+    if (!model.boundary_known ||
+        (model.boundary + model.symbol_period() - model.slots_guard()) % model.symbol_period() + model.slots_guard() <=
+        model.symbol_period())
+      mismatch($sformatf("bench: the guard slots do not straddle slot position 0 (boundary %0d)", model.boundary));
 
     // Status request during a symbol frame. Frames of 64 symbols last about 140 cycles, long
     // enough for a request sent at the frame's first byte to meet it. No event follows the request
