@@ -67,6 +67,557 @@ bond pads and no seal ring. Each signal port is a TopMetal2 stub that reaches
 pads there, and the seal ring, in the 140 um between the pad row and the die
 edge before the die is released.
 
+Pads
+----
+
+Every pad cell, signal and supply alike, has a wire-bond pad in front of it,
+between the pad row and the seal ring. The kit's I/O cells bring their pin
+strip to the cell edge on every metal from Metal2 to TopMetal2 and leave the
+pad opening to the chip. The GDS merge therefore draws each bond pad with the
+kit's ``bondpad`` generator on TopMetal2 alone: an octagon of 64 um, with the
+pad marker over it and a passivation opening 2.1 um inside its edge. A
+TopMetal2 exit, as wide as the octagon's flat side (26.5 um) and 14 um long,
+joins the octagon to the pin strip and overlaps the strip by 3 um. The exit
+is longer than the TopMetal1 port stub that the layout draws 10 um past the
+strip, so no routing metal reaches under the opening. The seal ring is the
+kit's ``sealring`` generator, with its EdgeSeal boundary on the die edge.
+
+The 140 um between the die edge and the west and south pad rows is shared
+out as follows. The north and east rows stand 0.92 um further in, because the
+pads are placed on a 1 um grid, and their figures are larger by that much.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the die edge (um)
+     - Contents
+     - Rule it meets
+   * - 0 to 25.0
+     - edge box of the seal ring, empty
+     -
+   * - 25.0 to 36.4
+     - seal ring: passivation ring, then the Activ, contact, via and metal rings
+     - Seal.a, Seal.e
+   * - 36.4 to 62.0
+     - space from the seal ring to the pad opening (25.6 um)
+     - Pad.dR, at least 25 um
+   * - 62.0 to 126.0
+     - bond pad
+     - Pad.aR, Pad.a1
+   * - 126.0 to 140.0
+     - TopMetal2 exit (14 um)
+     - Pad.fR, at least 7 um
+   * - 140.0 to 320.0
+     - pad cell
+     -
+
+Neighbouring bond pads are 26 um apart at the 90 um pad pitch (Pad.bR asks
+for 8.4 um). Everything fits in the present die of 3,265.92 um square, so
+the die area stays at 10.67 mm2. Metal, Activ and poly fill stay inside the
+seal ring and 1.1 um clear of it, and they do reach under the bond pads,
+because the kit's pad draws no fill exclusion and the global Activ and poly
+densities need that area. The merge fails if a bond pad with its clearances
+does not fit in front of its pad cell, or if two bond pads come closer than
+Pad.bR.
+
+The table gives every pad in order along its side (west to east on the north
+and south sides, south to north on the west and east sides), with the centre
+of its bond pad in die coordinates, the origin at the south-west corner. It
+was generated from the routed DEF by ``scripts/bond_pads.py``::
+
+   python3 scripts/bond_pads.py build/ppmd_chip/final.def \
+       $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - Signal
+     - Side
+     - Order
+     - Bond pad x (um)
+     - Bond pad y (um)
+   * - ``u_pad_vdd_north_0``
+     - ``VDD``
+     - North
+     - 1
+     - 365.00
+     - 3171.00
+   * - ``u_pad_vss_north_0``
+     - ``VSS``
+     - North
+     - 2
+     - 455.00
+     - 3171.00
+   * - ``u_pad_test_mode``
+     - ``test_mode``
+     - North
+     - 3
+     - 545.00
+     - 3171.00
+   * - ``u_pad_scan_en``
+     - ``scan_en``
+     - North
+     - 4
+     - 635.00
+     - 3171.00
+   * - ``u_pad_scan_in_0``
+     - ``scan_in[0]``
+     - North
+     - 5
+     - 725.00
+     - 3171.00
+   * - ``u_pad_scan_in_1``
+     - ``scan_in[1]``
+     - North
+     - 6
+     - 815.00
+     - 3171.00
+   * - ``u_pad_scan_in_2``
+     - ``scan_in[2]``
+     - North
+     - 7
+     - 905.00
+     - 3171.00
+   * - ``u_pad_scan_in_3``
+     - ``scan_in[3]``
+     - North
+     - 8
+     - 995.00
+     - 3171.00
+   * - ``u_pad_scan_in_4``
+     - ``scan_in[4]``
+     - North
+     - 9
+     - 1085.00
+     - 3171.00
+   * - ``u_pad_scan_in_5``
+     - ``scan_in[5]``
+     - North
+     - 10
+     - 1175.00
+     - 3171.00
+   * - ``u_pad_scan_in_6``
+     - ``scan_in[6]``
+     - North
+     - 11
+     - 1265.00
+     - 3171.00
+   * - ``u_pad_scan_in_7``
+     - ``scan_in[7]``
+     - North
+     - 12
+     - 1355.00
+     - 3171.00
+   * - ``u_pad_scan_in_8``
+     - ``scan_in[8]``
+     - North
+     - 13
+     - 1445.00
+     - 3171.00
+   * - ``u_pad_scan_in_9``
+     - ``scan_in[9]``
+     - North
+     - 14
+     - 1535.00
+     - 3171.00
+   * - ``u_pad_vdd_north_1``
+     - ``VDD``
+     - North
+     - 15
+     - 1625.00
+     - 3171.00
+   * - ``u_pad_vss_north_1``
+     - ``VSS``
+     - North
+     - 16
+     - 1715.00
+     - 3171.00
+   * - ``u_pad_scan_out_0``
+     - ``scan_out[0]``
+     - North
+     - 17
+     - 1805.00
+     - 3171.00
+   * - ``u_pad_scan_out_1``
+     - ``scan_out[1]``
+     - North
+     - 18
+     - 1895.00
+     - 3171.00
+   * - ``u_pad_scan_out_2``
+     - ``scan_out[2]``
+     - North
+     - 19
+     - 1985.00
+     - 3171.00
+   * - ``u_pad_scan_out_3``
+     - ``scan_out[3]``
+     - North
+     - 20
+     - 2075.00
+     - 3171.00
+   * - ``u_pad_scan_out_4``
+     - ``scan_out[4]``
+     - North
+     - 21
+     - 2165.00
+     - 3171.00
+   * - ``u_pad_scan_out_5``
+     - ``scan_out[5]``
+     - North
+     - 22
+     - 2255.00
+     - 3171.00
+   * - ``u_pad_scan_out_6``
+     - ``scan_out[6]``
+     - North
+     - 23
+     - 2345.00
+     - 3171.00
+   * - ``u_pad_scan_out_7``
+     - ``scan_out[7]``
+     - North
+     - 24
+     - 2435.00
+     - 3171.00
+   * - ``u_pad_scan_out_8``
+     - ``scan_out[8]``
+     - North
+     - 25
+     - 2525.00
+     - 3171.00
+   * - ``u_pad_scan_out_9``
+     - ``scan_out[9]``
+     - North
+     - 26
+     - 2615.00
+     - 3171.00
+   * - ``u_pad_iovdd_north``
+     - ``IOVDD``
+     - North
+     - 27
+     - 2811.00
+     - 3171.00
+   * - ``u_pad_iovss_north``
+     - ``IOVSS``
+     - North
+     - 28
+     - 2901.00
+     - 3171.00
+   * - ``u_pad_out_data_0``
+     - ``out_data[0]``
+     - East
+     - 1
+     - 3171.00
+     - 1003.00
+   * - ``u_pad_out_data_1``
+     - ``out_data[1]``
+     - East
+     - 2
+     - 3171.00
+     - 1093.00
+   * - ``u_pad_out_data_2``
+     - ``out_data[2]``
+     - East
+     - 3
+     - 3171.00
+     - 1183.00
+   * - ``u_pad_out_data_3``
+     - ``out_data[3]``
+     - East
+     - 4
+     - 3171.00
+     - 1273.00
+   * - ``u_pad_iovdd_east``
+     - ``IOVDD``
+     - East
+     - 5
+     - 3171.00
+     - 1363.00
+   * - ``u_pad_vdd_east_0``
+     - ``VDD``
+     - East
+     - 6
+     - 3171.00
+     - 1453.00
+   * - ``u_pad_out_valid``
+     - ``out_valid``
+     - East
+     - 7
+     - 3171.00
+     - 1543.00
+   * - ``u_pad_out_clk``
+     - ``out_clk``
+     - East
+     - 8
+     - 3171.00
+     - 1633.00
+   * - ``u_pad_out_sof``
+     - ``out_sof``
+     - East
+     - 9
+     - 3171.00
+     - 1723.00
+   * - ``u_pad_vss_east_0``
+     - ``VSS``
+     - East
+     - 10
+     - 3171.00
+     - 1813.00
+   * - ``u_pad_iovss_east``
+     - ``IOVSS``
+     - East
+     - 11
+     - 3171.00
+     - 1903.00
+   * - ``u_pad_out_data_4``
+     - ``out_data[4]``
+     - East
+     - 12
+     - 3171.00
+     - 1993.00
+   * - ``u_pad_out_data_5``
+     - ``out_data[5]``
+     - East
+     - 13
+     - 3171.00
+     - 2083.00
+   * - ``u_pad_out_data_6``
+     - ``out_data[6]``
+     - East
+     - 14
+     - 3171.00
+     - 2173.00
+   * - ``u_pad_out_data_7``
+     - ``out_data[7]``
+     - East
+     - 15
+     - 3171.00
+     - 2263.00
+   * - ``u_pad_iovdd_south``
+     - ``IOVDD``
+     - South
+     - 1
+     - 365.00
+     - 94.00
+   * - ``u_pad_iovss_south``
+     - ``IOVSS``
+     - South
+     - 2
+     - 455.00
+     - 94.00
+   * - ``u_pad_tck``
+     - ``tck``
+     - South
+     - 3
+     - 1273.00
+     - 94.00
+   * - ``u_pad_tms``
+     - ``tms``
+     - South
+     - 4
+     - 1363.00
+     - 94.00
+   * - ``u_pad_tdi``
+     - ``tdi``
+     - South
+     - 5
+     - 1453.00
+     - 94.00
+   * - ``u_pad_vdd_south_1``
+     - ``VDD``
+     - South
+     - 6
+     - 1543.00
+     - 94.00
+   * - ``u_pad_clk``
+     - ``clk``
+     - South
+     - 7
+     - 1633.00
+     - 94.00
+   * - ``u_pad_vss_south_1``
+     - ``VSS``
+     - South
+     - 8
+     - 1723.00
+     - 94.00
+   * - ``u_pad_rst_n``
+     - ``rst_n``
+     - South
+     - 9
+     - 1813.00
+     - 94.00
+   * - ``u_pad_tdo``
+     - ``tdo``
+     - South
+     - 10
+     - 1903.00
+     - 94.00
+   * - ``u_pad_trst_n``
+     - ``trst_n``
+     - South
+     - 11
+     - 1993.00
+     - 94.00
+   * - ``u_pad_vdd_south_0``
+     - ``VDD``
+     - South
+     - 12
+     - 2811.00
+     - 94.00
+   * - ``u_pad_vss_south_0``
+     - ``VSS``
+     - South
+     - 13
+     - 2901.00
+     - 94.00
+   * - ``u_pad_ev_data_0``
+     - ``ev_data[0]``
+     - West
+     - 1
+     - 94.00
+     - 598.00
+   * - ``u_pad_ev_data_1``
+     - ``ev_data[1]``
+     - West
+     - 2
+     - 94.00
+     - 688.00
+   * - ``u_pad_ev_data_2``
+     - ``ev_data[2]``
+     - West
+     - 3
+     - 94.00
+     - 778.00
+   * - ``u_pad_ev_data_3``
+     - ``ev_data[3]``
+     - West
+     - 4
+     - 94.00
+     - 868.00
+   * - ``u_pad_ev_data_4``
+     - ``ev_data[4]``
+     - West
+     - 5
+     - 94.00
+     - 958.00
+   * - ``u_pad_ev_data_5``
+     - ``ev_data[5]``
+     - West
+     - 6
+     - 94.00
+     - 1048.00
+   * - ``u_pad_ev_data_6``
+     - ``ev_data[6]``
+     - West
+     - 7
+     - 94.00
+     - 1138.00
+   * - ``u_pad_ev_data_7``
+     - ``ev_data[7]``
+     - West
+     - 8
+     - 94.00
+     - 1228.00
+   * - ``u_pad_iovdd_west``
+     - ``IOVDD``
+     - West
+     - 9
+     - 94.00
+     - 1318.00
+   * - ``u_pad_vdd_west_0``
+     - ``VDD``
+     - West
+     - 10
+     - 94.00
+     - 1408.00
+   * - ``u_pad_ev_valid``
+     - ``ev_valid``
+     - West
+     - 11
+     - 94.00
+     - 1498.00
+   * - ``u_pad_ev_clk``
+     - ``ev_clk``
+     - West
+     - 12
+     - 94.00
+     - 1588.00
+   * - ``u_pad_ev_sow``
+     - ``ev_sow``
+     - West
+     - 13
+     - 94.00
+     - 1678.00
+   * - ``u_pad_vss_west_0``
+     - ``VSS``
+     - West
+     - 14
+     - 94.00
+     - 1768.00
+   * - ``u_pad_iovss_west``
+     - ``IOVSS``
+     - West
+     - 15
+     - 94.00
+     - 1858.00
+   * - ``u_pad_ev_rst_n``
+     - ``ev_rst_n``
+     - West
+     - 16
+     - 94.00
+     - 1948.00
+   * - ``u_pad_ev_data_8``
+     - ``ev_data[8]``
+     - West
+     - 17
+     - 94.00
+     - 2038.00
+   * - ``u_pad_ev_data_9``
+     - ``ev_data[9]``
+     - West
+     - 18
+     - 94.00
+     - 2128.00
+   * - ``u_pad_ev_data_10``
+     - ``ev_data[10]``
+     - West
+     - 19
+     - 94.00
+     - 2218.00
+   * - ``u_pad_ev_data_11``
+     - ``ev_data[11]``
+     - West
+     - 20
+     - 94.00
+     - 2308.00
+   * - ``u_pad_ev_data_12``
+     - ``ev_data[12]``
+     - West
+     - 21
+     - 94.00
+     - 2398.00
+   * - ``u_pad_ev_data_13``
+     - ``ev_data[13]``
+     - West
+     - 22
+     - 94.00
+     - 2488.00
+   * - ``u_pad_ev_data_14``
+     - ``ev_data[14]``
+     - West
+     - 23
+     - 94.00
+     - 2578.00
+   * - ``u_pad_ev_data_15``
+     - ``ev_data[15]``
+     - West
+     - 24
+     - 94.00
+     - 2668.00
+
 Clocks and resets
 -----------------
 

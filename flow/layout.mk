@@ -60,7 +60,92 @@ build/hyp_partition/final.gds: build/hyp_partition/gds.sha
 
 gds-hyp_partition: build/hyp_partition/final.gds
 
-handoff-hyp_partition: views-hyp_partition gds-hyp_partition
+# Hand-off views
+# Each level's views are copied into build/handoff/LEVEL with a header that
+# names the commit and the run, and its manifest lists them with their sha256.
+HANDOFF = build/handoff
+HANDOFF_MODES = func shift capture bist
+HANDOFF_SCRIPT = scripts/handoff.py
+
+# Keep the hand-off script out of the stage stamps, which take every
+# flow/*.tcl, so that a change to it does not rebuild both levels
+$(eval stage_flow_files = $(value flow_files))
+flow_files = $(filter-out flow/handoff_views.tcl,$(call stage_flow_files,$1))
+
+# Files that an SDC reads, following its source lines
+sdc_sources = $1 $(foreach file,$(shell sed -n 's/^source  *//p' $1),$(call sdc_sources,$(file)))
+
+# Extraction of each corner, as corner and file pairs
+handoff_spef_hyp_partition = final_$1.spef
+handoff_spef_files = $(foreach corner,$(VIEW_CORNERS),build/$1/$(call handoff_spef_$1,$(corner)))
+handoff_spefs = $(foreach corner,$(VIEW_CORNERS),$(corner) build/$1/$(call handoff_spef_$1,$(corner)))
+
+# Sources of the GDS and the timing views
+handoff_gds_hyp_partition = build/hyp_partition/final.gds=gds-hyp_partition=gds
+handoff_view_dir_hyp_partition = build/hyp_partition
+handoff_view_target_hyp_partition = views-hyp_partition
+
+# Every view as file=source=target=stage
+handoff_views = \
+	$1.gds=$(handoff_gds_$1) \
+	$1.lef=$(handoff_view_dir_$1)/$1.lef=$(handoff_view_target_$1)=views \
+	$(foreach corner,$(VIEW_CORNERS),$1_$(corner).lib=$(handoff_view_dir_$1)/$1_$(corner).lib=$(handoff_view_target_$1)=views) \
+	$1.v=build/$1/final.v=final-$1=final \
+	$(foreach corner,$(VIEW_CORNERS),$1_$(corner).spef=build/$1/$(call handoff_spef_$1,$(corner))=final-$1=final) \
+	$(foreach mode,$(HANDOFF_MODES),$1_$(mode).sdc=$(HANDOFF)/work/$1/$1_$(mode).sdc=handoff-sdc-$1=sdc)
+handoff_field = $(word $2,$(subst =, ,$1))
+handoff_files = $(foreach view,$(call handoff_views,$1),$(call handoff_field,$(view),1))
+
+# Constraints of each mode, written by the timer on the final layout
+define handoff_sdc_rules
+$(HANDOFF)/work/$1/sdc.sha: build/$1/final.odb FORCE
+	$$(call stamp,$$@,$$< $$(call handoff_spef_files,$1) $$(sort $$(foreach mode,$(HANDOFF_MODES),$$(call sdc_sources,constraints/$1_$$(mode).sdc))) \
+		flow/handoff_views.tcl flow/load.tcl flow/$1/setup.tcl,$$(PNR_VERSION) $$(PNR) flow/handoff_views.tcl $(HANDOFF_MODES))
+
+$(HANDOFF)/work/$1/sdc.done: $(HANDOFF)/work/$1/sdc.sha
+	@for mode in $(HANDOFF_MODES); do \
+		echo "handoff: $1 $$$$mode constraints"; \
+		LEVEL=$1 MODE=$$$$mode SPEFS="$$(call handoff_spefs,$1)" HANDOFF_WORK=$(HANDOFF)/work/$1 \
+			$$(PNR) -log $(HANDOFF)/work/$1/sdc_$$$$mode.log flow/handoff_views.tcl > /dev/null || exit 1; \
+	done
+	@touch $$@
+
+.PHONY: handoff-sdc-$1
+handoff-sdc-$1: $(HANDOFF)/work/$1/sdc.done
+endef
+
+# Copy one view when its source's content changes: level, file, source, target, stage
+define handoff_copy_rule
+$(HANDOFF)/work/$1/records/$2.sha: $4 FORCE
+	$$(call stamp,$$@,$3 $(HANDOFF_SCRIPT),collect $3 $4 $5)
+
+$(HANDOFF)/$1/$2: $(HANDOFF)/work/$1/records/$2.sha
+	python3 $(HANDOFF_SCRIPT) collect --source $3 --dest $$@ --record $(HANDOFF)/work/$1/records/$2.json \
+		--level $1 --target $4 --stage $5
+endef
+
+# Manifest and check of one level
+define handoff_rules
+$(eval $(call handoff_sdc_rules,$1))
+$(foreach view,$(call handoff_views,$1),$(eval $(call handoff_copy_rule,$1,$(call handoff_field,$(view),1),$(call handoff_field,$(view),2),$(call handoff_field,$(view),3),$(call handoff_field,$(view),4))))
+
+$(HANDOFF)/$1/manifest.json: $(addprefix $(HANDOFF)/$1/,$(call handoff_files,$1))
+	python3 $(HANDOFF_SCRIPT) manifest --dir $(HANDOFF)/$1 --records $(HANDOFF)/work/$1/records --level $1 $(call handoff_files,$1)
+
+.PHONY: handoff-collect-$1
+handoff-collect-$1: $(HANDOFF)/$1/manifest.json
+	python3 $(HANDOFF_SCRIPT) check $(HANDOFF)/$1 --expect $(call handoff_files,$1)
+endef
+$(eval $(call handoff_rules,hyp_partition))
+
+handoff-hyp_partition: handoff-collect-hyp_partition
+
+# Manifest check on small views, with the faults it must catch
+.PHONY: handoff-tests
+handoff-tests:
+	sh tests/handoff_check.sh
+
+.PRECIOUS: $(HANDOFF)/work/%/sdc.sha $(HANDOFF)/work/%/sdc.done $(HANDOFF)/work/%.sha
 
 # Floorplan and scan check of the final layout
 check-hyp_partition: build/hyp_partition/final.odb

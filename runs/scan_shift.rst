@@ -11,8 +11,8 @@ binds each ``hyp_partition`` instance to ``build/hyp_partition/final.v``.
 
 The cells are built from the kit's typical Liberty by Yosys
 (``read_liberty``). The clock gate ``sg13g2_slgcp_1`` has no function in
-the Liberty, so its model is ``tests/scan/clock_gate.v``. The pads are the
-stand-ins in ``tests/scan/pads.v``, because the kit's pad models drive
+the Liberty, so its model is ``tests/cases/scan/clock_gate.v``. The pads are the
+stand-ins in ``tests/cases/scan/pads.v``, because the kit's pad models drive
 their ``pad`` pin as an inout, which Verilator refuses on a top input. The
 SRAMs are stand-ins with their outputs held low, since ``test_mode``
 disables them.

@@ -10,10 +10,9 @@ import pya
 # pitch_x by pitch_y um. Metal gets large squares first, then stripes along
 # the layer's routing direction in the gaps that are left, because most of
 # the free area between routes is too narrow for a square. Stripes are cut
-# into dashes, since no filler may be over 5 um long, and parts of a dash
-# under the filler's minimum width are dropped. Activ and GatPoly share one
-# cell so that their fills stay 1.1 um apart, and both keep 1.1 um clear of
-# every placed cell, because no front-end fill may lie over a cell. Metal
+# into dashes, since no filler may be over 5 um long. Activ and GatPoly share
+# one cell so that their fills stay 1.1 um apart, and both keep 1.1 um clear
+# of every placed cell, because no front-end fill may lie over a cell. Metal
 # fill goes over cells too and keeps clear of the layer's own shapes, pins
 # included, and of the TRANS marker. The top metals already meet their global
 # density and get none.
@@ -36,11 +35,17 @@ STRIPE_WIDTH = 1.2
 STRIPE_PITCH = 2.0
 DASH_LENGTH = 4.4
 DASH_PITCH = 5.0
-METAL_MIN_WIDTH = 1.0
-METAL_SPACE = 0.5
+
+# Metal filler rules of the kit's deck, in um
+FILL_MIN_WIDTH = 1.0      # MnFil.a1
+FILL_SPACE = 0.42         # MnFil.b
+FILL_METAL_SPACE = 0.42   # MnFil.c
+FILL_TRANS_SPACE = 1.0    # MnFil.d
+
 CORNER_CELL = "sg13g2_Corner"
 TRANS = (26, 0)
-TRANS_SPACE = 1.0
+EDGE_SEAL = (39, 0)
+SEAL_SPACE = 1.1
 FILL_DATATYPE = 22
 TILE = 200.0
 WINDOW = 800.0
@@ -62,10 +67,18 @@ if top_cell is None:
     sys.exit(1)
 dbu = layout.dbu
 die = top_cell.bbox()
-fill_area = pya.Region(die).sized(-int(EDGE_MARGIN / dbu))
+
+# Fill inside the seal ring, or inside the die edge where there is none
+seal = layout.find_layer(*EDGE_SEAL)
+seal_region = pya.Region(top_cell.begin_shapes_rec(seal)) if seal is not None else pya.Region()
+if seal_region.is_empty():
+    fill_area = pya.Region(die).sized(-int(EDGE_MARGIN / dbu))
+else:
+    fill_area = seal_region.merged().holes().sized(-int(SEAL_SPACE / dbu))
 columns = (die.width() + int(TILE / dbu) - 1) // int(TILE / dbu)
 rows = (die.height() + int(TILE / dbu) - 1) // int(TILE / dbu)
 progress(f"Read {top}, die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um, {columns} x {rows} tiles")
+progress(f"Fill area {fill_area.bbox().to_dtype(dbu)}, {'inside the seal ring' if not seal_region.is_empty() else 'no seal ring'}")
 
 
 def layer_index(number, datatype):
@@ -140,6 +153,7 @@ for instance in top_cell.each_inst():
 progress(f"Gathered {corners.count()} corner cells")
 trans = layout.find_layer(*TRANS)
 trans_region = pya.Region(top_cell.begin_shapes_rec(trans)) if trans is not None else pya.Region()
+trans_region = trans_region.rectilinear() + trans_region.non_rectilinear().extents()
 
 # Fill each layer
 # A rectangle of the grid is kept where it lies wholly inside the tile's free
@@ -167,10 +181,18 @@ metal_stripes = {
     "vertical": grid(STRIPE_PITCH, DASH_PITCH, [(margin, 0.0, STRIPE_WIDTH, DASH_LENGTH)]),
 }
 
-# Open by half the minimum width, on the 5 nm grid, so that every edge stays on it
-opening = int(METAL_MIN_WIDTH / dbu) // 2
+# Keep only stripe pieces that span the stripe's whole width
+# Each piece is narrowed across the stripe to a line and widened again, so a
+# piece that a route cuts on one side only is dropped whole. Cutting the
+# dashes with a plain opening left jogs whose corners stood under the minimum
+# width and space (MnFil.a1, MnFil.b). Shapes with slanted edges are taken by
+# their bounding boxes, so every piece stays a rectangle on the 5 nm grid.
+narrow = int(round(STRIPE_WIDTH / dbu)) // 2 - 1
+minimum = int(round(FILL_MIN_WIDTH / dbu))
 for name, (layer, direction) in METALS.items():
     inputs = {"trans": trans_region, "corners": corners, "squares": metal_squares, "stripes": metal_stripes[direction]}
+    across = f"{narrow}, 0" if direction == "vertical" else f"0, {narrow}"
+    shrink = f"{-narrow}, 0" if direction == "vertical" else f"0, {-narrow}"
 
     # Take every datatype of the layer but fill, so that pins are kept clear too
     datatypes = sorted(info.datatype for info in layout.layer_infos()
@@ -179,11 +201,13 @@ for name, (layer, direction) in METALS.items():
         inputs[f"existing{datatype}"] = top_cell.begin_shapes_rec(layer_index(layer[0], datatype))
     existing = " + ".join(f"existing{datatype}" for datatype in datatypes)
     areas[name] = run_tiles(name, layer[0], inputs, f"""
-        var space = {int(METAL_SPACE / dbu)};
-        var shapes = ({existing}).merged;
-        var free = (area & _tile) - shapes.sized(space) - corners.sized(space) - trans.sized({int(TRANS_SPACE / dbu)});
+        var raw = {existing};
+        var shapes = (raw.rectilinear + raw.non_rectilinear.extents).merged;
+        var blocked = shapes.sized({int(round(FILL_METAL_SPACE / dbu))}) + corners.sized({int(round(FILL_METAL_SPACE / dbu))}) + trans.sized({int(round(FILL_TRANS_SPACE / dbu))});
+        var free = (area & _tile) - blocked;
         var square_fill = squares.inside(free);
-        var stripe_fill = ((free - square_fill.sized(space)) & stripes).sized(-{opening}).sized({opening});
+        var pieces = (free - square_fill.sized({int(round(FILL_SPACE / dbu))})) & stripes;
+        var stripe_fill = pieces.sized({shrink}, 2).sized({across}, 2).with_bbox_min({minimum}, nil, false);
         _output(fill, square_fill + stripe_fill);
         _output(layer_area, (shapes & _tile).area + square_fill.area + stripe_fill.area)
     """)

@@ -28,7 +28,7 @@ $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
 $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
-tests/ppmd_four_state_tb.sv
+tests/cases/ppmd_four_state_tb.sv
 LIST
 for path in "$@"; do echo "four_state: using $path"; done
 

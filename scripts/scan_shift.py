@@ -15,8 +15,8 @@ KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.r
 CELL_LIBERTY = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
 SRAM_MODELS = os.path.join(KIT, "sg13g2_sram", "verilog")
 HERE = os.path.dirname(os.path.abspath(__file__))
-CLOCK_GATE_MODEL = os.path.join(HERE, "..", "tests", "scan", "clock_gate.v")
-PAD_MODELS = os.path.join(HERE, "..", "tests", "scan", "pads.v")
+CLOCK_GATE_MODEL = os.path.join(HERE, "..", "tests", "cases", "scan", "clock_gate.v")
+PAD_MODELS = os.path.join(HERE, "..", "tests", "cases", "scan", "pads.v")
 
 STAGES = ["final", "route", "groute", "cts", "place", "floorplan"]
 LEVELS = {

@@ -18,19 +18,24 @@ $(CHIP)/final.sha: $(CHIP)/eco.odb
 
 eco-ppmd_chip: $(CHIP)/eco.odb
 
-# GDS merged from the final DEF, the partitions' GDS and the kit's cells, SRAM and pads
+# GDS merged from the final DEF, the partitions' GDS and the kit's cells, SRAM and pads,
+# with the seal ring and a bond pad on every pad cell
 # The DEF reader looks for a LEF named without its full path beside the DEF.
+# The seal ring and bond pads come from the kit's PCells, which KLayout loads
+# only with the sg13g2 technology and the kit's path.
 chip_gds_lefs = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
 	$(abspath build/hyp_partition/hyp_partition.lef)
 chip_gds_cells = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds \
 	$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds build/hyp_partition/final.gds
-chip_gds_run = $(KLAYOUT) -r scripts/merge_gds.py -rd def_file=$(CHIP)/final.def \
-	-rd out=$(CHIP)/merged.gds -rd tech=$(KIT_TECH) -rd top=ppmd_chip \
+chip_gds_scripts = scripts/merge_gds.py scripts/seal_ring.py scripts/bond_pads.py
+chip_gds_run = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	$(KLAYOUT) -n sg13g2 -r scripts/merge_gds.py -rd def_file=$(CHIP)/final.def \
+	-rd out=$(CHIP)/merged.gds -rd tech=$(KIT_TECH) -rd top=ppmd_chip -rd pad_ring=1 \
 	-rd lefs="$(chip_gds_lefs)" -rd gds="$(chip_gds_cells)"
 
 $(CHIP)/gds.sha: $(CHIP)/final.odb FORCE
-	$(call stamp,$@,$(CHIP)/final.def build/hyp_partition/final.gds scripts/merge_gds.py,$(chip_gds_run))
+	$(call stamp,$@,$(CHIP)/final.def build/hyp_partition/final.gds $(chip_gds_scripts),$(chip_gds_run))
 
 $(CHIP)/merged.gds: $(CHIP)/gds.sha
 	@echo "gds: ppmd_chip"
@@ -39,7 +44,7 @@ $(CHIP)/merged.gds: $(CHIP)/gds.sha
 
 gds-ppmd_chip: $(CHIP)/merged.gds
 
-# Active, poly and metal fill for the density rules, tile by tile
+# Active, poly and metal fill for the density rules, tile by tile, inside the seal ring
 chip_fill_run = $(KLAYOUT) -r scripts/fill_gds.py -rd input=$(CHIP)/merged.gds \
 	-rd output=$(CHIP)/final.gds -rd top=ppmd_chip -rd threads=$(THREADS)
 
@@ -66,7 +71,40 @@ runs/ppmd_chip_route.png: $(CHIP)/picture.sha
 
 picture-ppmd_chip: runs/ppmd_chip_route.png
 
-handoff-ppmd_chip: fill-ppmd_chip picture-ppmd_chip
+# Hand-off views of the top
+# The top's flow extracts no typical corner. Its nominal extraction is the
+# typical one, at the wire scale of 1.0 that the partition's typical corner uses.
+handoff_spef_ppmd_chip = $(if $(filter typ_%,$1),final.spef,final_$1.spef)
+handoff_gds_ppmd_chip = $(CHIP)/final.gds=fill-ppmd_chip=fill
+handoff_view_dir_ppmd_chip = $(HANDOFF)/work/ppmd_chip
+handoff_view_target_ppmd_chip = handoff-views-ppmd_chip
+partition_views = build/hyp_partition/hyp_partition.lef $(foreach corner,$(VIEW_CORNERS),build/hyp_partition/hyp_partition_$(corner).lib)
+
+# Timing views and abstract of the top, each corner in a session of its own
+$(HANDOFF)/work/ppmd_chip/views.sha: $(CHIP)/final.odb build/hyp_partition/views.done FORCE
+	$(call stamp,$@,$< $(call handoff_spef_files,ppmd_chip) $(partition_views) $(call sdc_sources,constraints/ppmd_chip_func.sdc) \
+		flow/handoff_views.tcl flow/load.tcl flow/ppmd_chip/setup.tcl,$(PNR_VERSION) $(PNR) flow/handoff_views.tcl $(VIEW_CORNERS))
+
+$(HANDOFF)/work/ppmd_chip/views.done: $(HANDOFF)/work/ppmd_chip/views.sha
+	@set -- $(call handoff_spefs,ppmd_chip); \
+	while [ $$# -gt 0 ]; do \
+		echo "handoff: ppmd_chip $$1 view"; \
+		LEVEL=ppmd_chip SPEFS="$$1 $$2" HANDOFF_WORK=$(HANDOFF)/work/ppmd_chip \
+			$(PNR) -log $(HANDOFF)/work/ppmd_chip/views_$$1.log flow/handoff_views.tcl > /dev/null || exit 1; \
+		shift 2; \
+	done
+	@ls $(HANDOFF)/work/ppmd_chip/ppmd_chip.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/work/ppmd_chip/ppmd_chip_$(corner).lib) > /dev/null
+	@touch $@
+
+.PHONY: handoff-views-ppmd_chip
+handoff-views-ppmd_chip: $(HANDOFF)/work/ppmd_chip/views.done
+
+$(eval $(call handoff_rules,ppmd_chip))
+
+# The top's views read the partition's, so the partition is handed off first
+handoff-ppmd_chip:
+	$(MAKE) handoff-hyp_partition
+	$(MAKE) handoff-collect-ppmd_chip picture-ppmd_chip
 
 .PRECIOUS: $(CHIP)/eco.sha $(CHIP)/eco.odb $(CHIP)/gds.sha $(CHIP)/merged.gds $(CHIP)/fill.sha \
 	$(CHIP)/picture.sha

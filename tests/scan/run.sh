@@ -28,19 +28,19 @@ check() {
   fi
 }
 
-check intact pass tests/scan/mini_block.v
+check intact pass tests/cases/scan/mini_block.v
 
 # Cut chain 0 after its second flop
-sed 's/\.SCD(q1)/.SCD(data_in)/' tests/scan/mini_block.v > $out/mini_cut.v
+sed 's/\.SCD(q1)/.SCD(data_in)/' tests/cases/scan/mini_block.v > $out/mini_cut.v
 check cut fail $out/mini_cut.v
 
 # Swap the two scan inputs
 sed 's/scan_in\[0\]/scan_in[9]/; s/scan_in\[1\]/scan_in[0]/; s/scan_in\[9\]/scan_in[1]/' \
-  tests/scan/mini_block.v > $out/mini_swapped.v
+  tests/cases/scan/mini_block.v > $out/mini_swapped.v
 check swapped fail $out/mini_swapped.v
 
 # Hold one flop out of shift, which the trace cannot see
-sed '/count\[1\]/,/SCE/s/\.SCE(scan_en)/.SCE(1'"'"'b0)/' tests/scan/mini_block.v > $out/mini_no_shift.v
+sed '/count\[1\]/,/SCE/s/\.SCE(scan_en)/.SCE(1'"'"'b0)/' tests/cases/scan/mini_block.v > $out/mini_no_shift.v
 check no_shift fail $out/mini_no_shift.v
 
 if [ $failed -ne 0 ]; then
