@@ -12,10 +12,9 @@ TopMetal2 straps with its TopMetal1 pins (399 VDD and 418 VSS points in
 core-side pins of the supply pads and draws each partition copy's current
 (23.81 mW, the partition run's own power figure) at that copy's pins.
 
-Every figure is inside its limit, so no hot spot was repaired. The
-partition uses 3% of its share and the top's VDD, the closest figure, 74%.
-The maps below are the layouts as built, and the maps after repair are the
-same layouts.
+Every figure was inside its limit before repair, with the top's VDD the
+closest at 74% of its share. The top was then repaired (see `Repair`_), and
+the partition was kept as built.
 
 Figures of each level
 ---------------------
@@ -159,27 +158,116 @@ You can redraw the maps after ``make ir-flat`` with:
 Repair
 ------
 
+The top's drop came mostly from the way into the core. The ring's pad
+connections reach the pad bus only on the east and west sides, one 13.33 um
+TopMetal2 strap a pad, and none lands on a supply pad itself. The four
+north and south VDD pads, and the four VSS pads there, fed the core only
+through the pad bus around the corners. Every band cell therefore sat 4.2 to
+5.4 mV low on VDD, and the signal pads' supply pins beside the west VDD pad
+were already 2.1 mV low.
+
+``flow/ppmd_chip/pdn.tcl`` now links every core supply pad straight to its
+own ring over the width of its core-side pin (55 um on the north and south
+sides). The VSS links of the north and south pads run on TopMetal1 under the
+outer VDD ring and step 5 um clear of the VDD straps. The TopMetal2 straps
+are also 15 um wide instead of 10 um, at the same centres, so the
+partitions' sources in ``signoff/hyp_partition.toml`` still lie on them, and
+TopMetal2 stays at 60% density against its 70% limit. Widening alone
+(layout ``be_chip_a``) raised VDD at the partitions from 7.07 to 7.94 mV,
+because more current then crossed the same pad bus, so it is kept only
+together with the links. Links alone (``be_chip_c``) gave 4.93 and 3.53 mV
+but lost up to 21 ps of setup at the slow corner, so that layout was not
+kept.
+
+The partition's hot spots are single trunk buffers of the root-gated clock
+(``sg13g2_buf_16`` on ``_1210_``, up to 57 uA) halfway along a Metal1 rail
+between two TopMetal1 stacks 56 um apart. A TopMetal1 strap every 28 um
+would halve that rail length, but in a trial it blocked Metal2 and Metal4
+tracks at the lanes and left the partition at -0.83 ns setup after the ECO
+(against +0.04 ns), so the partition keeps its grid. Spreading the clock
+buffers does not help here, since each spot is one buffer alone.
+
+Each layout was judged on the flow's global route and then carried through
+the ECO and the final stage. The sign-off ``ir``, ``grid``, ``slack`` and
+``routing`` checks were run on the repaired top (all pass):
+
+.. code-block:: text
+
+   drop/VDD  0.43975 % (at most 0.8), 5.277 mV at u_core.g_partition[1].u_partition (2248.4, 2366.03)
+   drop/VSS  0.27192 % (at most 0.8), 3.263 mV at u_core.g_partition[2].u_partition (1009.36, 899.894)
+   figures: setup_slack_ns=0.25211 hold_slack_ns=0.14294
+
 .. list-table::
    :header-rows: 1
 
-   * - Figure at 1.25 times the workload's power
+   * - Rail, at 1.25 times the workload's power
      - Before repair
      - After repair
      - Limit
-   * - Partition, VDD and VSS
-     - 0.361 and 0.349 mV
+   * - Partition VDD (lane 1 multiplier clock leaf)
+     - 0.361 mV
      - same layout
      - 12.0 mV
-   * - Top, VDD and VSS
-     - 8.84 and 5.26 mV
+   * - Partition VSS (scorer, north SRAM edge)
+     - 0.349 mV
      - same layout
      - 12.0 mV
-   * - Flat sum, VDD and VSS
-     - 9.20 and 5.61 mV
-     - same layout
+   * - Top VDD (pins of ``g_partition[1]``)
+     - 8.84 mV (74% of share)
+     - 6.60 mV (55%)
+     - 12.0 mV
+   * - Top VDD, own cells (band below the centre channel)
+     - 6.74 mV
+     - 4.61 mV
+     - 12.0 mV
+   * - Top VSS (pins of ``g_partition[2]``)
+     - 5.26 mV (44%)
+     - 4.08 mV (34%)
+     - 12.0 mV
+   * - Flat sum VDD (``g_partition[1]``, lane 1 multiplier)
+     - 9.20 mV (0.77%)
+     - 6.96 mV (0.58%)
+     - 24.0 mV
+   * - Flat sum VSS (``g_partition[2]``, scorer)
+     - 5.61 mV (0.47%)
+     - 4.43 mV (0.37%)
      - 24.0 mV
 
-No repair was needed, so no strap, via or clock buffer was added or moved.
+Sign-off slack of the top, before (``build/signoff/ppmd_chip``) and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Setup, slow corner (worst mode, capture)
+     - +0.156 ns
+     - +0.252 ns
+   * - Hold, fast corner (every mode)
+     - +0.134 ns
+     - +0.143 ns
+
+Every mode and corner kept or gained slack but one: setup in shift mode at
+the fast corner fell from 3.788 to 3.763 ns. The repaired maps, on the same
+8 mV scale as those above:
+
+.. image:: ppmd_chip_ir_repaired.png
+
+.. image:: ppmd_chip_ir_flat_repaired.png
+
+The flat sum after repair comes from:
+
+.. code-block:: sh
+
+   python3 scripts/ir_flat.py --top-def build/be_chip_b/final.def --block-lef build/hyp_partition/hyp_partition.lef \
+     --top-run build/be_sig_chip_b --block-run build/signoff/hyp_partition_record \
+     --block-config signoff/hyp_partition.toml --flat-dir build/be_ir_after
+
+The repaired top was not run through DRC, LVS or the whole sign-off. The
+links and wider straps passed the router's own check and the sign-off
+``routing`` check, but TopMetal2 density and the pad-ring rules were not
+checked by the DRC decks.
 
 The check on a bad input
 ------------------------

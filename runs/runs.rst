@@ -186,3 +186,85 @@ to global route, extraction after). Area counts cells, SRAMs and partitions.
      - 5,430,557
      - 88%
      - ``ppmd_chip_frozen_rtl.rst``, ``ppmd_chip_signoff.rst``
+
+Cells added by the layout flow
+------------------------------
+
+``scripts/cell_kinds.py`` counts the cells of each stage's DEF that the
+synthesized netlist does not have, by the names that the flow gives them,
+and puts a buffer into a reset or scan_en tree when every load below it is a
+reset or scan enable pin. Fill, pad fillers and corners are left out, and
+pads are counted. The figures are the final layouts of the last run of each
+level above (partition "Data edges under 0.6 ns", top "Band 489.2 um").
+
+.. code-block:: sh
+
+   python3 scripts/cell_kinds.py --netlist build/hyp_partition/synth/netlist.v --build build/hyp_partition \
+     --stages place cts groute route eco final
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Partition
+     - Top
+   * - Synthesis
+     - 23,329
+     - 22,970
+   * - Synthesized cells removed or replaced
+     - -1,663
+     - -1,582
+   * - Clock tree buffers
+     - 1,708
+     - 2,001
+   * - Hold buffers and delay cells
+     - 496
+     - 2,479
+   * - Slew, capacitance and fanout repair
+     - 132
+     - 17
+   * - Port buffers
+     - 171
+     - 0
+   * - Setup repair buffers
+     - 2,560
+     - 5,466
+   * - Setup repair, rebuilt logic
+     - 146
+     - 447
+   * - Reset trees
+     - 952
+     - 912
+   * - scan_en trees
+     - 869
+     - 939
+   * - Tie cells
+     - 1
+     - 260
+   * - Antenna diodes
+     - 0
+     - 5
+   * - Final
+     - 28,701 (+23.0%)
+     - 33,914 (+47.6%)
+
+The top's hold cells are the one kind that its own setting inflates. Its
+repair keeps 0.1 ns of hold in hand, twice the partition's 0.05 ns, and the
+ECO adds 1,446 of its 2,479 hold cells. A trial with 0.05 ns
+(``build/be_chip_hold``, compared with ``build/be_chip_ref`` from the same
+inputs) left 1,449 hold cells instead of 2,593 and 32,954 cells in all
+instead of 33,975. Its sign-off slack was +0.225 ns setup and +0.089 ns hold
+(fast), against +0.156 and +0.134 ns today, so the change costs 0.045 ns of
+hold slack and leaves about what the partition signs off with (+0.091 ns).
+The proposal is ``hold_margin 0.05`` in ``flow/ppmd_chip/setup.tcl``. It was
+not made here.
+
+The other kinds follow limits that sign-off needs. Fanout repair and the
+trees keep to the kit's fanout of 8, which sign-off checks. The reset and
+scan_en trees hold 952 and 869 buffers where a fanout-8 tree needs 591 and
+691 (top 832 against 676 on the core reset, 939 against 805 on scan_en).
+Removing the flow's setup check from scan_en in a partition trial took only
+35 buffers off its tree, so its size comes from wire length and the 0.6 ns
+edge limit, which has its own written reason in
+``flow/hyp_partition/layout.sdc``. The top's 5,466 setup buffers were not
+broken down further.

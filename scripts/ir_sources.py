@@ -58,9 +58,9 @@ def strap_centres(net_index, args, height):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--pitch", type=float, default=100.0, help="top's TopMetal2 strap pitch, um")
-    parser.add_argument("--width", type=float, default=10.0, help="top's TopMetal2 strap width, um")
-    parser.add_argument("--offset", type=float, default=25.0,
+    parser.add_argument("--pitch", type=float, default=50.0, help="top's TopMetal2 strap pitch, um")
+    parser.add_argument("--width", type=float, default=15.0, help="top's TopMetal2 strap width, um")
+    parser.add_argument("--offset", type=float, default=22.5,
                         help="first strap's lower edge above the top's core edge, um")
     parser.add_argument("--origin", type=float, default=40.0,
                         help="partition's lower edge above the top's core edge, um")
