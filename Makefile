@@ -28,16 +28,20 @@ define stamp
 endef
 
 # Synthesis
-# The top takes each partition as a black box, with its timing view once the
-# partition's layout has written one.
+# The top takes each partition as a black box with the timing view of the
+# partition's layout. Without the view, synthesis finds no timing at the
+# partition pins and takes no enable of the top for a clock gate.
 synth_blackboxes_ppmd_chip = hyp_partition
-synth_libs_ppmd_chip = $(wildcard build/hyp_partition/hyp_partition_slow_1p08V_125C.lib)
-synth_lefs_ppmd_chip = $(wildcard build/hyp_partition/hyp_partition.lef)
+synth_libs_ppmd_chip = build/hyp_partition/hyp_partition_slow_1p08V_125C.lib
+synth_lefs_ppmd_chip = build/hyp_partition/hyp_partition.lef
 synth_sdc = constraints/$1_func.sdc
 synth_run = $(call synth_command,$1,build/$1/synth,$(call synth_sdc,$1),$(RTL_$1),$(synth_blackboxes_$1),$(synth_libs_$1),$(synth_lefs_$1))
 synth_inputs = designs/$1.json $(RTL_$1) $(call sdc_files,$1) $(SYNTH_SCRIPT) tools/tools.mk $(synth_libs_$1) $(synth_lefs_$1)
 
-build/%/synth/inputs.sha: FORCE
+synth_views_ppmd_chip = build/hyp_partition/views.done
+
+.SECONDEXPANSION:
+build/%/synth/inputs.sha: FORCE $$(synth_views_$$*)
 	$(call stamp,$@,$(call synth_inputs,$*),$(SYNTH_VERSION) $(call synth_run,$*))
 
 build/%/synth/netlist.v: build/%/synth/inputs.sha
