@@ -7,11 +7,6 @@ module ppmd_reset_mux (
   output logic rst_n
 );
 
-  sg13g2_mux2_1 u_cell (
-    .A0(synchronized_rst_n),
-    .A1(raw_rst_n),
-    .S(test_mode),
-    .X(rst_n)
-  );
+  assign rst_n = test_mode ? raw_rst_n : synchronized_rst_n;
 
 endmodule

@@ -21,8 +21,10 @@ module ppmd_reset_sync (
   end
 
   // Bypass in test mode so that scan controls every reset pin
-  // The bypass is a cell of its own, because synthesis otherwise merges it
-  // with the logic around it and leaves the raw reset a path past stage2.
+  // The bypass is a module that synthesis keeps whole by name, because merged
+  // with the logic around it, it left the raw reset a path past stage2. An
+  // instantiated cell there stops synthesis from gating any register that
+  // the reset clears.
   ppmd_reset_mux u_bypass (
     .synchronized_rst_n(stage2),
     .raw_rst_n(raw_rst_n),
