@@ -58,7 +58,10 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 # Keep modules for the per-module counts
+# The reset bypass keeps its borders, so that the raw reset reaches no clear
+# past the synchronizer.
 set_keep_hierarchy -all -across
+set_keep_hierarchy ppmd_reset_mux
 
 # Read the RTL
 set rtl_options [list -top $top]
