@@ -110,6 +110,9 @@ set hold_margin 0.1
 # final stage fills and extracts its result.
 set routed_stage eco
 set eco_corners {slow_1p08V_125C fast_1p32V_m40C}
+# The routes that the ECO changes come out up to 0.06 ns slower than its
+# estimate, so it repairs setup to that margin.
+set eco_setup_margin 0.06
 set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Wire capacitance of each corner against the rules' nominal model, which
