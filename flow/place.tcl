@@ -23,8 +23,21 @@ if {[file exists flow/$level/fanout.tcl]} {
   source flow/$level/fanout.tcl
 }
 
+# Repair slew, load and fanout
+# The timer gives no slew on a net that case analysis holds constant, so the
+# ports in static_ports are released for this repair alone and set again.
+if {[info exists static_ports]} {
+  dict for {port value} $static_ports {
+    unset_case_analysis [get_ports $port]
+  }
+}
 estimate_parasitics -placement
 repair_design
+if {[info exists static_ports]} {
+  dict for {port value} $static_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+}
 detailed_placement
 
 # Repair setup at the slow corner

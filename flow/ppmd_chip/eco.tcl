@@ -52,6 +52,13 @@ global_route -end_incremental
 
 # Route the changes
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+
+# Repair antennas on the routes, then route the repairs
+# The first routes left one partition input over the Metal4 ratio.
+if {[check_antennas] > 0} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+}
 check_antennas -report_file $build_dir/reports/eco_antenna.rpt
 
 # Time the result on its own extraction

@@ -75,6 +75,11 @@ set scan_enable_pin u_pad_scan_en/p2c
 set place_density 0.68
 set buffer_ports 0
 
+# test_mode reaches every partition, the SRAM wrappers and the output clock
+# mux. Held constant, it was left with one driver across the die, and
+# sign-off found 3.07 ns of slew at the partitions' pins.
+set static_ports [dict create test_mode 0]
+
 # Reset trees: nets with more register clears than this get a tree of
 # buffers with this fanout, the kit's limit
 set reset_tree_min_loads 64
