@@ -16,8 +16,14 @@ foreach {layer adjustment} $routing_adjustments {
 global_route -congestion_report_file $build_dir/reports/congestion.rpt
 
 # Repair on global-route parasitics
+# A level whose routed paths come out slower than this estimate repairs
+# setup to the margin groute_setup_margin.
+set setup_margin 0.0
+if {[info exists groute_setup_margin]} {
+  set setup_margin $groute_setup_margin
+}
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental

@@ -110,6 +110,11 @@ set top_clock_skew 0.25
 set clock_wire_rc {5.15e-4 1.41e-4}
 set hold_margin 0.1
 
+# The tracking multiplier's paths lost up to 0.49 ns between the global
+# route's estimate and the routed extraction, more than the ECO recovers,
+# so the global route repairs setup to this margin.
+set groute_setup_margin 0.3
+
 # Routing and ECO
 # The ECO repairs at both corners on the extracted routed layout, and the
 # final stage fills and extracts its result.
