@@ -195,11 +195,13 @@ four-state:
 # Full sign-off: every level from the netlist to GDS, the command at each
 # level (partition first), and the project's own checks. Every step runs,
 # and the target fails at the end if any of them failed.
+# Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
 signoff_steps = \
 	"$(MAKE) handoff-hyp_partition check-hyp_partition" \
-	"signoff run signoff/hyp_partition.toml -j $(THREADS) --out build/signoff/hyp_partition" \
+	"signoff run signoff/hyp_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/hyp_partition" \
 	"$(MAKE) handoff-ppmd_chip" \
-	"signoff run signoff/ppmd_chip.toml -j $(THREADS) --out build/signoff/ppmd_chip" \
+	"signoff run signoff/ppmd_chip.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ppmd_chip" \
 	"$(MAKE) ir-flat" \
 	"$(MAKE) flat-ppmd_chip" \
 	"$(MAKE) clock-ppmd_chip" \
