@@ -5,6 +5,7 @@ source flow/load.tcl
 read_libraries
 read_verilog $netlist
 link_design $level
+source flow/reset_bypass.tcl
 foreach sdc $sdc_files {
   read_sdc $sdc
 }
