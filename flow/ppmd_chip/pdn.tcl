@@ -258,6 +258,25 @@ proc top_vias_near {x1 y1 x2 y2 gap} {
   return $found
 }
 
+# Split intervals into straps of at most 26 um, 5 um apart
+# A wider top-metal strap needs slits (Slt.c, 30 um), which the kit's deck
+# found on five of the first links.
+proc split_wide {pieces} {
+  set widest [ord::microns_to_dbu 26.0]
+  set gap [ord::microns_to_dbu 5.0]
+  set straps {}
+  foreach piece $pieces {
+    lassign $piece low high
+    set count [expr {int(ceil(double($high - $low + $gap) / ($widest + $gap)))}]
+    set width [expr {($high - $low - ($count - 1) * $gap) / $count / 10 * 10}]
+    for {set index 0} {$index < $count} {incr index} {
+      set start [expr {$low + $index * ($width + $gap)}]
+      lappend straps [list $start [expr {$start + $width}]]
+    }
+  }
+  return $straps
+}
+
 foreach {master net_name pin_name other_name} {
   sg13g2_IOPadVdd VDD vdd VSS
   sg13g2_IOPadVss VSS vss VDD
@@ -344,7 +363,7 @@ foreach {master net_name pin_name other_name} {
     set swire [odb::dbSWire_create $net ROUTED]
     set straps 0
     set vias 0
-    foreach piece [cut_intervals $low $high $cuts] {
+    foreach piece [split_wide [cut_intervals $low $high $cuts]] {
       lassign $piece piece_low piece_high
       if {$piece_high - $piece_low < [ord::microns_to_dbu 5.0]} {
         continue
