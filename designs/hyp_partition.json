@@ -52,6 +52,7 @@
       "rtl/ppmd_jtag_tap.sv",
       "rtl/ppmd_core.sv",
       "rtl/ppmd_chip.sv",
+      "tb/ppmd_sram_faults.sv",
       "tb/ppmd_model.sv",
       "tb/ppmd_tb.sv"
     ],

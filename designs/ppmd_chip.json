@@ -62,6 +62,7 @@
   "bench": {
     "top": "ppmd_tb",
     "files": [
+      "tb/ppmd_sram_faults.sv",
       "tb/ppmd_model.sv",
       "tb/ppmd_tb.sv"
     ],

@@ -31,6 +31,7 @@ reason = "the board load of 5 pF lies above the pads' own capacitance limits but
 # Macros
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/ppmd_sram_model.sv"]
 
 [[macro]]
 name = "hyp_partition"
@@ -152,3 +153,10 @@ input_pct = [0.0, 45.0]
 name = ["out_data*", "out_valid", "out_sof"]
 modes = ["shift", "capture", "bist"]
 output_pct = [0.0, 46.5]
+
+# Power and IR over the virus window, acquisition at the full event rate with
+# random arrival times, which the requirements name for IR
+[power]
+workload = "test=virus,seed=1"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"

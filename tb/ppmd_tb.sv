@@ -6,6 +6,7 @@ module ppmd_tb;
 
   import ppmd_pkg::*;
   import ppmd_model::*;
+  import ppmd_sram_faults::*;
 
   // Pads
   logic clk = 0;
@@ -19,6 +20,7 @@ module ppmd_tb;
   logic tms = 1;
   logic tdi = 0;
   logic trst_n = 0;
+  logic test_mode = 0;
   wire out_clk;
   wire out_valid;
   wire out_sof;
@@ -38,7 +40,7 @@ module ppmd_tb;
     .tms(tms),
     .tdi(tdi),
     .trst_n(trst_n),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(10'd0),
     .out_clk(out_clk),
@@ -57,9 +59,14 @@ module ppmd_tb;
   ppmd_ref model = new();
 
   // Clocks
+  // The core clock starts only once clock_held is low, so that a run can
+  // reset the core before its first edge.
+  bit clock_held = 0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     #0.37;
+    wait (!clock_held);
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -316,7 +323,9 @@ module ppmd_tb;
 
   always @(negedge rst_n) out_clk_rise = 0;
 
-  always @(posedge clk) begin
+  // Sample on the falling edge, because the simulator clears a register in
+  // reset only on the first rising edge after time 0
+  always @(negedge clk) begin
     if (!rst_n && (out_valid || out_sof)) mismatch("output link: not idle in reset");
   end
 
@@ -751,20 +760,13 @@ module ppmd_tb;
     if (model.losses == losses) mismatch("bench: the gap did not lose lock in the model");
   endtask
 
-  // Probe levels and faults
+  // Probe levels
   // Only scripts/bench_probes.sh builds the bench with tb/ppmd_tb_probes.sv,
   // whose probes sit inside the design and set these. The steps that use
   // them run with +probes, which fails when no probe is found.
   bit probes_wanted = 0;
   int root_gates_seen = 0;
   bit clk_en_level[4];
-  int srams_seen = 0;
-  string sram_path[32];
-  int sram_engine[32];
-  int fault_sram = -1;
-  int fault_address = 0;
-  int fault_bit = 0;
-  bit fault_value = 0;
 
   // Count the cycles in which a partition clock runs while it must be stopped
   bit watch_stopped_clocks = 0;
@@ -810,6 +812,7 @@ module ppmd_tb;
     random_state ^= 64'(seed) * 64'hD1B5_4A32_D192_ED03;
     if (random_state == 0) random_state = 1;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    if (test_name == "resets") reset_with_clock_stopped();
     reset_all();
     model.verbose = $test$plusargs("verbose");
     model.verbose_tracking = $test$plusargs("verbose_tracking");

@@ -1,27 +1,5 @@
 // Testbench probes in kit cells and SRAM models
 
-package ppmd_probe_paths;
-
-  int srams_seen = 0;
-
-  function automatic int find_text(string text, string key);
-    for (int i = 0; i + key.len() <= text.len(); i++)
-      if (text.substr(i, i + key.len() - 1) == key) return i;
-    return -1;
-  endfunction
-
-  // Take the partition number from an instance path, or give the fallback outside a partition
-  function automatic int partition_of(string path, int fallback);
-    int at;
-    at = find_text(path, "g_partition");
-    if (at < 0) return fallback;
-    for (int j = at + 11; j < path.len(); j++)
-      if (path[j] >= "0" && path[j] <= "9") return path[j] - "0";
-    return fallback;
-  endfunction
-
-endpackage
-
 // Enable of a partition's root clock gate
 // The partition wires its clk_en port straight to the gate, so this is the
 // port's level. The probe sits in the kit cell because some builds of the
@@ -31,7 +9,7 @@ module ppmd_gate_probe (
   input logic enable
 );
 
-  import ppmd_probe_paths::*;
+  import ppmd_sram_faults::*;
 
   int partition = -1;
   string path;
@@ -50,28 +28,39 @@ module ppmd_gate_probe (
 
 endmodule
 
-// Stuck cell in the kit's SRAM model
-// The cell is forced back on every falling edge, so a write to it is lost
-// and every later read returns the stuck value.
+// Faults in the kit's SRAM model
+// The probe applies the faults of tb/ppmd_sram_faults.sv to the kit's own
+// model, so that the BIST steps also run on it. A stuck cell is forced back
+// on every falling edge, so a write to it is lost and every later read
+// returns the stuck value. A coupling write is seen on the rising edge,
+// before the array changes, and sets the victim on the falling edge.
 module ppmd_cell_fault (
-  input logic clock
+  input logic        clock,
+  input logic        enable,
+  input logic        write,
+  input logic [7:0]  address,
+  input logic [31:0] data,
+  input logic [31:0] mask
 );
 
-  import ppmd_probe_paths::*;
+  import ppmd_sram_faults::*;
 
   int index;
+  bit victim_pending = 0;
 
-  initial begin
-    index = srams_seen;
-    srams_seen++;
-    ppmd_tb.sram_path[index] = $sformatf("%m");
-    ppmd_tb.sram_engine[index] = partition_of(ppmd_tb.sram_path[index], 4);
-    ppmd_tb.srams_seen = srams_seen;
+  initial index = enlist($sformatf("%m"));
+
+  always @(posedge clock) begin
+    if (fault_sram == index && fault_kind == FAULT_COUPLING && enable && write && int'(address) == fault_address &&
+        mask[fault_bit] && !data[fault_bit] && SRAM_1P_behavioral_bm_bist.memory[fault_address][fault_bit])
+      victim_pending = 1;
   end
 
   always @(negedge clock) begin
-    if (ppmd_tb.fault_sram == index)
-      SRAM_1P_behavioral_bm_bist.memory[ppmd_tb.fault_address][ppmd_tb.fault_bit] = ppmd_tb.fault_value;
+    if (fault_sram == index && fault_kind == FAULT_STUCK)
+      SRAM_1P_behavioral_bm_bist.memory[fault_address][fault_bit] = fault_value;
+    if (victim_pending) SRAM_1P_behavioral_bm_bist.memory[fault_victim][fault_bit] = 1'b1;
+    victim_pending = 0;
   end
 
 endmodule
@@ -82,5 +71,10 @@ bind sg13g2_slgcp_1 ppmd_gate_probe u_bench_probe (
 );
 
 bind SRAM_1P_behavioral_bm_bist ppmd_cell_fault u_bench_fault (
-  .clock(CLK_MUX)
+  .clock(CLK_MUX),
+  .enable(MEN_MUX),
+  .write(WEN_MUX),
+  .address(ADDR_MUX),
+  .data(DIN_MUX),
+  .mask(BM_MUX)
 );

@@ -210,6 +210,25 @@
     for (int i = 0; i < dwell_size; i++) send_delta(i < 10 ? 24'(random32()) : 24'd0, 7'd0);
     wait_pause();
     wait_outputs(100);
+
+    // Pile 8,201 events into one bin and then 100 into another, with W = 6. Bit 13 of the first
+    // bin and of the window sums switches, and a window sum that kept part of the first bin after
+    // it left the window would make the second pile the peak. The link sends a word every 60 ns,
+    // slower than the lanes take events, so that the FIFO cannot fill.
+    write_register(REG_WINDOW, 6);
+    write_register(REG_DWELL_EVENTS, 8310);
+    dwell_size = 8310;
+    $display("%0t ns: dwell of two piles starts", $realtime);
+    for (int i = 0; i < dwell_size; i++) begin
+      bit [23:0] delta;
+      delta = (i < 10 || i == 8210) ? 24'(random32()) : 24'd0;
+      tag_time += delta;
+      push_word({8'd0, delta});
+      push_idle(4);
+    end
+    link_flush();
+    wait_pause();
+    wait_outputs(100);
     $display("model: %0d same-bin pairs", model.same_bin_events);
     if (model.same_bin_events < 100) mismatch("bench: too few same-bin events");
   endtask
@@ -596,27 +615,40 @@
     wait_outputs(50);
   endtask
 
-  // One stuck cell in one SRAM, which the engine that tests it must report
+  // One faulty SRAM, which the engine that tests it must report
   // The other engines pass, so the result at the TAP and in status word 7 is
-  // that engine's own.
-  task automatic bist_with_stuck_cell(int engine, bit value);
+  // that engine's own. A coupling fault has its victim above the aggressor,
+  // so only the last March element, which reads 0 upwards, can see it.
+  task automatic bist_with_fault(int engine, fault_kind_t kind, bit value);
     int candidates[$];
-    for (int i = 0; i < srams_seen; i++)
+    int sram;
+    int address;
+    int cell_bit;
+    int victim;
+    for (int i = 0; i < srams; i++)
       if (sram_engine[i] == engine) candidates.push_back(i);
     if (candidates.size() == 0) begin
       mismatch($sformatf("bench: no SRAM model found for BIST engine %0d", engine));
       return;
     end
-    fault_address = random_below(256);
-    fault_bit = random_below(32);
-    fault_value = value;
-    fault_sram = candidates[random_below(candidates.size())];
-    $display("%0t ns: BIST with bit %0d of word %0d stuck at %0d in %s", $realtime, fault_bit,
-             fault_address, value, sram_path[fault_sram]);
+    sram = candidates[random_below(candidates.size())];
+    cell_bit = random_below(32);
+    if (kind == FAULT_COUPLING) begin
+      address = random_below(255);
+      victim = address + 1 + random_below(255 - address);
+      arm_coupling(sram, address, victim, cell_bit);
+      $display("%0t ns: BIST with bit %0d of word %0d set by a falling bit %0d of word %0d in %s", $realtime, cell_bit,
+               victim, cell_bit, address, sram_path[sram]);
+    end else begin
+      address = random_below(256);
+      arm_stuck(sram, address, cell_bit, value);
+      $display("%0t ns: BIST with bit %0d of word %0d stuck at %0d in %s", $realtime, cell_bit, address, value,
+               sram_path[sram]);
+    end
     request_bist(0);
     void'(model.bist_request(0, 1));
     wait_bist(1);
-    fault_sram = -1;
+    disarm();
     request_status();
     wait_outputs(20);
   endtask
@@ -631,18 +663,19 @@
     void'(model.bist_request(0));
     wait_bist(0);
 
+    // Every engine alone, with a cell stuck at each value and a coupled pair
+    if (srams != 20) mismatch($sformatf("bench: %0d SRAM models with faults found", srams));
+    for (int engine = 0; engine <= 4; engine++) begin
+      bist_with_fault(engine, FAULT_STUCK, 0);
+      bist_with_fault(engine, FAULT_STUCK, 1);
+      bist_with_fault(engine, FAULT_COUPLING, 1);
+    end
+
+    // An injected failure, followed later by a run without it (TAP reset below), which must not
+    // keep the injection
     request_bist(1);
     void'(model.bist_request(1));
     wait_bist(1);
-
-    // Every engine alone, each polarity
-    if (probes_wanted) begin
-      if (srams_seen != 20) mismatch($sformatf("bench: %0d SRAM models found", srams_seen));
-      for (int engine = 0; engine <= 4; engine++) begin
-        bist_with_stuck_cell(engine, 0);
-        bist_with_stuck_cell(engine, 1);
-      end
-    end
 
     // Pause states, BYPASS and an unused code
     tap_shift_ir_paused(IR_IDCODE, captured);
@@ -704,12 +737,66 @@
     wait_outputs(50);
   endtask
 
+  // Reset under test_mode before the core clock has started
+  // The bypass must clear every register without a clock edge, as a tester
+  // does before scan. A register that keeps its start value (all ones in the
+  // simulator's start of ones) can then send a frame, which no reset allows.
+  task automatic reset_with_clock_stopped();
+    clock_held = 1;
+    test_mode = 1;
+    $display("%0t ns: reset under test_mode with the clock stopped", $realtime);
+    #0.1 rst_n = 1;
+    #0.1 rst_n = 0;
+    #0.1 rst_n = 1;
+    #1 clock_held = 0;
+    for (int cycle = 0; cycle < 200; cycle++) begin
+      @(negedge clk);
+      if (cycle == 10) test_mode = 0;
+      if (out_valid !== 1'b0) begin
+        mismatch($sformatf("output link: a frame %0d cycles after a reset with the clock stopped", cycle));
+        break;
+      end
+    end
+  endtask
+
+  // Core reset with test_mode high
+  // The bypass passes rst_n straight to every register, the partitions' too.
+  // Under test the output link forwards clk itself, so the monitor is off
+  // until test_mode is low again.
+  task automatic core_reset_in_test_mode();
+    $display("%0t ns: core reset under test_mode", $realtime);
+    monitor_on = 0;
+    @(negedge clk);
+    test_mode = 1;
+    repeat (2) @(negedge clk);
+    rst_n = 0;
+    repeat (8) @(negedge clk);
+    if (out_valid !== 1'b0 || out_sof !== 1'b0) mismatch("output link not idle in reset under test_mode");
+    model.core_reset();
+    rst_n = 1;
+
+    // Leave test_mode only once the synchronizers have released, so that
+    // the reset is not taken a second time
+    repeat (10) @(negedge clk);
+    test_mode = 0;
+    repeat (10) @(negedge clk);
+    out_clk_rise = 0;
+    monitor_on = 1;
+  endtask
+
   // Each reset alone in mid-traffic
   task automatic test_resets();
     bit [31:0] value;
     bit [4:0] status;
     bit unused;
 
+    // A core reset under test_mode ends a BIST run with an injected failure
+    // in every engine. A partition that kept its run would still be busy at
+    // the next request and then report the failure.
+    request_bist(1);
+    void'(model.bist_request(1));
+    #4000;
+    core_reset_in_test_mode();
     request_bist(0);
     void'(model.bist_request(0));
     wait_bist(0);
