@@ -61,11 +61,10 @@ assumes 5 pF of board load on every pad and input edges no slower than those
 of the kit's ``sg13g2_buf_4`` into that load. The output link and
 ``out_clk`` use 16 mA output pads, and ``tdo`` and ``scan_out`` use 4 mA pads.
 
-The kit's I/O library has no bond-pad cell, and the delivered GDS holds no
-bond pads and no seal ring. Each signal port is a TopMetal2 stub that reaches
-10 um past its pad's pin strip towards the die edge. You must add the bond
-pads there, and the seal ring, in the 140 um between the pad row and the die
-edge before the die is released.
+The top's merged GDS holds a bond pad in front of every pad and the seal
+ring round the die. Both are drawn by the GDS merge (``scripts/merge_gds.py``
+with ``scripts/bond_pads.py`` and ``scripts/seal_ring.py``), as described
+under `Pads`_ below.
 
 Pads
 ----
@@ -617,6 +616,254 @@ was generated from the routed DEF by ``scripts/bond_pads.py``::
      - 24
      - 94.00
      - 2668.00
+
+Hand-off views
+--------------
+
+``make handoff-hyp_partition`` copies the partition's views from its final
+layout into ``build/handoff/hyp_partition``, and ``make handoff-ppmd_chip``
+does the same for the top into ``build/handoff/ppmd_chip``. The top's target
+hands off the partition first, because the top's views read the partition's.
+Take the views from these folders, not from the build folders behind them.
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, and the modes ``func``, ``shift``, ``capture`` and
+``bist``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Partition
+     - Top
+   * - GDS
+     - ``LEVEL.gds``
+     - merge of the final DEF with the kit's cells and SRAM, without density
+       fill
+     - merge of the final DEF with the partition's GDS, the kit's cells,
+       SRAM and pads, the seal ring and the bond pads, then filled inside the
+       seal ring
+   * - LEF
+     - ``LEVEL.lef``
+     - abstract of the final layout
+     - the die, with its pins at the pads
+   * - Liberty
+     - ``LEVEL_CORNER.lib``
+     - one per corner, functional mode, propagated clocks and that corner's
+       SPEF
+     - as the partition, with the partition read as its own views
+   * - Netlist
+     - ``LEVEL.v``
+     - final stage
+     - final stage
+   * - SPEF
+     - ``LEVEL_CORNER.spef``
+     - one per corner
+     - one per corner, the typical one being the nominal extraction
+   * - SDC
+     - ``LEVEL_MODE.sdc``
+     - one per mode, written by the timer on the final layout
+     - one per mode, written by the timer on the final layout
+
+The Liberty views hold the functional mode only. To time another mode, read
+the netlist and SPEF with that mode's SDC. The SDC files hold the
+constraints as the timer resolved them on the final layout, with propagated
+clocks.
+
+The kit's extraction rules hold one nominal model. Each SPEF is that
+extraction with its capacitance unit scaled for the corner (``*C_UNIT 1.12
+PF`` at the slow corner and ``*C_UNIT 0.88 PF`` at the fast one), so the
+reader you use must honour the unit line. The top's flow extracts no typical
+corner, so the top's typical SPEF is its nominal extraction, at the scale of
+1.0 that the partition's typical corner also uses. The top's typical Liberty
+view is likewise the only place where the top is timed with the typical
+libraries.
+
+Headers and manifest
+~~~~~~~~~~~~~~~~~~~~
+
+Every text view begins with three comment lines that name the view, the
+commit that it was built from, and the make target, stage and file that it
+was copied from, for example in the netlist::
+
+   // hand-off: hyp_partition netlist hyp_partition.v
+   // commit <commit> (clean tree)
+   // run: make final-hyp_partition, stage final, from build/hyp_partition/final.v
+
+``with uncommitted changes`` in place of ``clean tree`` means that the view
+does not match the commit alone. The GDS carries no header. ``manifest.json``
+in each folder lists every view with the same record and its sha256 and size,
+and with the sha256 of the uncommitted diff where there was one. The sha256
+is that of the handed-off file, header included. The make target ends with a
+check of the folder, which you can repeat on your copy:
+
+.. code-block:: sh
+
+   python3 scripts/handoff.py check build/handoff/ppmd_chip
+
+The check fails when a listed view is missing, no longer matches its sha256
+or has lost its header, and when the folder holds a file that the manifest
+does not list. ``make handoff-tests`` shows it failing on each of these
+faults with small views.
+
+Partition pins and budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port but ``clk``, ``rst_n`` and ``clk_en`` meets a register
+inside the partition, so each top-level path across the boundary runs
+between two registers in one period. The top (clock to output, the spine wire
+and its buffers) may take 55% of that period, and the partition takes the
+rest. The partition's sign-off configuration holds these budgets in every
+mode, with the delays counted from the clock pin of the register nearest the
+mean clock arrival, which only the routed tree can name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Constraint
+     - At 6.45 ns (40 ns in ``shift``)
+   * - ``clk_en``, ``evt_valid``, ``evt_delta``, ``evt_flags``,
+       ``evt_last``, ``evt_corrupt``, ``evt_restart``, ``cfg_*``,
+       ``bist_start``, ``bist_inject``, ``scan_en``, ``scan_in``
+     - in
+     - input delay 0 to 55% of the period
+     - 0 to 3.55 ns (22.0 ns)
+   * - ``evt_ready``, ``scr_*``, ``bist_done``, ``bist_fail``, ``scan_out``
+     - out
+     - output delay 0 to 55% of the period
+     - 0 to 3.55 ns (22.0 ns)
+   * - ``rst_n``
+     - in
+     - 6.45 ns at most from the pin, no hold check
+     -
+   * - ``test_mode``
+     - in
+     - constant, 0 in ``func`` and ``bist``, 1 in ``shift`` and ``capture``
+     -
+
+Every input is driven by an ``sg13g2_buf_4`` and every output loaded with
+20 fF. The Liberty views are written without that drive, because the top
+adds its own drivers. ``clk_en`` is not registered inside. It reaches the
+root clock gate at ``clk`` and is timed there as a clock-gating check with
+0.1 ns of setup and 0.05 ns of hold margin, so drive it from a register on
+the ungated clock beside the partition's pins. In ``capture`` mode
+``scan_en`` is timed as an input, because it falls at speed just before the
+capture pulses.
+
+Partition clock latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each timing view of the partition is written from the final layout with
+propagated clocks and that corner's SPEF, so it carries the partition's
+tree, from the root gate at ``clk`` to its registers. The latency stands in
+the view as minimum and maximum clock tree path arcs on ``clk``, which
+depend on the input slew. The top's clock tree is balanced against these
+arcs, and yours must be too. Put no latency of your own on the partition's
+clock pin, because the view already holds it. You can read the arcs at a
+given input slew (in ns) with:
+
+.. code-block:: sh
+
+   python3 scripts/handoff.py latency build/handoff/hyp_partition/hyp_partition_*.lib --slew 0.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner
+     - Measured
+     - Budget
+     - Record
+   * - Clock latency of the partition
+     - 1.60 ns
+     - 2.9 ns of the 5.9 ns insertion limit
+     - ``runs/hyp_partition_signoff.rst``
+   * - Clock skew of the partition
+     - 0.116 ns
+     - 0.4 ns of the 0.7 ns skew limit
+     - ``runs/hyp_partition_signoff.rst``
+
+A further 0.05 ns of the skew limit covers the difference between the
+latency in the view and its extracted value in flat timing. The split is
+derived under Clock tree in the design plan.
+
+Supplies and IR drop
+~~~~~~~~~~~~~~~~~~~~
+
+The static drop limit is 2% per rail at 1.25 times the power of the virus
+workload. The drops of the two levels add, so each level gets 1% (12.0 mV),
+which is 0.8% of 1.2 V at the workload's own power (``ir_drop_pct`` in
+``signoff/hyp_partition.limits.toml`` and ``signoff/ppmd_chip.limits.toml``).
+The sum of both levels is checked once on the flat layout against the full
+2% (24.0 mV). The figures below are those of ``runs/ir.rst``, scaled to 1.25
+times the workload's power, and the top's are those after its grid repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Supply pins
+     - Share at 1.25 times
+     - VDD
+     - VSS
+   * - ``hyp_partition``
+     - ``VDD`` and ``VSS``, the partition's vertical TopMetal1 straps
+     - 1% (12.0 mV)
+     - 0.361 mV
+     - 0.349 mV
+   * - ``ppmd_chip``
+     - six ``VDD`` and six ``VSS`` core pads, into the core ring
+     - 1% (12.0 mV)
+     - 6.60 mV
+     - 4.08 mV
+   * - Flat sum
+     -
+     - 2% (24.0 mV)
+     - 6.96 mV
+     - 4.43 mV
+
+The partition's figure holds only when its TopMetal1 pins are fed where the
+top's horizontal TopMetal2 straps cross them, at the top's 50 um strap pitch.
+Its analysis takes its sources at those crossings (399 ``VDD`` and
+418 ``VSS`` points in ``signoff/hyp_partition.toml``). If you place the
+partition under another grid, feed every pin at that pitch or closer and run
+its IR check again with the new crossings. The repaired top was not run
+through DRC, LVS or the whole sign-off.
+
+Figures that are estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's SRAM has Liberty views at the slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V, -55 C) corners. The fast view stands in for
+the fast corner at -40 C, because the kit has no closer one. Each view gives
+the SRAM's power as fixed energies per clock and per pin toggle, without
+slew or load tables, and one leakage figure. The IR analysis sees the SRAM
+only through the supply pins of its abstract. The SRAM power and the IR
+drop were measured at the typical corner alone. Treat these figures as
+estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Record
+     - Basis
+   * - SRAM power and the core current at full load, under `Supplies and
+       pads`_
+     - ``runs/power.rst``
+     - the SRAM's typical view only
+   * - Static IR drop of each level and the flat sum, above
+     - ``runs/ir.rst``
+     - typical corner only, with no drop computed inside the SRAMs
+   * - Hold at the SRAM inputs at the fast corner (+0.091 ns)
+     - ``runs/hyp_partition_signoff.rst``
+     - the SRAM's view at -55 C
+
+The IR figures also rest on the average activity of the whole ``workload``
+run, which ``runs/power_virus.rst`` finds below the power of the virus
+window. The top's analysis draws each partition copy's current at one node,
+at the power of the partition's run (23.81 mW).
 
 Clocks and resets
 -----------------
