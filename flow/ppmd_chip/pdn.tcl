@@ -259,8 +259,9 @@ proc top_vias_near {x1 y1 x2 y2 gap} {
 }
 
 # Split intervals into straps of at most 26 um, 5 um apart
-# A wider top-metal strap needs slits (Slt.c, 30 um), which the kit's deck
-# found on five of the first links.
+# A wider TopMetal2 strap needs slits (Slt.c.TM2, 30 um), which the kit's
+# deck found on five of the first links. The TopMetal1 links stay whole,
+# because their pieces came out 0.9 um from the VSS ring's own shapes.
 proc split_wide {pieces} {
   set widest [ord::microns_to_dbu 26.0]
   set gap [ord::microns_to_dbu 5.0]
@@ -363,7 +364,11 @@ foreach {master net_name pin_name other_name} {
     set swire [odb::dbSWire_create $net ROUTED]
     set straps 0
     set vias 0
-    foreach piece [split_wide [cut_intervals $low $high $cuts]] {
+    set pieces [cut_intervals $low $high $cuts]
+    if {$link_layer eq "TopMetal2"} {
+      set pieces [split_wide $pieces]
+    }
+    foreach piece $pieces {
       lassign $piece piece_low piece_high
       if {$piece_high - $piece_low < [ord::microns_to_dbu 5.0]} {
         continue
