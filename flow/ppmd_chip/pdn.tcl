@@ -364,6 +364,25 @@ foreach {master net_name pin_name other_name} {
     set swire [odb::dbSWire_create $net ROUTED]
     set straps 0
     set vias 0
+    # On TopMetal2, also step 5 um clear of the net's own pad connections,
+    # so that no link and connection merge into a shape over 30 um wide
+    if {$link_layer eq "TopMetal2"} {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ne $link_layer || [$box getWireShapeType] eq "RING"} {
+            continue
+          }
+          if {[$box xMin] >= $x2 || [$box xMax] <= $x1 || [$box yMin] >= $y2 || [$box yMax] <= $y1} {
+            continue
+          }
+          if {$across_y} {
+            lappend cuts [list [expr {[$box xMin] - $link_clearance}] [expr {[$box xMax] + $link_clearance}]]
+          } else {
+            lappend cuts [list [expr {[$box yMin] - $link_clearance}] [expr {[$box yMax] + $link_clearance}]]
+          }
+        }
+      }
+    }
     set pieces [cut_intervals $low $high $cuts]
     if {$link_layer eq "TopMetal2"} {
       set pieces [split_wide $pieces]
