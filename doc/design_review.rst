@@ -100,7 +100,8 @@ check has passed, and the run that passed it is then named in its place.
        The data path keeps enough delay for the receiver's 0.0 ns hold. No
        multicycle path is used.
      - sign-off slack on ``out_*`` in every mode and corner, ``frames``
-     - open until the top's whole sign-off (see ``signoff/pending``)
+     - passed, slack on ``out_*`` in every mode and corner in the top's
+       whole sign-off (``runs/ppmd_chip_final_signoff.rst``), ``frames``
    * - R7
      - medium
      - At the full event rate each dwell-end pause leaves about 200 events
@@ -136,7 +137,9 @@ check has passed, and the run that passed it is then named in its place.
        and one flat check of both levels is binding.
      - partition IR drop with sources at the TopMetal2 crossings, flat drop
        check of both levels
-     - partly: partition sources at the crossings are set, the flat check is not run
+     - passed, the partition's ``ir`` check with sources at the crossings
+       and ``make ir-flat`` under the virus window
+       (``runs/ppmd_chip_final_signoff.rst``)
    * - R10
      - medium
      - With the size figure at 50,000 cells, the size check (which allows
@@ -145,7 +148,8 @@ check has passed, and the run that passed it is then named in its place.
      - The figure is 33,334 at each level, so the check stops at twice the
        planned size.
      - sign-off size check at each level
-     - passed at the partition, open at the top until its whole sign-off
+     - passed at both levels in their whole sign-off runs
+       (``runs/ppmd_chip_final_signoff.rst``)
    * - S1
      - high
      - A scorer parameter written while the partitions' clocks were stopped

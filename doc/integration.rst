@@ -32,7 +32,7 @@ Supplies and pads
 Every core supply pad must be connected, because the grid is sized for the
 current to enter at all six. The power was measured on the routed netlists
 at the typical corner (1.20 V, 25 C) with the testbench's own workloads
-(``runs/power.rst``):
+(``runs/power.rst``, final layouts):
 
 .. list-table::
    :header-rows: 1
@@ -41,20 +41,18 @@ at the typical corner (1.20 V, 25 C) with the testbench's own workloads
      - Standard cells
      - SRAMs
      - Pad cells
-   * - Full load (``workload``, the power virus)
-     - 90.2 mW
+   * - Full load (``workload``)
+     - 81.5 mW
      - 37.0 mW
-     - 8.1 mW
+     - 8.3 mW
    * - Tracking with the partitions stopped (``idle``)
-     - 20.2 mW
+     - 11.7 mW
      - 1.1 mW
-     - 7.1 mW
+     - 7.2 mW
 
-At full load the core draws about 106 mA at 1.2 V. The idle figure is 22.4%
-of full load and misses the 15% target. It was measured before the top's
-idle registers were gated, and that change is estimated to bring idle to
-13.7 to 14.7% of full load (``runs/ppmd_chip_idle_power.rst``). The estimate
-has not yet been confirmed on a layout.
+Idle cell power is 14.4% of full load at both the typical and the slow
+corner, against the 15% target. Over the virus window (the full event rate)
+the chip draws 177.7 mW at the typical corner, about 148 mA at 1.2 V.
 
 The die is 3,265.92 um square with 80 pads at a 90 um pitch. Pad timing
 assumes 5 pF of board load on every pad and input edges no slower than those
@@ -1073,25 +1071,17 @@ not by scan.
 Not yet verified
 ----------------
 
-The testbench passes every run at its listed seed on the frozen RTL, and
-the partition passes every check of its sign-off run.
-The top's layouts were made from the RTL before the freeze. These are still
-open:
+Both levels give SIGNOFF PASS in their whole sign-off and release runs, and
+every project check passes (``runs/ppmd_chip_final_signoff.rst``). These
+remain outside those runs:
 
-- A layout of the top from the frozen RTL. The first attempt stopped at
-  global routing with congestion at the east end of the band.
-- The top's whole sign-off, including DRC, density and LVS. Its timing
-  group fails in the scan capture mode, because ``scan_en`` is not yet
-  repaired as an at-speed input, and on one hold path from the output link's
-  clock divider.
-- Static IR drop under the virus workload, at the top and on the flat
-  layout. The partition's own check passes, with its supplies taken as
-  ideal over its TopMetal1 pins.
-- The bond pads and the seal ring, which the GDS does not contain.
-- The idle power after the idle-power RTL change, which is an estimate until
-  the top is laid out again.
-- Scan capture and shift timing. The scan shift simulation has no delays.
-- The ``parameters`` run at seeds 11 and 17, which fails on a symbol value
-  after lock (``runs/ppmd_chip_restart_fix.rst``).
+- Only seed 1 of each testbench run is signed off. The ``parameters`` run
+  failed at seeds 11 and 17 (``runs/ppmd_chip_restart_fix.rst``).
+- Scan capture and shift timing are covered by the sign-off timing modes,
+  but the scan shift simulation has no delays.
+- Metastability itself is not simulated; the crossing check judges only the
+  structure of each synchronizer.
+- The reset bypass is a plain multiplexer, so ``test_mode`` must not change
+  while the chip is out of reset (``runs/ppmd_chip_reset_bypass.rst``).
 
 The status of each covering test is kept in the design review.

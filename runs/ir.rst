@@ -308,3 +308,67 @@ What was not checked
   offset for each copy.
 - Only static drop at the typical corner was analysed. Dynamic drop, current
   density and the slow corner's power were not.
+
+Final layouts under the virus window
+------------------------------------
+
+Both configurations now take power and IR over the virus run's window, the
+full event rate with random arrival times (``power_virus.rst``), where the
+figures above took the whole ``workload`` run. The layouts are those of the
+whole sign-off (``ppmd_chip_final_signoff.rst``, commit 1e3d6cd). The maps
+above are the "before" state at the workload's power and were not redrawn at
+the virus power, because the layouts before the repair were not rebuilt.
+
+.. code-block:: text
+
+   hyp_partition  drop/VDD  0.028083 % (at most 0.8), 0.337 mV at clkbuf_leaf_11__1209_ (146.16, 498.452)
+   hyp_partition  drop/VSS  0.026083 % (at most 0.8), 0.313 mV at clkbuf_leaf_110__1209_ (175.564, 169.723)
+   ppmd_chip      drop/VDD  0.65008 % (at most 0.8), 7.8 mV at u_core.g_partition[3].u_partition (2247.44, 899.894)
+   ppmd_chip      drop/VSS  0.44367 % (at most 0.8), 5.32 mV at u_core.g_partition[2].u_partition (1009.36, 899.894)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and rail
+     - At the virus power
+     - At 1.25 times
+     - Share used (1%)
+   * - Partition, VDD
+     - 0.337 mV
+     - 0.42 mV (0.035%)
+     - 4%
+   * - Partition, VSS
+     - 0.313 mV
+     - 0.39 mV (0.033%)
+     - 3%
+   * - Top, VDD
+     - 7.80 mV
+     - 9.75 mV (0.81%)
+     - 81%
+   * - Top, VSS
+     - 5.32 mV
+     - 6.65 mV (0.55%)
+     - 55%
+   * - Flat sum, VDD
+     - 8.14 mV at partition 3
+     - 10.17 mV (0.85%)
+     - 42% of 2%
+   * - Flat sum, VSS
+     - 5.64 mV at partition 2
+     - 7.05 mV (0.59%)
+     - 29% of 2%
+
+The top's VDD now uses 81% of its share at 1.25 times the virus power, and
+its worst point has moved from partition 1 to partition 3, the lower east
+copy. The west VSS pad lost its TopMetal2 link, since the pieces left beside
+its pad connection were under 5 um, and VSS is worst at the lower west copy.
+No further repair was made, because every figure is inside its limit.
+
+The partition (0 to 0.4 mV), the top (0 to 10 mV) and the flat sum (0 to
+10 mV), VDD left and VSS right:
+
+.. image:: hyp_partition_ir_final.png
+
+.. image:: ppmd_chip_ir_final.png
+
+.. image:: ppmd_chip_ir_flat_final.png

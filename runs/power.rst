@@ -238,3 +238,51 @@ run while tracking: the tracking loop (270 clock pins at full rate), the BIST
 controller (73) and the spine head (72). The next step is to gate the BIST
 controller and the spine head while tracking and the tracking loop's symbol
 statistics between photons, which needs an RTL change after the freeze.
+
+Final layouts
+-------------
+
+The reset bypass of commit 612c0d7 had cost the top most of its inferred
+clock gates, and idle rose to 28.6% (``ppmd_chip_reset_bypass.rst``). With the
+gates restored, ``make power-ppmd_chip`` on the layouts of the whole sign-off
+(``ppmd_chip_final_signoff.rst``, commit 1e3d6cd) gives, in mW:
+
+.. code-block:: text
+
+   typ_1p20V_25C workload, top from final (mW)
+     level         sequential  combinational     clock     cells     SRAM     pads  activity
+     top                3.486          0.286     7.061    10.833    1.180    8.270   100.00%
+     partition_0        6.473          2.325     8.846    17.645    8.967    0.000   100.00%
+     chip              29.407          9.686    42.445    81.539   37.048    8.270   100.00%
+   typ_1p20V_25C idle, top from final (mW)
+     top                3.495          0.513     7.109    11.116    1.068    7.155   100.00%
+     partition_0        0.016          0.003     0.128     0.147    0.000    0.000   100.00%
+     chip               3.560          0.524     7.620    11.705    1.069    7.155   100.00%
+   PASS  idle cell power is 14.4% of full load at typ_1p20V_25C, limit 15%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Full load cells (mW)
+     - Idle cells (mW)
+     - Ratio
+     - SRAM, full and idle (mW)
+     - Pads, full and idle (mW)
+   * - typ_1p20V_25C
+     - 81.539
+     - 11.705
+     - 14.4%
+     - 37.05, 1.07
+     - 8.27, 7.16
+   * - slow_1p08V_125C
+     - 66.001
+     - 9.498
+     - 14.4%
+     - 31.01, 0.99
+     - 6.75, 5.85
+
+Full load here is the ``workload`` run. Over the virus window the sign-off
+power check gives 177.7 mW for the whole chip at the typical corner (cells,
+SRAMs and pads), so the ratio against the virus is lower still. The margin to
+the limit is 0.6%, about 0.5 mW of idle power.

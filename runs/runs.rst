@@ -186,6 +186,50 @@ to global route, extraction after). Area counts cells, SRAMs and partitions.
      - 5,430,557
      - 88%
      - ``ppmd_chip_frozen_rtl.rst``, ``ppmd_chip_signoff.rst``
+   * - Clock gates lost (partition view read, instantiated bypass)
+     - about 26,100
+     - final
+     - +0.01
+     - 0
+     - +0.42
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - ``ppmd_chip_reset_bypass.rst`` (idle 28.6%)
+   * - Plain bypass, 120 um clock leaves, ECO margin (f23fb96)
+     - not recorded
+     - final
+     - -0.22
+     - -0.96
+     - +0.41
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - ``ppmd_chip_reset_bypass.rst`` (idle 15.3%)
+   * - Test-mode repair, antennas, 0.3 ns at global route (1aa48a7)
+     - not recorded
+     - final
+     - +0.11
+     - 0
+     - +0.40
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - ``ppmd_chip_reset_bypass.rst`` (idle 14.7%)
+   * - Release 1.0 (1e3d6cd)
+     - 22,813
+     - GDS, views, sign-off
+     - +0.088 (sign-off)
+     - 0
+     - +0.137 (sign-off)
+     - not recorded
+     - 0
+     - 617,195 cells
+     - 89.7% placed
+     - ``ppmd_chip_final_signoff.rst`` (idle 14.4%)
 
 Cells added by the layout flow
 ------------------------------
