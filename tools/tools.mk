@@ -36,14 +36,20 @@ equiv_command = THREADS=$(THREADS) $(EQUIV_SCRIPT) --top $1 --netlist $2 --hints
 	--files "$5" --clocks "$6" --blackboxes "$7" --libs "$(EQUIV_LIBS)" \
 	--pad-libs "$(equiv_pad_libs_$1)" --golden-x $(equiv_golden_x_$1)
 
-# RTL lint with the team's rules; the kit's models are trusted, not judged
+# RTL lint with the team's rules
+# The kit's cell models stop the lint (the clock gate's ihp_latch primitive
+# gives SV-018) and its pad models have inout ports, which the rules refuse.
+# The cells that the RTL instantiates are therefore declared by their signal
+# pins in kit_cells.sv and read as black boxes. The SRAM is read from the
+# kit's own models, as trusted files.
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LINT = gatesyn lint --rules chip --threads $(THREADS) \
-	--ours $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-	--ours $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	--ours $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+	--ours tests/cases/lint/kit_cells.sv \
 	--ours $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	--ours $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+	--ours $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	--gate sg13g2_slgcp_1 \
+	--blackbox 'sg13g2_mux2_2 sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA sg13g2_IOPadTriOut4mA' \
+	--blackbox 'sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss'
 
 # synth_command(level, out, sdc, files, blackboxes, macro libs, macro lefs)
 synth_command = $(SYNTH) $(SYNTH_SCRIPT) threads $(THREADS) top $1 out $2 sdc $3 files "$4" \
