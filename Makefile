@@ -103,11 +103,20 @@ build/eq_%/proved: build/eq_%/inputs.sha
 $(addprefix equiv-,$(LEVELS)): equiv-%: build/eq_%/proved
 
 # Checks
+# Each level's lint reads its whole file list, so the chip's lint reads the
+# partition's RTL too. Both levels run, and the target fails at the end if
+# either lint failed. The logs stay in build/lint.
 lint:
-	@echo "lint: hyp_partition"
-	$(LINT) --top hyp_partition $(RTL_hyp_partition)
-	@echo "lint: ppmd_chip"
-	$(LINT) --top ppmd_chip $(RTL_ppmd_chip)
+	@mkdir -p build/lint
+	@failed=""; \
+	$(foreach level,$(LEVELS), \
+		echo "lint: $(level)"; \
+		$(LINT) --top $(level) $(RTL_$(level)) > build/lint/$(level).log 2>&1; \
+		status=$$?; \
+		cat build/lint/$(level).log; \
+		echo "lint: $(level) exit $$status"; \
+		[ $$status -eq 0 ] || failed="$$failed $(level)";) \
+	if [ -n "$$failed" ]; then echo "lint: failed at$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS)) $(addprefix build/eq_,$(LEVELS)) build/synth_trial
