@@ -421,9 +421,13 @@ window:
 - *p* = *p* - (*e* >>> KP), and
 - *r* = *r* - (*e* >>> KI),
 
-with arithmetic shifts. Each symbol is M data slots followed by G guard
-slots. During the first ``sync symbols`` symbol periods after lock, photons
-in the window are counted by slot position modulo M + G. The symbol boundary
+with arithmetic shifts. The loop takes W at the hand-over, together with
+the pulse centre, and keeps it until the next lock. A write to ``window``
+while tracking therefore takes effect from the next acquisition.
+
+Each symbol is M data slots followed by G guard slots. During the first
+``sync symbols`` symbol periods after lock, photons in the window are
+counted by slot position modulo M + G. The symbol boundary
 is then placed after the G consecutive positions (circularly) with the
 smallest count, and on a tie the lowest starting position wins. From then
 on, each symbol's value is the data slot with the most photons, the lowest
@@ -601,6 +605,8 @@ Requests that meet
      - Takes effect from the next dwell.
    * - Scorer parameter write during acquisition
      - Takes effect from the next dwell (see `Registers`_).
+   * - A ``window`` write while tracking
+     - Takes effect from the next acquisition (see `Tracking`_).
    * - Two accepts in one dwell
      - The higher LLR wins, then the lower index.
    * - BIST request while acquiring, verifying or tracking

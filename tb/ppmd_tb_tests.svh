@@ -522,6 +522,9 @@
     write_register(REG_K0, 30);
     write_register(REG_ACCEPT, 150);
     write_register(REG_REJECT, -300);
+    send_between_windows();
+    request_status();
+    wait_outputs(50);
     send_symbols(10, 8);
     cyclic_values = 0;
     write_register(REG_CONTROL, 32'h2);
@@ -580,6 +583,32 @@
     if (model.exhaustions == 0) mismatch("bench: the LLR did not reach the reject threshold");
     wait_pause();
     wait_outputs(50);
+  endtask
+
+  // Send one photon in an empty symbol period, halfway between the window held from the lock and
+  // the width just written. The loop must leave it out.
+  task automatic send_between_windows();
+    int new_window;
+    bit [31:0] target;
+    bit [31:0] phase;
+    bit [31:0] distance;
+    longint unsigned at_time;
+    longint magnitude;
+    if (model.arb_state != ARB_TRACKING) mismatch("bench: not tracking before the photon between windows");
+    new_window = model.effective_window(model.window_reg);
+    target = model.track_centre + 32'((model.track_window + new_window) << 23);
+
+    // Find the time in the fourth slot of the period where the phase reaches the target
+    at_time = symbol_start + 3 * SLOT_TICKS;
+    phase = model.track_phase + 32'((at_time - tag_time) * model.track_rate);
+    distance = target - phase;
+    at_time += distance / model.track_rate;
+    send_event_at(at_time, 7'h00);
+    symbol_start += symbol_slots * SLOT_TICKS;
+
+    magnitude = (model.track_error < 0) ? -longint'(model.track_error) : longint'(model.track_error);
+    if (magnitude < (longint'(model.track_window) << 24) || magnitude >= (longint'(new_window) << 24))
+      mismatch($sformatf("bench: the photon at phase error %0d is not between the two windows", model.track_error));
   endtask
 
   // Two packets with no gap: stop, then start
