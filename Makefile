@@ -201,6 +201,22 @@ scan-tests:
 four-state:
 	bash scripts/four_state.sh
 
+# Seed regression of every testbench run, outside CI
+# REGRESS_TESTS and REGRESS_SEEDS (such as 1-8,20) narrow it. REGRESS_RTL and
+# REGRESS_TB take a folder or a file list in place of rtl/ and tb/, such as
+# the patched copy of an ECO.
+REGRESS_JOBS ?= 4
+REGRESS_RTL ?= rtl
+REGRESS_TB ?= tb
+REGRESS_OUT ?= build/regress
+REGRESS_TESTS ?=
+REGRESS_SEEDS ?=
+
+.PHONY: regress
+regress:
+	python3 scripts/regress.py --rtl $(REGRESS_RTL) --tb $(REGRESS_TB) --out $(REGRESS_OUT) \
+		--jobs $(REGRESS_JOBS) --tests "$(REGRESS_TESTS)" --seeds "$(REGRESS_SEEDS)"
+
 # Full sign-off: every level from the netlist to GDS, the command at each
 # level (partition first), and the project's own checks. Every step runs,
 # and the target fails at the end if any of them failed.
