@@ -316,8 +316,8 @@ Both configurations now take power and IR over the virus run's window, the
 full event rate with random arrival times (``power_virus.rst``), where the
 figures above took the whole ``workload`` run. The layouts are those of the
 whole sign-off (``ppmd_chip_final_signoff.rst``, commit 1e3d6cd). The maps
-above are the "before" state at the workload's power and were not redrawn at
-the virus power, because the layouts before the repair were not rebuilt.
+above are the "before" state at the workload's power. The section after
+this one gives the layout before repair, rebuilt under the virus window.
 
 .. code-block:: text
 
@@ -372,3 +372,114 @@ The partition (0 to 0.4 mV), the top (0 to 10 mV) and the flat sum (0 to
 .. image:: ppmd_chip_ir_final.png
 
 .. image:: ppmd_chip_ir_flat_final.png
+
+Before and after repair under the virus window
+----------------------------------------------
+
+The "before" maps further up were drawn at the workload's power. To compare
+both grids under the virus window, the top was rebuilt as it stood before the
+grid repair: release 1.0 (commit b599112) with the top's grid script of
+commit 8a461aa, the last before the repair (79a0c7e), in a build folder of
+its own. Both layouts were built from committed files and run through the
+sign-off ``power`` and ``ir`` checks with the released partition's whole
+sign-off run (SIGNOFF PASS, 0.337 mV VDD, the same figures as release 1.0) in
+``build/signoff/hyp_partition`` of each folder, so that every copy counts with
+its run's 39.51 mW. The "after" layout is release 1.0 rebuilt in the same way,
+and its figures equal those of the release's own run.
+
+.. code-block:: sh
+
+   # the released partition and the top after repair
+   git worktree add --detach ../rel10 b599112
+   cd ../rel10
+   make final-ppmd_chip handoff-hyp_partition check-hyp_partition
+   signoff run signoff/hyp_partition.toml -j 4 --out build/signoff/hyp_partition
+   signoff run signoff/ppmd_chip.toml --only power,ir -j 4 --out build/signoff/ppmd_chip
+
+   # the top before repair, beside it
+   git worktree add --detach ../before_repair b599112
+   cd ../before_repair
+   git show 8a461aa:flow/ppmd_chip/pdn.tcl > flow/ppmd_chip/pdn.tcl
+   make final-ppmd_chip
+   cp ../rel10/build/hyp_partition/final.gds build/hyp_partition/
+   cp -a ../rel10/build/signoff/hyp_partition build/signoff/
+   signoff run signoff/ppmd_chip.toml --only power,ir -j 4 --out build/signoff/ppmd_chip
+
+   # flat sums, each against the released partition run
+   python3 scripts/ir_flat.py --top-def TOP/build/ppmd_chip/final.def \
+     --block-lef ../rel10/build/hyp_partition/hyp_partition.lef --top-run TOP/build/signoff/ppmd_chip \
+     --block-run ../rel10/build/signoff/hyp_partition --block-config signoff/hyp_partition.toml --flat-dir FLAT
+
+The maps were drawn with ``scripts/ir_map.py`` as above, at 10 um squares and
+on one scale of 0 to 12 mV for both layouts.
+
+.. code-block:: text
+
+   before  ppmd_chip  drop/VDD  0.91125 % (at most 0.8), 10.9 mV at u_core.g_partition[1].u_partition (2247.44, 2366.03)   FAIL
+   before  ppmd_chip  drop/VSS  0.56075 % (at most 0.8), 6.73 mV at u_core.g_partition[2].u_partition (1009.36, 899.894)
+   after   ppmd_chip  drop/VDD  0.65008 % (at most 0.8), 7.8 mV at u_core.g_partition[3].u_partition (2247.44, 899.894)
+   after   ppmd_chip  drop/VSS  0.44367 % (at most 0.8), 5.32 mV at u_core.g_partition[2].u_partition (1009.36, 899.894)
+   before  flat: 11.272 mV at u_core.g_partition\[1\].u_partition/clkbuf_leaf_11__1209_, x1.25 = 14.090 mV = 1.174% against 2%
+   after   flat:  8.138 mV at u_core.g_partition\[3\].u_partition/clkbuf_leaf_11__1209_, x1.25 = 10.172 mV = 0.848% against 2%
+
+At 1.25 times the virus power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and rail
+     - Before repair
+     - After repair
+     - Limit
+   * - Partition VDD (lane clock leaf ``clkbuf_leaf_11__1209_``)
+     - 0.42 mV (0.035%)
+     - same layout
+     - 12.0 mV (1%)
+   * - Partition VSS (``clkbuf_leaf_110__1209_``)
+     - 0.39 mV (0.033%)
+     - same layout
+     - 12.0 mV (1%)
+   * - Top VDD, worst copy
+     - 13.67 mV (1.139%) at ``g_partition[1]``, over its share
+     - 9.75 mV (0.813%) at ``g_partition[3]``
+     - 12.0 mV (1%)
+   * - Top VSS, worst copy
+     - 8.41 mV (0.701%) at ``g_partition[2]``
+     - 6.66 mV (0.555%) at ``g_partition[2]``
+     - 12.0 mV (1%)
+   * - Flat sum VDD
+     - 14.09 mV (1.174%) at ``g_partition[1]``
+     - 10.17 mV (0.848%) at ``g_partition[3]``
+     - 24.0 mV (2%)
+   * - Flat sum VSS
+     - 8.80 mV (0.734%) at ``g_partition[2]``
+     - 7.05 mV (0.587%) at ``g_partition[2]``
+     - 24.0 mV (2%)
+
+Under the virus window the grid before repair fails the top's own limit on
+VDD, both in the sign-off ``ir`` check (0.911% against 0.8%) and against its
+1% share at 1.25 times the power. The sum of both levels stays within 2%
+either way. The repair takes the worst top VDD drop from the upper copies,
+which the north pads fed only through the pad bus, to the lower east copy.
+
+The top before and after repair, then the flat sums before and after, each
+with VDD on the left and VSS on the right:
+
+.. image:: ppmd_chip_ir_virus_before.png
+
+.. image:: ppmd_chip_ir_virus_after.png
+
+.. image:: ppmd_chip_ir_flat_virus_before.png
+
+.. image:: ppmd_chip_ir_flat_virus_after.png
+
+Only the grid script differs between the two builds, but the grid changes
+the layout's starting point, so placement, the tree and repair differ too.
+Of 21,246 cells after repair (21,303 before, fill not counted), 12,958 have
+the same place and size in both, 8,215 stand elsewhere and 204 have another
+size, and 100 repair buffers of the "before" layout and 43 of the "after"
+layout have no counterpart. Total power is the same (177.66 and 177.65 mW),
+so these moves shift where current is drawn inside the band by little, and
+the drop at the partition copies, where it is worst, follows the grid. The
+flow's own figures after its ECO were +0.08 ns setup before and +0.13 ns
+after, with hold at +0.13 ns in both.
