@@ -407,6 +407,10 @@ The hand-over to tracking takes place inside the dwell-end pause. The
 tracking loop starts with the next event in the FIFO at the candidate's fold
 phase after the dwell's last event, its stepped rate, and a pulse centre of
 (peak bin + W/2) / 128 of a slot. The partition clocks stop after that.
+Both the centre and the loop's pulse window use the W with which the
+partitions scored the locking dwell. A write to ``window`` during that dwell
+is not forwarded at the dwell end that locks, so it takes effect from the
+next acquisition.
 
 Tracking
 --------
