@@ -3,7 +3,8 @@
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
-out=build/power
+out=${POWER_OUT:-build/power}
+top_build=${TOP_BUILD:-build/ppmd_chip}
 corners=${POWER_CORNERS:-typ_1p20V_25C slow_1p08V_125C}
 openroad=${OPENROAD:-openroad -exit -no_splash -threads 4}
 export THREADS=${THREADS:-4}
@@ -17,19 +18,19 @@ fail() {
 # Take the partition's final netlist and the top's latest stage
 top_stage=
 for stage in final route groute cts; do
-  if [ -f build/ppmd_chip/$stage.v ]; then
+  if [ -f $top_build/$stage.v ]; then
     top_stage=$stage
     break
   fi
 done
-[ -n "$top_stage" ] || fail "no netlist of ppmd_chip in build/ppmd_chip"
+[ -n "$top_stage" ] || fail "no netlist of ppmd_chip in $top_build"
 [ -f build/hyp_partition/final.v ] || fail "no final netlist of hyp_partition"
 echo "power: top from $top_stage, partition from final"
 
 # Copy the inputs first, because the layouts can change during the run
 rm -rf $out
 mkdir -p $out/inputs
-cp build/ppmd_chip/$top_stage.v $out/inputs/ppmd_chip.v
+cp $top_build/$top_stage.v $out/inputs/ppmd_chip.v
 cp build/hyp_partition/final.v $out/inputs/hyp_partition.v
 for corner in $corners; do
   partition_spef=build/hyp_partition/final_$corner.spef
@@ -37,8 +38,8 @@ for corner in $corners; do
   cp $partition_spef $out/inputs/hyp_partition_$corner.spef
 
   # The stage's own extraction is the nominal, typical one
-  top_spef=build/ppmd_chip/${top_stage}_$corner.spef
-  [ -f $top_spef ] || [ $corner != typ_1p20V_25C ] || top_spef=build/ppmd_chip/$top_stage.spef
+  top_spef=$top_build/${top_stage}_$corner.spef
+  [ -f $top_spef ] || [ $corner != typ_1p20V_25C ] || top_spef=$top_build/$top_stage.spef
   if [ -f $top_spef ]; then
     cp $top_spef $out/inputs/ppmd_chip_$corner.spef
   else

@@ -1,0 +1,8 @@
+# ECO 1 settings
+
+set eco_name eco1
+
+# Pad hold at the new registers to the release's sign-off hold slack at the
+# fast corner (+0.137 ns), with room for the final extraction
+set eco_hold_target 0.2
+set eco_hold_cell sg13g2_dlygate4sd3_1
