@@ -141,7 +141,7 @@ proc nearest_net {candidates point pin_of} {
     lassign $candidate name pin
     set inst [find_instance $name]
     set net [[$inst findITerm [$pin_of $pin]] getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [llength [$net getITerms]] > $::eco_max_fanout} {
       continue
     }
     lassign [instance_centre $inst] x y
@@ -257,6 +257,69 @@ dict for {name entry} $objects {
     dict set touched_nets [$net getName] $net
   }
 }
+
+# Buffer the released nets that the new loads take over the fanout limit
+# The ECO's loads go behind one buffer, with the nearest released loads that
+# it must take too. A whole-design repair of slew and fanout would change
+# nets far from the change.
+set ours [dict create]
+dict for {name entry} $objects {
+  dict set ours [[find_instance $name] getName] 1
+}
+set fanout_buffers 0
+foreach name [lsort [dict keys $touched_nets]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set new_loads {}
+  set old_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[dict exists $ours [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    } else {
+      lappend old_loads $iterm
+    }
+  }
+  set excess [expr {[llength $new_loads] + [llength $old_loads] - $eco_max_fanout}]
+  if {$excess <= 0 || [llength $new_loads] == 0} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $new_loads {
+    lassign [instance_centre [$iterm getInst]] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  set x [expr {$x / [llength $new_loads]}]
+  set y [expr {$y / [llength $new_loads]}]
+  set ranked {}
+  foreach iterm $old_loads {
+    lassign [instance_centre [$iterm getInst]] ix iy
+    lappend ranked [list [expr {abs($ix - $x) + abs($iy - $y)}] $iterm]
+  }
+  set taken [expr {max(0, $excess + 1 - [llength $new_loads])}]
+  set pins {}
+  foreach iterm [concat $new_loads [lmap item [lrange [lsort -real -index 0 $ranked] 0 [expr {$taken - 1}]] {lindex $item 1}]] {
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set cell [insert_buffer -buffer_cell $eco_fanout_cell -load_pins $pins \
+    -buffer_name ${eco_name}_fanout -net_name ${eco_name}_fanout_net]
+  dict set new_instances [$cell getName] 1
+  incr fanout_buffers
+  puts $log "added [$cell getName] $eco_fanout_cell on $name for [llength $new_loads] new and $taken released loads"
+  foreach iterm [$cell getITerms] {
+    set buffered [$iterm getNet]
+    if {$buffered ne "NULL" && ![$buffered isSpecial]} {
+      dict set touched_nets [$buffered getName] $buffered
+    }
+  }
+}
+puts "$eco_name: $fanout_buffers fanout buffers added"
 
 # Remove the gates that no longer drive anything, until none is left
 set removed 1
