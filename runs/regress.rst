@@ -271,3 +271,26 @@ What was not run
 - The probe runs (``+probes``) need the probe build of
   ``scripts/bench_probes.sh`` and are not part of this regression.
 - The kit's own SRAM model was not used, and no netlist was simulated.
+
+After the bench fixes
+---------------------
+
+The two failures had causes in the testbench, not in the design. The
+``parameters`` seeds came from the model's tracking window
+(``diagnosis_parameters.rst``) and ``resets`` at seed 38 from the way the
+bench matched a symbol frame to its lock (``diagnosis_resets.rst``). With both
+fixes the whole regression passes, on the released RTL and on the RTL of
+ECO 1 with its bench patch::
+
+   make regress
+   regress: 2176 runs, 2176 passed, 0 failed, 224 s of runs with 4 jobs, 383 s in all
+   make regress-eco1
+   regress: 2176 runs, 2176 passed, 0 failed, 225 s of runs with 4 jobs, 387 s in all
+
+The review of ECO 1 found a third disagreement that no run reaches. The
+model restarts its count of empty symbol periods when it places the symbol
+boundary, where the specification counts them from the hand-over with the
+sync periods included. The design follows the specification. A throwaway
+run of the review that stops and starts the chip while tracking, with every
+later photon on the edge of the window, fails on it at most seeds. The
+model is not yet fixed, and the case is not yet one of the runs.

@@ -422,6 +422,7 @@ module ppmd_tb;
   task automatic check_symbols(bit [31:0] words[$]);
     int count;
     int number;
+    int left;
     bit [7:0] symbols[$];
     count = words[0][15:0];
     number = words[0][31:16];
@@ -435,14 +436,22 @@ module ppmd_tb;
     if (count == model.effective_frame()) full_frames_seen++;
 
     // Skip what is left of an earlier lock when this frame starts a new one
+    // The model decides a symbol when its data slots end, before the design
+    // does, so an ended lock can leave model symbols that no frame carries. A
+    // frame with more symbols than that rest belongs to the next lock, and
+    // only a frame that fits is told apart by its first symbol.
     if (symbol_pointer < model.symbol_log.size() && model.symbol_episode[symbol_pointer] != symbol_episode &&
         symbol_episode >= 0)
       symbol_episode = -1;
     if (symbol_pointer < model.symbol_log.size() && symbol_episode >= 0 &&
-        model.symbol_log[symbol_pointer] != symbols[0] && model.symbol_episode[model.symbol_log.size() - 1] != symbol_episode) begin
-      while (symbol_pointer < model.symbol_log.size() && model.symbol_episode[symbol_pointer] == symbol_episode)
-        symbol_pointer++;
-      symbol_episode = -1;
+        model.symbol_episode[model.symbol_log.size() - 1] != symbol_episode) begin
+      left = 0;
+      while (symbol_pointer + left < model.symbol_log.size() && model.symbol_episode[symbol_pointer + left] == symbol_episode)
+        left++;
+      if (count > left || model.symbol_log[symbol_pointer] != symbols[0]) begin
+        symbol_pointer += left;
+        symbol_episode = -1;
+      end
     end
     if (symbol_episode < 0 && symbol_pointer < model.symbol_log.size()) begin
       symbol_episode = model.symbol_episode[symbol_pointer];
