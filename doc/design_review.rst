@@ -200,3 +200,41 @@ check has passed, and the run that passed it is then named in its place.
      - scan shift simulation through every chain, sign-off timing in the
        ``shift`` mode
      - passed, scan shift through all ten chains (``runs/scan_shift.rst``); shift timing open until the top's sign-off
+
+Review of ECO 1
+---------------
+
+The patch of ECO 1 (``eco/rtl.patch``), which gives the tracking loop the W
+that the locking dwell was scored with, changes what is seen at the ports.
+It was reviewed before its layout against the requirements and the interface
+specification, by one reviewer who had no part in it, who worked concrete
+cases through the patched RTL and reported only faults shown by a failing
+case. The reviewer found no fault in the patch.
+
+Fifteen cases were worked. Twelve were simulated on the patched RTL with a
+throwaway run that checks the loop's W at ten hand-overs against the model,
+against the value worked out by hand and against all four partitions'
+scorers: W written in idle, as 0 and above 16, in an acquiring dwell (three
+writes in one dwell), in a verifying dwell that does not lock, in the pause
+before the locking dwell, in the locking dwell, while tracking before a loss
+of lock, while tracking before a stop and start, in acquisition before a stop
+and start, before ``rst_n``, and before a BIST run. Three were traced by hand
+in the RTL: a restart while the parameters are sent (cannot happen), W in the
+same packet as a start, and a dwell end that exhausts the seeds. The same run
+on the released RTL fails at the locking dwell, as expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Kind
+     - Test that covers it
+   * - W written in the locking dwell reaches the tracking loop (the fault
+       that ECO 1 fixes)
+     - fault of release 1.0
+     - ``parameters`` with ``eco/tb.patch``, which fails on the released RTL at
+       seeds 1 to 32 and passes on the patched RTL
+   * - The reference model restarts its count of empty symbol periods at the
+       symbol boundary, where the specification counts from the hand-over
+     - fault of the model, outside the patch
+     - none yet; listed in ``signoff/pending`` as ``model_loss_count``
