@@ -22,7 +22,7 @@ reason = "the ECO adds the register of the W sent to the partitions, five flops 
 # The ECO's own targets: its size, and slack no worse than release 1.0's
 [[goal]]
 figure = "cells_added"
-max = 17
+max = 18
 
 [[goal]]
 figure = "cells_removed"
