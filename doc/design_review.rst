@@ -237,4 +237,5 @@ on the released RTL fails at the locking dwell, as expected.
    * - The reference model restarts its count of empty symbol periods at the
        symbol boundary, where the specification counts from the hand-over
      - fault of the model, outside the patch
-     - none yet; listed in ``signoff/pending`` as ``model_loss_count``
+     - ``idle``, which now ends with a lock whose empty periods span the end
+       of the sync periods (``runs/diagnosis_loss_count.rst``)

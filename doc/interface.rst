@@ -443,6 +443,11 @@ without a photon in the window, counted from the hand-over with the sync
 periods included, or when a time-break marker is read while
 tracking. Acquisition then restarts as after a start, with seeds 0 to 63.
 
+Until the boundary is placed, the periods of this count follow the slot
+count from the hand-over. The slots between the last sync period and the
+first symbol are not counted as a period, but a photon in the window there
+starts the count again.
+
 Output link
 -----------
 

@@ -118,7 +118,7 @@ package ppmd_model;
     bit tracked_since_reset;
     int boundary;
     longint first_symbol_slot;
-    longint last_photon_period;
+    longint empty_from;
     int symbol_slot_count[64][16];
     longint symbols_decided;
     longint next_symbol;
@@ -638,7 +638,7 @@ package ppmd_model;
       foreach (sync_count[i]) sync_count[i] = 0;
       boundary_known = 0;
       boundary = 0;
-      last_photon_period = 0;
+      empty_from = 0;
       foreach (symbol_slot_count[i, j]) symbol_slot_count[i][j] = 0;
       symbols_decided = 0;
       next_symbol = 0;
@@ -677,13 +677,13 @@ package ppmd_model;
       if (arb_state != ARB_TRACKING) return;
 
       // The event that shows the empty periods is the last one of tracking
-      if ((current_period(slot) - last_photon_period - 1) >= longint'(tracking_reg[31:24])) begin
+      if (periods_ended(slot) - empty_from >= longint'(tracking_reg[31:24])) begin
         lose_lock();
         return;
       end
 
       if (photon) begin
-        last_photon_period = current_period(slot);
+        empty_from = periods_ended(slot) + (in_partial_period(slot) ? 0 : 1);
         if (!boundary_known) begin
           if (slot < longint'(tracking_reg[23:16]) * period) sync_count[slot % period]++;
         end else if (slot >= first_symbol_slot) begin
@@ -699,10 +699,19 @@ package ppmd_model;
       end
     endfunction
 
-    function longint current_period(longint at_slot);
-      if (!boundary_known) return at_slot / symbol_period();
-      if (at_slot < first_symbol_slot) return -1;
-      return (at_slot - first_symbol_slot) / symbol_period();
+    // Whole symbol periods ended by a slot, counted from the hand-over with the sync periods
+    // included. The slots between the last sync period and the first symbol are not a period.
+    function longint periods_ended(longint at_slot);
+      longint sync_slots;
+      sync_slots = longint'(tracking_reg[23:16]) * symbol_period();
+      if (!boundary_known || at_slot < sync_slots) return at_slot / symbol_period();
+      if (at_slot < first_symbol_slot) return tracking_reg[23:16];
+      return longint'(tracking_reg[23:16]) + (at_slot - first_symbol_slot) / symbol_period();
+    endfunction
+
+    function bit in_partial_period(longint at_slot);
+      return boundary_known && at_slot >= longint'(tracking_reg[23:16]) * symbol_period() &&
+             at_slot < first_symbol_slot;
     endfunction
 
     function void find_boundary();
@@ -727,8 +736,6 @@ package ppmd_model;
       boundary_known = 1;
       first_symbol_slot = longint'(tracking_reg[23:16]) * period;
       while (first_symbol_slot % period != boundary) first_symbol_slot++;
-      // The photon periods restart at the first symbol
-      last_photon_period = -1;
       if (verbose) $display("model: symbol boundary %0d, first symbol slot %0d", boundary, first_symbol_slot);
     endfunction
 
@@ -783,8 +790,8 @@ package ppmd_model;
 
     function void lose_lock();
       if (verbose)
-        $display("model: %0t ns: lock lost at slot %0d, period %0d, last photon period %0d", $realtime, slot,
-                 current_period(slot), last_photon_period);
+        $display("model: %0t ns: lock lost at slot %0d, %0d periods ended, empty from period %0d", $realtime, slot,
+                 periods_ended(slot), empty_from);
       end_tracking();
       if (losses < 16'hFFFF) losses++;
       sticky[ST_LOST_LOCK] = 1;

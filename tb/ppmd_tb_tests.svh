@@ -171,6 +171,59 @@
       wait_clock_enables(1, 200, "after a start");
       $display("%0t ns: partition clocks run again", $realtime);
     end
+
+    // Lose lock through empty periods that span the symbol boundary
+    write_register(REG_CONTROL, 32'h2);
+    wait_outputs(20);
+    lose_lock_across_boundary();
+  endtask
+
+  // Loss of lock across the symbol boundary
+  // Pulses stop after half of the sync periods. One photon a period then falls a quarter slot after
+  // the pulse, far outside the window. The run of empty periods must carry on past the boundary.
+  task automatic lose_lock_across_boundary();
+    int losses;
+    int photons;
+    int sync_symbols;
+    sync_symbols = model.tracking_reg[23:16];
+    losses = model.losses;
+    noise_percent = 0;
+    start_acquisition();
+    acquire_until_lock(10);
+    wait_pause();
+
+    // Pulses in the first half of the sync periods
+    cyclic_values = 1;
+    send_symbols(sync_symbols / 2, 8);
+    cyclic_values = 0;
+
+    // Compare the time of the loss event by event: the design must send its status frame for the
+    // new acquisition after the same event as the model, and never before.
+    photons = 0;
+    while (model.losses == losses && photons < 3 * sync_symbols) begin
+      send_event_at(symbol_start + random_below(data_slots) * SLOT_TICKS + 3 * SLOT_TICKS / 4, 7'h00);
+      symbol_start += symbol_slots * SLOT_TICKS;
+      photons++;
+      link_idle(300);
+      if (model.statuses.size() != 0)
+        mismatch($sformatf("loss of lock: no status frame after photon %0d outside the window", photons));
+    end
+    $display("%0t ns: lock lost after %0d photons outside the window, boundary %0d", $realtime, photons,
+             model.boundary);
+
+    // The run must start in the sync periods and end after the boundary
+    if (model.losses == losses) mismatch("bench: the model did not lose lock");
+    if (!model.boundary_known || model.boundary == 0) mismatch("bench: no boundary with a partial period");
+    if (model.slot < model.first_symbol_slot ||
+        model.slot >= model.first_symbol_slot + model.tracking_reg[31:24] * model.symbol_period())
+      mismatch($sformatf("bench: lock lost at slot %0d, first symbol at slot %0d", model.slot,
+                         model.first_symbol_slot));
+    request_status();
+    wait_outputs(50);
+    expect_status_field("losses of lock", 3, 15, 0, losses + 1);
+    noise_percent = 50;
+    write_register(REG_CONTROL, 32'h2);
+    wait_outputs(20);
   endtask
 
   // Same-bin forwarding: pairs of one lane share rate and step
