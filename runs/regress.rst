@@ -293,4 +293,7 @@ boundary, where the specification counts them from the hand-over with the
 sync periods included. The design follows the specification. A throwaway
 run of the review that stops and starts the chip while tracking, with every
 later photon on the edge of the window, fails on it at most seeds. The
-model is not yet fixed, and the case is not yet one of the runs.
+model was then fixed and the ``idle`` run extended to reach the case at
+every seed (``diagnosis_loss_count.rst``). With that bench the whole
+regression again passes all 2,176 runs, on the released RTL and on the RTL of
+ECO 1.
