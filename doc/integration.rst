@@ -623,6 +623,11 @@ layout into ``build/handoff/hyp_partition``, and ``make handoff-ppmd_chip``
 does the same for the top into ``build/handoff/ppmd_chip``. The top's target
 hands off the partition first, because the top's views read the partition's.
 Take the views from these folders, not from the build folders behind them.
+For release 1.1, ``make handoff-ppmd_chip_eco1`` writes the top with
+functional ECO 1 into ``build/handoff/ppmd_chip_eco1``, with the same file
+names and a manifest of its own. Integrate the top from that folder. The
+partition's views are those of release 1.0, since the ECO leaves the
+partition unchanged.
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``, and the modes ``func``, ``shift``, ``capture`` and
 ``bist``.
@@ -1075,8 +1080,13 @@ Both levels give SIGNOFF PASS in their whole sign-off and release runs, and
 every project check passes (``runs/ppmd_chip_final_signoff.rst``). These
 remain outside those runs:
 
-- Only seed 1 of each testbench run is signed off. The ``parameters`` run
-  failed at seeds 11 and 17 (``runs/ppmd_chip_restart_fix.rst``).
+- Only seed 1 of each testbench run is signed off. ``make regress`` runs
+  every run at seeds 1 to 128 or 256 and passes, on the released RTL and on
+  the RTL of ECO 1 (``runs/regress.rst``). It starts every register at zero
+  and simulates no netlist.
+- The five flops that ECO 1 adds are plain flops outside the scan chains, so
+  scan does not test them or the logic that loads them
+  (``runs/ppmd_chip_eco1.rst``).
 - Scan capture and shift timing are covered by the sign-off timing modes,
   but the scan shift simulation has no delays.
 - Metastability itself is not simulated; the crossing check judges only the
