@@ -1076,9 +1076,9 @@ not by scan.
 Not yet verified
 ----------------
 
-Both levels give SIGNOFF PASS in their whole sign-off and release runs, and
-every project check passes (``runs/ppmd_chip_final_signoff.rst``). These
-remain outside those runs:
+In release 1.1 the partition, the released top and the top with ECO 1 give
+SIGNOFF PASS in ``make signoff`` on a clean clone, and every project check
+passes (``runs/release_1_1_signoff.rst``). These remain outside those runs:
 
 - Only seed 1 of each testbench run is signed off. ``make regress`` runs
   every run at seeds 1 to 128 or 256 and passes, on the released RTL and on

@@ -9,8 +9,8 @@ periods that began in the sync periods was forgotten. At the hand-over,
 ``last_photon_period`` started at 0, so the first period after the hand-over
 was never counted. The design counts every period from the hand-over, and
 no run of the bench reached either case. The review of ECO 1 found the first
-one with a throwaway run, and ``signoff/pending`` lists it as
-``model_loss_count``.
+one with a throwaway run, and ``signoff/pending`` listed it as
+``model_loss_count`` until the fix below.
 
 Case
 ----

@@ -155,3 +155,15 @@ Not checked
 - The case uses even W (10 and 14), as every run does. An odd W in the
   locking dwell was not run.
 - The probe runs were made at seed 1 only.
+
+Status
+------
+
+The items above that were not checked here were run on ECO 1 in the release
+1.1 run (``ppmd_chip_eco1.rst``, ``release_1_1_signoff.rst``): synthesis,
+the ECO stage on the routed top, equivalence, timing, coverage, mutants and
+the netlist simulations of the sign-off command, which gave SIGNOFF PASS for
+the top with the ECO. The ``resets`` failure at seed 38 had its cause in the
+bench (``diagnosis_resets.rst``). With that, the row
+``eco1_window_at_lock`` was taken out of ``signoff/pending``. An odd W in the
+locking dwell is still not run.

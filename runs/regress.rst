@@ -47,8 +47,9 @@ You can narrow or redirect a regression with these make variables:
      - ``build/regress``
      - Build and log folder
 
-To run the regression on the patched copy of an ECO, give its folder, for
-example ``make regress REGRESS_RTL=build/eco1/rtl``.
+To run the regression on the patched copy of an ECO, give its folders.
+``make regress-eco1`` does this for ECO 1, with ``REGRESS_RTL`` and
+``REGRESS_TB`` at ``build/ppmd_chip_eco1/rtl`` and ``build/ppmd_chip_eco1/tb``.
 
 The seed ranges stand in one table (``RUNS``) at the top of the script. A run
 that took under half a second at seed 1 gets seeds 1 to 256, and the others
@@ -297,3 +298,17 @@ model was then fixed and the ``idle`` run extended to reach the case at
 every seed (``diagnosis_loss_count.rst``). With that bench the whole
 regression again passes all 2,176 runs, on the released RTL and on the RTL of
 ECO 1.
+
+The release 1.1 run
+-------------------
+
+On commit d9b6600, whose RTL, bench and scripts are those of the 1.1 design
+commit aec2e17, both targets ran again with 3 jobs, while
+the release run shared it:
+
+.. code-block:: text
+
+   make regress REGRESS_JOBS=3
+   regress: 2176 runs, 2176 passed, 0 failed, 207 s of runs with 3 jobs, 318 s in all
+   make regress-eco1 REGRESS_JOBS=3
+   regress: 2176 runs, 2176 passed, 0 failed, 208 s of runs with 3 jobs, 330 s in all

@@ -230,6 +230,17 @@ to global route, extraction after). Area counts cells, SRAMs and partitions.
      - 617,195 cells
      - 89.7% placed
      - ``ppmd_chip_final_signoff.rst`` (idle 14.4%)
+   * - Release 1.1, ECO 1 on the 1.0 layout (aec2e17)
+     - 22,849
+     - ECO, GDS, views, sign-off
+     - +0.088 (sign-off)
+     - 0
+     - +0.137 (sign-off)
+     - not applicable (incremental route of 39 nets)
+     - 0
+     - 617,604 cells
+     - 88.1% (sign-off)
+     - ``release_1_1_signoff.rst``, ``ppmd_chip_eco1.rst`` (idle 14.4%)
 
 Cells added by the layout flow
 ------------------------------

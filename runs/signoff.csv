@@ -39,3 +39,23 @@ ppmd_chip,setup_slack_ns,0.088042
 ppmd_chip,synth_cells,22813
 ppmd_chip,timed_endpoints,65051
 ppmd_chip,wire_length_um,2.14346e+06
+ppmd_chip-eco1,bench_event_interval_cycles,8
+ppmd_chip-eco1,bench_idle_end_ns,176802
+ppmd_chip-eco1,bench_idle_start_ns,109752
+ppmd_chip-eco1,bench_virus_end_ns,115102
+ppmd_chip-eco1,bench_virus_start_ns,15351.9
+ppmd_chip-eco1,bench_workload_end_ns,197622
+ppmd_chip-eco1,bench_workload_start_ns,13471.9
+ppmd_chip-eco1,cell_area_um2,617604
+ppmd_chip-eco1,core_area_um2,6.14881e+06
+ppmd_chip-eco1,die_area_um2,1.06662e+07
+ppmd_chip-eco1,excepted_endpoints,21107
+ppmd_chip-eco1,exceptions,8
+ppmd_chip-eco1,hold_slack_ns,0.13685
+ppmd_chip-eco1,max_delays_ns,6.45
+ppmd_chip-eco1,period_ns,6.45
+ppmd_chip-eco1,power_mw,177.656
+ppmd_chip-eco1,setup_slack_ns,0.088042
+ppmd_chip-eco1,synth_cells,22849
+ppmd_chip-eco1,timed_endpoints,65095
+ppmd_chip-eco1,wire_length_um,2.14382e+06
