@@ -172,6 +172,7 @@ module ppmd_core
   logic [31:0] load_phase;
   logic [31:0] load_rate;
   logic [BIN_W-1:0] load_peak_bin;
+  logic [4:0]  partition_window;
   logic        tracking_stop;
   logic        loss_of_lock;
   logic        symbol_valid;
@@ -321,6 +322,7 @@ module ppmd_core
     .track_delta(track_delta),
     .track_flags(track_flags),
     .track_ready(track_ready),
+    .partition_window(partition_window),
     .clk_en(clk_en),
     .evt_ready(partition_ready),
     .quiet(spine_quiet),
@@ -580,7 +582,7 @@ module ppmd_core
     .load_rate(load_rate),
     .load_peak_bin(load_peak_bin),
     .stop(tracking_stop),
-    .window(window),
+    .window(partition_window),
     .data_slots(data_slots),
     .guard_slots(guard_slots),
     .phase_shift(phase_shift),

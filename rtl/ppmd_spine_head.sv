@@ -52,6 +52,7 @@ module ppmd_spine_head
   output logic [DELTA_W-1:0]  track_delta,
   output logic [FLAGS_W-1:0]  track_flags,
   input  logic                track_ready,
+  output logic [4:0]          partition_window,
 
   // Partition enables and readiness
   input  logic [3:0]          clk_en,
@@ -416,6 +417,17 @@ module ppmd_spine_head
       3'(CFG_ACCEPT): param_data = {8'd0, accept};
       default: param_data = {8'd0, reject};
     endcase
+  end
+
+  // Keep the W last sent to the partitions
+  // The parameters are not sent at the dwell end that locks, so at the
+  // hand-over this is the W that the locking dwell was scored with.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partition_window <= 5'd8;
+    end else if (stage == STAGE_PARAMS && param_index == 3'(CFG_WINDOW)) begin
+      partition_window <= window;
+    end
   end
 
   // Write the partitions
