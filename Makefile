@@ -126,7 +126,6 @@ FORCE:
 # Layout hand-off targets
 include flow/layout.mk
 include flow/ppmd_chip/layout.mk
-include eco/eco1.mk
 
 # Flow gate: slack, macros, supplies, routing and router DRC of a stage
 gate_stage_hyp_partition = final
@@ -169,9 +168,6 @@ ci-checks: ci-flow
 	$(MAKE) gate-hyp_partition gate-ppmd_chip
 	$(MAKE) equiv-hyp_partition
 	$(MAKE) equiv-ppmd_chip
-	$(MAKE) eco1-ppmd_chip
-	$(MAKE) equiv-ppmd_chip_eco1
-	signoff run signoff/ppmd_chip_eco1.toml --only lock,frozen -j $(THREADS) --out $(CI_OUT)/ppmd_chip_eco1_frozen
 
 # Flat timing and the clock tree across the hierarchy, at the slow and fast corners
 HIER_CORNERS = slow_1p08V_125C fast_1p32V_m40C
@@ -222,8 +218,7 @@ regress:
 		--jobs $(REGRESS_JOBS) --tests "$(REGRESS_TESTS)" --seeds "$(REGRESS_SEEDS)"
 
 # Full sign-off: every level from the netlist to GDS, the command at each
-# level (partition first), and the project's own checks, then the same for
-# the top with functional ECO 1 on its released layout. Every step runs, and
+# level (partition first), and the project's own checks. Every step runs, and
 # the target fails at the end if any of them failed.
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
@@ -238,11 +233,7 @@ signoff_steps = \
 	"$(MAKE) scan-hyp_partition scan-ppmd_chip" \
 	"$(MAKE) power-ppmd_chip" \
 	"$(MAKE) four-state" \
-	"python3 scripts/check_floorplan.py --level ppmd_chip --def build/ppmd_chip/final.def" \
-	"$(MAKE) eco1-ppmd_chip gds-ppmd_chip_eco1 equiv-ppmd_chip_eco1" \
-	"signoff run signoff/ppmd_chip_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ppmd_chip-eco1" \
-	"$(MAKE) checks-ppmd_chip_eco1" \
-	"$(MAKE) handoff-ppmd_chip_eco1"
+	"python3 scripts/check_floorplan.py --level ppmd_chip --def build/ppmd_chip/final.def"
 
 .PHONY: signoff
 signoff:
