@@ -296,6 +296,10 @@ def is_scan_flop(master):
     return re.fullmatch(r"sg13g2_sdf\w+", master) is not None
 
 
+def is_plain_flop(master):
+    return re.fullmatch(r"sg13g2_df\w+", master) is not None
+
+
 # Chain tracing
 
 class Chain:
@@ -477,6 +481,10 @@ def check_scan_flops(design, chains, failures):
     """Every scan flop lies on exactly one chain, and each chain keeps one clock."""
     if any(chain.error for chain in chains):
         return
+    plain = sorted(name for name, (master, _) in design.module.instances.items() if is_plain_flop(master))
+    if plain:
+        shown = ", ".join(plain[:5]) + (", ..." if len(plain) > 5 else "")
+        failures.append(f"{len(plain)} flops of {design.module.name} are not scan flops, so no chain holds them: {shown}")
     flops = sum(1 for master, _ in design.module.instances.values() if is_scan_flop(master))
     on_chains = sum(segment[1] for chain in chains for segment in chain.segments if segment[0] == "own")
     if flops != on_chains:

@@ -160,3 +160,32 @@ output_pct = [0.0, 46.5]
 workload = "test=virus,seed=1"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+# Targets of release 1.2 that this command measures
+# Clock skew across the hierarchy, idle power, flat setup slack and scan
+# flush are measured by the project's own checks.
+# Placed cells: the trees, hold and port cells of 1.1 less the setup and hold
+# repair that its margins bought beyond the measured drift (doc/plan.rst,
+# Repair margins), against 33,429 in release 1.1
+[[goal]]
+figure = "placed_cells"
+max = 30000
+
+# No loss of setup slack against release 1.1 (+0.088 ns in capture mode)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.088
+
+# Static IR drop at virus power no worse than release 1.1 (0.650% of VDD)
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.651
+
+# Line and branch coverage of the bench no lower than release 1.1
+[[goal]]
+figure = "lines_percent"
+min = 99.12
+
+[[goal]]
+figure = "branches_percent"
+min = 98.22
