@@ -182,6 +182,29 @@ flat-ppmd_chip clock-ppmd_chip:
 	done; \
 	exit $$failed
 
+# Slack drift of the top from the repairing stage to extraction, by path class
+# Each stage and corner is timed in a session of its own. The first table
+# compares the global route's estimate with the routed extraction, before the
+# ECO, and the second with the final layout, with the repair cells by class.
+DRIFT_BUILD = build/ppmd_chip
+DRIFT_DIR = $(DRIFT_BUILD)/drift
+DRIFT_STAGES = groute route final
+
+.PHONY: drift-ppmd_chip
+drift-ppmd_chip:
+	@mkdir -p $(DRIFT_DIR)
+	@for stage in $(DRIFT_STAGES); do \
+		for corner in $(HIER_CORNERS); do \
+			echo "drift: $$stage $$corner"; \
+			LEVEL=ppmd_chip STAGE=$$stage CORNER=$$corner DRIFT_DIR=$(DRIFT_DIR) \
+				$(PNR) -log $(DRIFT_DIR)/$${stage}_$$corner.log scripts/slack_drift.tcl > /dev/null || exit 1; \
+		done; \
+	done
+	python3 scripts/slack_drift.py --dumps $(DRIFT_DIR) --before groute --after route \
+		--report $(DRIFT_DIR)/groute_route.txt
+	python3 scripts/slack_drift.py --dumps $(DRIFT_DIR) --before groute --after final \
+		--def $(DRIFT_BUILD)/final.def --earlier-def $(DRIFT_BUILD)/groute.def --report $(DRIFT_DIR)/groute_final.txt
+
 # Idle and full-load cell power from the testbench's activity
 .PHONY: power-ppmd_chip
 power-ppmd_chip:

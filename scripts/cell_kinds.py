@@ -25,6 +25,12 @@ LABELS = dict([(key, label) for key, label, _ in NAMED_KINDS] + [(key, label) fo
 ORDER = ("clock", "hold", "electrical", "port", "setup_buffer", "setup_logic", "reset_tree", "scan_tree",
          "tie", "antenna", "other")
 
+# Pads and blocks, counted apart from the logic whether synthesis or the flow put them in
+HARD_KINDS = (
+    ("pad", "Pads", re.compile(r"^sg13g2_IOPad")),
+    ("block", "SRAMs and partitions", re.compile(r"^(RM_|hyp_partition$)")),
+)
+
 # Cells left out of every count
 LEFT_OUT = re.compile(r"^sg13g2_(fill|decap|Filler|Corner)")
 BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
@@ -192,15 +198,22 @@ def kind_of(name, master, trees):
 
 def count(components, synthesized, trees):
     kinds = dict.fromkeys(ORDER, 0)
+    hard = dict.fromkeys([key for key, _, _ in HARD_KINDS], 0)
     kept = 0
+    logic = 0
     for name, master in components.items():
         if LEFT_OUT.match(master):
             continue
+        hard_kind = next((key for key, _, pattern in HARD_KINDS if pattern.match(master)), None)
+        if hard_kind:
+            hard[hard_kind] += 1
         if name in synthesized:
             kept += 1
+            logic += hard_kind is None
         else:
-            kinds[kind_of(name, master, trees)] += 1
-    return kept, kinds
+            kinds["other" if hard_kind else kind_of(name, master, trees)] += 1
+    hard["logic"] = logic
+    return kept, kinds, hard
 
 
 def main():
@@ -222,25 +235,29 @@ def main():
         print(f"Reading {path}", flush=True)
         components = read_components(path)
         trees = buffer_trees(read_nets(path), components)
-        kept, kinds = count(components, synthesized, trees)
-        columns.append((stage, kept, kinds))
+        kept, kinds, hard = count(components, synthesized, trees)
+        columns.append((stage, kept, kinds, hard))
 
     # Print the table, stages across
-    stage_names = [stage for stage, _, _ in columns]
+    stage_names = [stage for stage, _, _, _ in columns]
     width = max(len(label) for label in LABELS.values()) + 2
     print(f"\nCells of {args.build} {args.run}".rstrip())
     print(f"{'':{width}}" + "".join(f"{stage:>9}" for stage in stage_names))
     print(f"{'Synthesis':{width}}" + "".join(f"{len(synthesized):>9}" for _ in columns))
-    print(f"{'Removed or replaced':{width}}" + "".join(f"{kept - len(synthesized):>9}" for _, kept, _ in columns))
+    print(f"{'Removed or replaced':{width}}" + "".join(f"{kept - len(synthesized):>9}" for _, kept, _, _ in columns))
+    for key, label in [("logic", "Logic kept from synthesis")] + [(key, label) for key, label, _ in HARD_KINDS]:
+        print(f"{label:{width}}" + "".join(f"{hard[key]:>9}" for _, _, _, hard in columns))
     for key in ORDER:
-        if any(kinds[key] for _, _, kinds in columns):
-            print(f"{LABELS[key]:{width}}" + "".join(f"{kinds[key]:>9}" for _, _, kinds in columns))
-    totals = [kept + sum(kinds.values()) for _, kept, kinds in columns]
+        if any(kinds[key] for _, _, kinds, _ in columns):
+            print(f"{LABELS[key]:{width}}" + "".join(f"{kinds[key]:>9}" for _, _, kinds, _ in columns))
+    totals = [kept + sum(kinds.values()) for _, kept, kinds, _ in columns]
     print(f"{'Cells':{width}}" + "".join(f"{total:>9}" for total in totals))
     growth = 100.0 * (totals[-1] - len(synthesized)) / len(synthesized)
     print(f"\n{args.build}: {len(synthesized)} synthesized, {totals[-1]} at {stage_names[-1]} ({growth:+.1f}%), "
           f"fill, decap, pad fillers and corners left out", flush=True)
     tree_report(components, synthesized, trees, args.fanout)
+    print(f"{args.build}: {columns[-1][3]['logic']} synthesized logic cells kept at {stage_names[-1]}, "
+          f"pads, SRAMs and partitions counted apart", flush=True)
     if columns[-1][2]["other"]:
         print(f"note: {columns[-1][2]['other']} added cells match no kind", flush=True)
     return 0
