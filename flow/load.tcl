@@ -25,16 +25,50 @@ proc read_libraries {} {
 }
 
 # Wire estimates for placement and the tree
+set estimate_layer Metal3
 # A level can give its clock wires a resistance and capacitance per micron of
 # its own in clock_wire_rc, where extraction showed the layer's figure to be low.
 proc set_wire_estimates {} {
-  set_wire_rc -signal -layer Metal3
+  # Scale the layers' figures to extraction, where a level gives factors
+  # The technology LEF leaves out coupling to neighbouring wires, so its
+  # capacitance is well under what extraction finds on a routed layout.
+  if {[info exists ::layer_rc_scale]} {
+    lassign $::layer_rc_scale resistance_scale capacitance_scale
+    set tech [ord::get_db_tech]
+    set dbu [$tech getDbUnitsPerMicron]
+    foreach corner [sta::corners] {
+      set corner_name [$corner name]
+      set corner_scale [dict get $::corner_capacitance [estimate_corner $corner_name]]
+      foreach name $::estimated_layers {
+        set layer [$tech findLayer $name]
+        set width [expr {double([$layer getWidth]) / $dbu}]
+        set resistance [expr {[$layer getResistance] / $width / 1000.0 * $resistance_scale}]
+        set capacitance [expr {([$layer getCapacitance] * $width + 2.0 * [$layer getEdgeCapacitance]) \
+          * $capacitance_scale * $corner_scale}]
+        set_layer_rc -corner $corner_name -layer $name -resistance $resistance -capacitance $capacitance
+        if {$name eq $::estimate_layer} {
+          set_wire_rc -corner $corner_name -signal -resistance $resistance -capacitance $capacitance
+        }
+      }
+    }
+  } else {
+    set_wire_rc -signal -layer $::estimate_layer
+  }
   if {[info exists ::clock_wire_rc]} {
     lassign $::clock_wire_rc resistance capacitance
     set_wire_rc -clock -resistance $resistance -capacitance $capacitance
   } else {
     set_wire_rc -clock -layer Metal4
   }
+}
+
+# Corner of the capacitance scale for a timing corner
+# A session that read only the slow libraries has the default corner.
+proc estimate_corner {name} {
+  if {[dict exists $::corner_capacitance $name]} {
+    return $name
+  }
+  return [lindex [dict keys $::corner_libs] 0]
 }
 
 # Read the constraints

@@ -5,11 +5,17 @@ open_stage floorplan
 stage_hook place
 
 # Place once to order the scan chains
-global_placement -timing_driven -density $place_density
+# A level that sets place_keep_buffers to 0 keeps the placer's own repairs
+# out of the netlist, and repairs once the cells stand.
+set place_options {}
+if {[info exists place_keep_buffers] && !$place_keep_buffers} {
+  set place_options {-keep_resize_below_overflow 0}
+}
+global_placement -timing_driven {*}$place_options -density $place_density
 source flow/scan_stitch.tcl
 
 # Place again with the chains wired
-global_placement -timing_driven -density $place_density -skip_initial_place
+global_placement -timing_driven {*}$place_options -density $place_density -skip_initial_place
 
 # Buffer every port, so that no port meets logic directly
 # A level with a pad ring keeps each port on its pad, so it sets

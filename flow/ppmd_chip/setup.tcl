@@ -75,6 +75,11 @@ set scan_enable_pin u_pad_scan_en/p2c
 set place_density 0.68
 set buffer_ports 0
 
+# The placer's timing mode buffered and sized the netlist as it spread it,
+# and kept 5,400 buffers that the repairs after placement no longer needed.
+# The top keeps its netlist through placement and repairs once the cells stand.
+set place_keep_buffers 0
+
 # test_mode reaches every partition, the SRAM wrappers and the output clock
 # mux. Held constant, it was left with one driver across the die, and
 # sign-off found 3.07 ns of slew at the partitions' pins.
@@ -100,20 +105,35 @@ set band_srams {
 # partitions' scan outputs and the output link are fastest at the fast corner.
 set repair_corners {slow_1p08V_125C fast_1p32V_m40C}
 # The top's share of the 0.7 ns skew budget, between its own sinks and the
-# partitions' pin arrival plus their reported latency
-set top_clock_skew 0.25
+# partitions' pin arrival plus their reported latency. The tree spends none
+# of it on purpose (clock.tcl), since the target across the hierarchy is
+# 0.30 ns and skew on purpose put the top's registers 0.2 ns behind the
+# partitions' and bought hold cells at every partition output.
+set top_clock_skew 0.15
 
 # Estimate clock wires at Metal4's resistance (kohm/um) and at 1.5 times its
 # capacitance (pF/um), the ratio that extraction gave the routed clock nets.
 # With the layer's own figure the top's deep leaves came out 0.35 ns later
 # than the partitions after routing, and the skew limit was missed.
 set clock_wire_rc {5.15e-4 1.41e-4}
-set hold_margin 0.1
 
-# The tracking multiplier's paths lost up to 0.49 ns between the global
-# route's estimate and the routed extraction, more than the ECO recovers,
-# so the global route repairs setup to this margin.
-set groute_setup_margin 0.3
+# Signal wires at the technology LEF's resistance times 0.89 and its
+# capacitance times 1.5, and at each corner's capacitance scale below. The
+# LEF leaves out coupling, and extraction gave the routed signal nets 1.76
+# times the estimated capacitance. At 1.5 the paths within 0.5 ns of the
+# clock gain 0.02 ns on average from the global route to extraction, and
+# lose 0.04 ns at most (doc/plan.rst, Repair margins).
+set layer_rc_scale {0.89 1.5}
+set estimated_layers {Metal2 Metal3 Metal4 Metal5 TopMetal1}
+
+# Repair margins, from the loss measured between the global route and
+# extraction (doc/plan.rst, Repair margins). Setup loses 0.04 ns at most on
+# paths near the clock. Hold loses 0.02 ns at the 95th percentile, and the
+# ECO repairs the rest on the extracted layout, where its own changes moved
+# hold by a few picoseconds.
+set groute_setup_margin 0.05
+set hold_margin 0.05
+set eco_hold_margin 0.02
 
 # Routing and ECO
 # The ECO repairs at both corners on the extracted routed layout, and the
