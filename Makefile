@@ -205,6 +205,17 @@ drift-ppmd_chip:
 	python3 scripts/slack_drift.py --dumps $(DRIFT_DIR) --before groute --after final \
 		--def $(DRIFT_BUILD)/final.def --earlier-def $(DRIFT_BUILD)/groute.def --report $(DRIFT_DIR)/groute_final.txt
 
+# Release goals that the project's own checks measure, from their reports
+# A missed goal fails unless signoff/pending lists it as goal_NAME.
+GOAL_SKEW_NS = 0.30
+GOAL_FLAT_SETUP_NS = 0.065
+GOAL_IDLE_PCT = 13.0
+
+.PHONY: goals-ppmd_chip
+goals-ppmd_chip:
+	python3 scripts/release_goals.py --skew-max $(GOAL_SKEW_NS) --flat-setup-min $(GOAL_FLAT_SETUP_NS) \
+		--idle-max-pct $(GOAL_IDLE_PCT)
+
 # Idle and full-load cell power from the testbench's activity
 .PHONY: power-ppmd_chip
 power-ppmd_chip:
@@ -256,6 +267,7 @@ signoff_steps = \
 	"$(MAKE) scan-hyp_partition scan-ppmd_chip" \
 	"$(MAKE) power-ppmd_chip" \
 	"$(MAKE) four-state" \
+	"$(MAKE) goals-ppmd_chip" \
 	"python3 scripts/check_floorplan.py --level ppmd_chip --def build/ppmd_chip/final.def"
 
 .PHONY: signoff
