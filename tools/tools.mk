@@ -54,3 +54,6 @@ LINT = gatesyn lint --rules chip --threads $(THREADS) \
 # synth_command(level, out, sdc, files, blackboxes, macro libs, macro lefs)
 synth_command = $(SYNTH) $(SYNTH_SCRIPT) threads $(THREADS) top $1 out $2 sdc $3 files "$4" \
 	blackboxes "$5" macro_libs "$6" macro_lefs "$7"
+
+# Gate-level bench runs: one run on routed netlists from a zero or random start
+GATESIM = tools/gatesim.sh
