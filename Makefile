@@ -251,6 +251,23 @@ regress:
 	python3 scripts/regress.py --rtl $(REGRESS_RTL) --tb $(REGRESS_TB) --out $(REGRESS_OUT) \
 		--jobs $(REGRESS_JOBS) --tests "$(REGRESS_TESTS)" --seeds "$(REGRESS_SEEDS)"
 
+# Chosen seeds on the routed netlists, outside CI
+# Every seed of the list runs on the top's final netlist with the partition's
+# bound in, from a zero start and from a random start. GATESIM_TOP and
+# GATESIM_PARTITION take other netlists, such as those of a release build.
+GATESIM_JOBS ?= 4
+GATESIM_TOP ?= build/ppmd_chip/final.v
+GATESIM_PARTITION ?= build/hyp_partition/final.v
+GATESIM_SEEDS ?= tests/cases/gatesim_seeds.txt
+GATESIM_OUT ?= build/gatesim
+GATESIM_TIMEOUT ?= 300
+
+.PHONY: gatesim-seeds
+gatesim-seeds:
+	python3 scripts/gatesim_seeds.py --top $(GATESIM_TOP) --partition $(GATESIM_PARTITION) \
+		--seeds $(GATESIM_SEEDS) --simulator $(GATESIM) --out $(GATESIM_OUT) \
+		--jobs $(GATESIM_JOBS) --timeout $(GATESIM_TIMEOUT)
+
 # Full sign-off: every level from the netlist to GDS, the command at each
 # level (partition first), and the project's own checks. Every step runs, and
 # the target fails at the end if any of them failed.
@@ -267,6 +284,7 @@ signoff_steps = \
 	"$(MAKE) scan-hyp_partition scan-ppmd_chip" \
 	"$(MAKE) power-ppmd_chip" \
 	"$(MAKE) four-state" \
+	"$(MAKE) gatesim-seeds" \
 	"$(MAKE) goals-ppmd_chip" \
 	"python3 scripts/check_floorplan.py --level ppmd_chip --def build/ppmd_chip/final.def"
 
