@@ -17,3 +17,18 @@ clock_tree_synthesis \
   -max_skew $top_clock_skew \
   -useful_skew 0 \
   -may_skew 0
+
+# Delay each partition's clock pin by a chain of buffers
+# After routing the top's registers came about 0.2 ns after the partitions'
+# at the slow corner (0.08 ns at the fast one), more than the tree builder
+# foresaw from the partitions' timing views. One buffer moves the
+# partitions' registers into the top's range. The chain is kept out of later
+# repairs.
+foreach partition [get_cells -filter "ref_name == $partition_master" *] {
+  set pin [get_pins [get_full_name $partition]/clk]
+  for {set count 0} {$count < $partition_clock_buffers} {incr count} {
+    set buffer [insert_buffer -buffer_cell $partition_clock_buffer -load_pins $pin \
+      -buffer_name clkbuf_partition_delay -net_name clknet_partition_delay]
+    set_dont_touch $buffer
+  }
+}

@@ -111,6 +111,13 @@ set repair_corners {slow_1p08V_125C fast_1p32V_m40C}
 # partitions' and bought hold cells at every partition output.
 set top_clock_skew 0.15
 
+# Buffers ahead of each partition's clock pin, after the tree is built.
+# On the same placement, skew across the hierarchy at the slow corner was
+# 0.378 ns with none, 0.196 ns with one sg13g2_buf_4, 0.352 ns with two,
+# and 0.272 ns with one sg13g2_buf_8 (doc/plan.rst, Clock tree).
+set partition_clock_buffers 1
+set partition_clock_buffer sg13g2_buf_4
+
 # Estimate clock wires at Metal4's resistance (kohm/um) and at 1.5 times its
 # capacitance (pF/um), the ratio that extraction gave the routed clock nets.
 # With the layer's own figure the top's deep leaves came out 0.35 ns later
