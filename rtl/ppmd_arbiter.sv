@@ -112,6 +112,9 @@ module ppmd_arbiter
   logic        takes_best [PARTITIONS];
   logic        results_open;
   logic        results_clk;
+  logic        pair_clk;
+  logic        load_clk;
+  logic        report_clk;
 
   // Comparison pipeline
   logic [3:0]  compare_steps;
@@ -325,7 +328,19 @@ module ppmd_arbiter
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the compare, hand-over and report data only when they load
+  // Each group loads on every edge of its gated clock, and each gate opens
+  // on exactly the group's load condition, so the group holds whenever that
+  // condition is false. Each gate also opens in reset, because the simulator
+  // clears a register only on an edge.
+  ppmd_clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(compare_steps[1] || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 2; i++) begin
         pair_winner[i] <= '0;
@@ -333,7 +348,7 @@ module ppmd_arbiter
         pair_llr[i] <= '0;
         pair_hyp[i] <= '0;
       end
-    end else if (compare_steps[1]) begin
+    end else begin
       for (int i = 0; i < 2; i++) begin
         pair_winner[i] <= pair_taken[i] ? 2'(2 * i + 1) : 2'(2 * i);
         pair_valid[i] <= pair_taken[i] ? best_valid[2 * i + 1] : best_valid[2 * i];
@@ -426,12 +441,19 @@ module ppmd_arbiter
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ppmd_clock_gate u_load_gate (
+    .clk(clk),
+    .enable(decide || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_phase <= '0;
       load_rate <= '0;
       load_peak_bin <= '0;
-    end else if (decide) begin
+    end else begin
       load_phase <= best_phase[candidate_partition];
       load_rate <= best_rate[candidate_partition];
       load_peak_bin <= best_peak_bin[candidate_partition];
@@ -553,7 +575,14 @@ module ppmd_arbiter
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ppmd_clock_gate u_report_gate (
+    .clk(clk),
+    .enable((report_claim && report_granted) || writer_first || writer_second || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(report_clk)
+  );
+
+  always_ff @(posedge report_clk or negedge rst_n) begin
     if (!rst_n) begin
       report_address <= '0;
       report_data <= '0;
@@ -563,7 +592,7 @@ module ppmd_arbiter
     end else if (writer_second) begin
       report_address <= head_address + 8'd2;
       report_data <= {8'd0, head_record[23:0]};
-    end else if (writer_first) begin
+    end else begin
       report_address <= head_address + 8'd1;
       report_data <= {head_record[RECORD_W-5 -: 2], head_record[RECORD_W-7 -: BIN_W], 7'd0, head_record[39:24]};
     end

@@ -287,6 +287,7 @@ module ppmd_core
   ppmd_spine_head u_spine_head (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .sram_blocked(sram_blocked),
     .head_valid(head_valid),
     .head_word(head_word),
@@ -577,6 +578,7 @@ module ppmd_core
   ppmd_tracking u_tracking (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .load(tracking_load),
     .load_phase(load_phase),
     .load_rate(load_rate),

@@ -5,6 +5,7 @@ module ppmd_spine_head
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                sram_blocked,
 
   // Event FIFO head
@@ -124,6 +125,8 @@ module ppmd_spine_head
   logic        closes_dwell;
   logic        sending;
   logic [31:0] param_data;
+  logic        event_clk;
+  logic        config_clk;
 
   assign all_ready = &(evt_ready | ~clk_en);
   assign acquiring = state == STATE_ACQUIRE || state == STATE_VERIFY;
@@ -376,11 +379,23 @@ module ppmd_spine_head
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the broadcast data only when it loads
+  // The event and configuration words load on every edge of their gated
+  // clock, and each gate opens on exactly their load condition, so they hold
+  // whenever that condition is false. Each gate also opens in reset, because
+  // the simulator clears a register only on an edge.
+  ppmd_clock_gate u_event_gate (
+    .clk(clk),
+    .enable(take_broadcast || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       evt_delta <= '0;
       evt_flags <= '0;
-    end else if (take_broadcast) begin
+    end else begin
       evt_delta <= next_word[DELTA_W-1:0];
       evt_flags <= next_word[30:24];
     end
@@ -443,14 +458,21 @@ module ppmd_spine_head
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ppmd_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(stage == STAGE_PARAMS || seed_cfg_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_addr <= '0;
       cfg_data <= '0;
     end else if (stage == STAGE_PARAMS) begin
       cfg_addr <= {CFG_KIND_SCORER, 2'b00, param_index};
       cfg_data <= param_data;
-    end else if (seed_cfg_valid) begin
+    end else begin
       cfg_addr <= {seed_cfg_kind, 1'b0, seed_cfg_hyp[3:0]};
       cfg_data <= seed_cfg_data;
     end

@@ -3,6 +3,7 @@
 module ppmd_symbol_decision (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        stop,
   input  logic [4:0]  data_slots,
@@ -78,6 +79,10 @@ module ppmd_symbol_decision (
   logic        lower_sum;
   logic [4:0]  final_start;
   logic [5:0]  boundary_sum;
+
+  logic        statistics_settle;
+  logic        statistics_open;
+  logic        statistics_clk;
 
   // Period end and photon slot
   assign period_end = state == STEP && total >= 25'(symbol_slots);
@@ -229,6 +234,31 @@ module ppmd_symbol_decision (
     end
   end
 
+  // Clock the histogram and the boundary search only while they can change
+  // The histogram changes only at a start and on a write, which comes only
+  // while syncing, and the search registers move only in the search. Outside
+  // the search they load the guard length and the counts of positions 0 and
+  // 1, so the gate stays open for one cycle after a start, a write or the
+  // search to let them take the new values. The settle flag is set in reset
+  // for the same load after the reset, and the gate opens in reset as well,
+  // because the simulator clears a register only on an edge.
+  assign statistics_open = start || syncing || histogram_write || searching || statistics_settle || !rst_n;
+
+  ppmd_clock_gate u_statistics_gate (
+    .clk(clk),
+    .enable(statistics_open),
+    .test_enable(scan_en),
+    .gated_clk(statistics_clk)
+  );
+
+  always_ff @(posedge statistics_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      statistics_settle <= 1'b1;
+    end else begin
+      statistics_settle <= start || histogram_write || searching;
+    end
+  end
+
   // Slot histogram during synchronization
   // The count is read in one cycle and written back in the next. Photons
   // are at least five cycles apart, so the position holds meanwhile.
@@ -249,7 +279,7 @@ module ppmd_symbol_decision (
   end
 
   for (genvar i = 0; i < POSITIONS; i++) begin : g_histogram
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge statistics_clk or negedge rst_n) begin
       if (!rst_n) begin
         histogram[i] <= '0;
       end else if (start) begin
@@ -270,7 +300,7 @@ module ppmd_symbol_decision (
   assign final_start = lower_sum ? head : best_start;
   assign boundary_sum = 6'(final_start) + 6'(guard_count);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge statistics_clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
@@ -295,7 +325,7 @@ module ppmd_symbol_decision (
   // Outside the search the first two changes are loaded, which keeps the
   // search exactly as long as a sum formed in one cycle. The head pointer
   // starts negative and gives zero counts until the window starts to slide.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge statistics_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_head <= '0;
       fetch_tail <= '0;
@@ -310,7 +340,7 @@ module ppmd_symbol_decision (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge statistics_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_count <= '0;
       tail_count <= '0;
@@ -326,7 +356,7 @@ module ppmd_symbol_decision (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge statistics_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_sum <= '0;
       best_start <= '0;

@@ -5,6 +5,7 @@ module ppmd_tracking
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        load,
   input  logic [31:0] load_phase,
   input  logic [31:0] load_rate,
@@ -69,6 +70,12 @@ module ppmd_tracking
 
   logic        update_valid;
 
+  logic        input_clk;
+  logic        advance_clk;
+  logic        correct_clk;
+  logic        loop_clk;
+  logic        offset_clk;
+
   // Loop control
   // A new event is taken once the symbol logic has counted the last event's
   // slots, which is never before the rate has its update. The busy flag
@@ -126,11 +133,24 @@ module ppmd_tracking
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock each stage's data only when the stage loads
+  // Each gate below opens on the load condition of its group, taken from
+  // flags on the ungated clock, and the group loads on every edge of the
+  // gated clock, so it holds exactly when that condition is false. Each gate
+  // also opens in reset, because the simulator clears a register only on an
+  // edge.
+  ppmd_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(accept || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       input_delta <= '0;
       input_veto <= 1'b0;
-    end else if (accept) begin
+    end else begin
       input_delta <= event_delta;
       input_veto <= event_flags[FLAG_VETO];
     end
@@ -140,6 +160,7 @@ module ppmd_tracking
   ppmd_track_multiplier u_multiplier (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .flush(flush),
     .in_valid(input_valid),
     .delta(input_delta),
@@ -159,12 +180,19 @@ module ppmd_tracking
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ppmd_clock_gate u_advance_gate (
+    .clk(clk),
+    .enable(product_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(advance_clk)
+  );
+
+  always_ff @(posedge advance_clk or negedge rst_n) begin
     if (!rst_n) begin
       advance_slots <= '0;
       advance_phase <= '0;
       advance_window <= '0;
-    end else if (product_valid) begin
+    end else begin
       advance_slots <= advance_sum[55:32];
       advance_phase <= advance_sum[31:0];
       advance_window <= product[31:0] + window_offset;
@@ -186,12 +214,19 @@ module ppmd_tracking
 
   assign in_window = !input_veto && advance_window != '0 && advance_window[31:25] < {2'd0, track_window};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ppmd_clock_gate u_correct_gate (
+    .clk(clk),
+    .enable(advance_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(correct_clk)
+  );
+
+  always_ff @(posedge correct_clk or negedge rst_n) begin
     if (!rst_n) begin
       correct_photon <= 1'b0;
       phase_step <= '0;
       rate_step <= '0;
-    end else if (advance_valid) begin
+    end else begin
       correct_photon <= in_window;
       phase_step <= in_window ? $unsigned($signed(error) >>> phase_shift) : '0;
       rate_step <= in_window ? $unsigned($signed(error) >>> rate_shift) : '0;
@@ -207,23 +242,37 @@ module ppmd_tracking
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ppmd_clock_gate u_loop_gate (
+    .clk(clk),
+    .enable(load || correct_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(loop_clk)
+  );
+
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
       rate <= '0;
     end else if (load) begin
       phase <= load_phase;
       rate <= load_rate;
-    end else if (correct_valid) begin
+    end else begin
       phase <= advance_phase - phase_step;
       rate <= rate - rate_step;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ppmd_clock_gate u_offset_gate (
+    .clk(clk),
+    .enable(state == PREPARE || update_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_offset <= '0;
-    end else if (state == PREPARE || update_valid) begin
+    end else begin
       window_offset <= {phase[31:25] - window_start, phase[24:0]};
     end
   end
@@ -232,6 +281,7 @@ module ppmd_tracking
   ppmd_symbol_decision u_decision (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(load),
     .stop(stop),
     .data_slots(data_slots),
