@@ -239,3 +239,68 @@ on the released RTL fails at the locking dwell, as expected.
      - fault of the model, outside the patch
      - ``idle``, which now ends with a lock whose empty periods span the end
        of the sync periods (``runs/diagnosis_loss_count.rst``)
+
+Review of the idle-power clock gates
+------------------------------------
+
+Release 1.2 puts fourteen register groups of the tracking loop, the spine
+head and the arbiter behind clock gates of their own, so that they are
+clocked only on the edges where they load (``runs/ppmd_chip_idle_power_1_2.rst``).
+Each gate changes the registers and states of its unit, so the change was
+reviewed before its layout as a change of the architecture: one reviewer
+who had no part in it, given the requirements, the interface specification
+and the change, worked concrete cases through it and reported only faults
+shown by a failing case. The reviewer found no fault.
+
+The cases ran in a throwaway bench that holds the released RTL and the gated
+RTL side by side, driven by the same pad inputs from a zero start. It compares
+``out_clk``, ``out_valid``, ``out_sof``, ``out_data``, ``scan_out`` and
+``tdo`` after every change and at every falling edge of ``clk``, and every
+register under a new gate at every falling edge. Every run below reported no
+difference at the ports or in a gated register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - How it was run
+   * - Entering tracking with about 50 events waiting, and leaving it by a
+       link reset, a long gap, and a stop and start with events streaming
+     - ``lockedge`` at seeds 1 to 9, six rounds each, sync 1 to 6 symbols,
+       loss 2 to 5, guard lengths 1 and 4; bench runs ``idle``,
+       ``restarts`` and ``decisions`` at seeds 1 and 2
+   * - A reset of each domain alone, in mid-activity, and a release on the
+       edge where an enable rises
+     - ``trackreset`` at 12 seeds (96 resets aimed at tracking, raw core
+       releases under ``test_mode`` on a ``clk`` edge and at random phases,
+       link resets), ``resetstorm`` at 15 seeds (``rst_n``, ``ev_rst_n`` and
+       ``trst_n`` pulses of 0.3 to 300 ns), bench run ``resets``
+   * - BIST: a run with stuck-at and coupling faults, ``trst_n`` in mid-run,
+       a request refused while tracking, a run right after a stop, then
+       acquisition and lock
+     - bench run ``bist`` at seeds 1 to 6, ``bistmix`` at seeds 1 to 9
+   * - Scan capture (``test_mode`` high, ``scan_en`` low) with traffic and raw
+       resets; scan shift
+     - ``scanmodes`` at seeds 1 to 9; shift by inspection, since every new
+       gate opens on ``scan_en``
+   * - Every enable against its group's old load conditions, the groups with
+       several conditions among them
+     - read in the RTL; bench runs ``workload``, ``virus``, ``forwarding``,
+       ``overflow``, ``intake``, ``parameters`` and ``frames``
+
+The harness was seen to catch wrong gates. Three deliberately narrowed
+enables each gave a difference: without the statistics settle flag (a search
+register at 220 ns), without ``state == PREPARE`` on the window offset gate
+(``out_data`` in ``decisions``) and without ``seed_cfg_valid`` on the
+configuration gate (the ports in ``lockedge``). A gate without its reset term
+(``!rst_n`` on the tracking input gate) gave no difference in these runs, so
+the reason for opening every gate in reset, that the simulator clears a
+register only on an edge, was not shown to matter here. The four-state reset
+check (``make four-state``) passes with the gates.
+
+Not checked by the review: starts from unknown or random values (the two
+copies would start apart), scan on a netlist with its chains, and the timing
+of the enables, which the layout and its sign-off judge. With ``scan_en``
+high in the RTL, the gated groups load on every edge and differ inside from
+the released RTL, while no port differs. In the netlist every register
+shifts in both designs, so this is not a fault.
