@@ -312,3 +312,19 @@ the release run shared it:
    regress: 2176 runs, 2176 passed, 0 failed, 207 s of runs with 3 jobs, 318 s in all
    make regress-eco1 REGRESS_JOBS=3
    regress: 2176 runs, 2176 passed, 0 failed, 208 s of runs with 3 jobs, 330 s in all
+
+Release 1.2
+-----------
+
+Release 1.2 has ECO 1 in its RTL, the locked bench of release 1.1 in
+``tb/``, and the idle-power clock gates. On commit f97c53b, whose RTL and
+bench are those of the 1.2 design, the target ran with 3 jobs beside a
+sign-off run:
+
+.. code-block:: text
+
+   make regress REGRESS_JOBS=3
+   regress: 2176 runs, 2176 passed, 0 failed, 240 s of runs with 3 jobs, 355 s in all
+
+The seeds that failed on release 1.0 also run on the routed netlists through
+``make gatesim-seeds`` (``release_1_2_signoff.rst``).
