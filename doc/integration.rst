@@ -623,11 +623,9 @@ layout into ``build/handoff/hyp_partition``, and ``make handoff-ppmd_chip``
 does the same for the top into ``build/handoff/ppmd_chip``. The top's target
 hands off the partition first, because the top's views read the partition's.
 Take the views from these folders, not from the build folders behind them.
-For release 1.1, ``make handoff-ppmd_chip_eco1`` writes the top with
-functional ECO 1 into ``build/handoff/ppmd_chip_eco1``, with the same file
-names and a manifest of its own. Integrate the top from that folder. The
-partition's views are those of release 1.0, since the ECO leaves the
-partition unchanged.
+From release 1.2 the top's views come from its own layout again, which
+holds functional ECO 1 in its RTL. The partition's views are those of
+release 1.0, since no release since has changed the partition.
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``, and the modes ``func``, ``shift``, ``capture`` and
 ``bist``.
@@ -1076,17 +1074,22 @@ not by scan.
 Not yet verified
 ----------------
 
-In release 1.1 the partition, the released top and the top with ECO 1 give
-SIGNOFF PASS in ``make signoff`` on a clean clone, and every project check
-passes (``runs/release_1_1_signoff.rst``). These remain outside those runs:
+In release 1.2 the partition gives SIGNOFF PASS and the chip SIGNOFF OPEN
+in ``make signoff`` on a clean clone, with branch coverage as its one open
+item, and every project check passes (``runs/release_1_2_signoff.rst``).
+These remain outside those runs:
 
 - Only seed 1 of each testbench run is signed off. ``make regress`` runs
-  every run at seeds 1 to 128 or 256 and passes, on the released RTL and on
-  the RTL of ECO 1 (``runs/regress.rst``). It starts every register at zero
-  and simulates no netlist.
-- The five flops that ECO 1 adds are plain flops outside the scan chains, so
-  scan does not test them or the logic that loads them
-  (``runs/ppmd_chip_eco1.rst``).
+  every run at seeds 1 to 128 or 256 on the RTL and passes
+  (``runs/regress.rst``). It starts every register at zero. The seeds that
+  failed on release 1.0 also run on the routed netlists with
+  ``make gatesim-seeds``, from a zero and a random start of the kit's flops,
+  but without delays.
+- An odd W written in the locking dwell is not run.
+- The idle-power clock gates were reviewed by comparing the gated RTL with
+  the released RTL from a zero start; starts from unknown values and scan on
+  a netlist with its chains were not part of that review
+  (``doc/design_review.rst``).
 - Scan capture and shift timing are covered by the sign-off timing modes,
   but the scan shift simulation has no delays.
 - Metastability itself is not simulated; the crossing check judges only the

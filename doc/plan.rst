@@ -465,6 +465,42 @@ extraction gave the routed clock nets. With the layer's own figure the top's
 deep leaves came out 0.35 ns later than the partitions' registers after
 routing, and the skew limit was missed (``runs/ppmd_chip_routing.rst``).
 
+Release 1.2 aims at 0.30 ns of skew across the hierarchy at the slow corner.
+The tree builder had spent skew on purpose on the top's data paths, which
+left the top's registers about 0.2 ns behind the partitions' and bought hold
+cells at every partition output. The top's tree now spends none
+(``-useful_skew 0``) and aims at 0.15 ns. After routing, the top's registers
+still came about 0.2 ns after the partitions' at the slow corner and 0.08 ns
+at the fast corner, more than the builder foresaw from the partitions' timing
+views. One ``sg13g2_buf_4`` ahead of each partition's clock pin, inserted
+after the tree and kept out of repairs, moves the partitions' registers into
+the top's range. On one placement of the gated RTL the flat skew at the slow
+corner was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffers ahead of each partition's clock pin
+     - Partition registers (ns)
+     - Top registers (ns)
+     - Skew across the hierarchy (ns)
+   * - None
+     - 2.657 to 2.818
+     - 2.860 to 3.036
+     - 0.378
+   * - One ``sg13g2_buf_4``
+     - 2.928 to 3.089
+     - 2.892 to 3.052
+     - 0.196
+   * - One ``sg13g2_buf_8``
+     - 2.812 to 2.977
+     - 2.893 to 3.084
+     - 0.272
+   * - Two ``sg13g2_buf_4``
+     - 3.044 to 3.227
+     - 2.875 to 3.054
+     - 0.352
+
 Timing budgets
 --------------
 
@@ -493,12 +529,21 @@ because the kit has no closer one. The layouts measured:
      - -7.998 ns
      - -2.177 ns
      - ``runs/ppmd_chip_signoff.rst``
+   * - Chip, sign-off, every mode, release 1.2
+     - +0.237 ns
+     - +0.056 ns (fast)
+     - ``runs/release_1_2_signoff.rst``
+   * - Chip, flat timing, functional mode, release 1.2
+     - +0.065 ns
+     - +0.051 ns (fast)
+     - ``runs/release_1_2_signoff.rst``
 
-The functional hold miss is the output link's clock divider, which the scan
-stitch placed in front of ``out_valid``, so one net drives both the flop's
-scan input and, through the clock multiplexer, its clock. The capture misses
-come from ``scan_en``, which the capture mode times as an at-speed input
-while the flow repairs only the functional mode. Both are open.
+The first three rows are early layouts. In them the functional hold miss was
+the output link's clock divider, which the scan stitch placed in front of
+``out_valid``, so one net drove both the flop's scan input and, through the
+clock multiplexer, its clock. The capture misses came from ``scan_en``, which
+the capture mode times as an at-speed input while the flow repaired only the
+functional mode. Both were closed before release 1.0.
 
 SRAM read
 ~~~~~~~~~
@@ -598,6 +643,147 @@ at the partition's clock pin (about 1.4 ns), so the check loses about 1.6 ns
 of the period. The slack is then about 3.2 ns (estimate from the measured
 latencies), provided that the register sits beside the partition's pins with
 its spine branch.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The top repairs setup and hold on estimated parasitics at the clock tree and
+at the global route, and again on the extracted routed layout in its ECO
+stage. A margin at the global route must cover what a path loses between
+that estimate and extraction, and no more, because every picosecond beyond
+it is paid in buffers. You measure the loss endpoint by endpoint with
+``make drift-ppmd_chip``, which times the global route, the routed layout and
+the final layout one corner a session in the functional mode and compares
+them by path class.
+
+On the release 1.1 layout the top's signal nets had 1.76 times the estimated
+wire capacitance after extraction (197 pF estimated, 346 pF extracted), and
+0.89 times the resistance. The estimate took the layers' figures from the
+technology LEF, which leave out coupling to neighbouring wires, and applied
+no corner scale, while sign-off reads the slow corner at 1.12 times the
+nominal capacitance. Setup at the slow corner then lost, from the global
+route to the routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Endpoints
+     - Worst at global route (ns)
+     - Worst routed (ns)
+     - Loss, 95% (ns)
+     - Loss, largest (ns)
+   * - Tracking multiplier
+     - 377
+     - +0.646
+     - -0.156
+     - 0.796
+     - 0.899
+   * - Other tracking loop
+     - 1,042
+     - +0.603
+     - +0.153
+     - 0.833
+     - 0.942
+   * - SRAM read
+     - 256
+     - +0.220
+     - -0.200
+     - 0.065
+     - 0.453
+   * - Other top register paths
+     - 2,796
+     - +0.918
+     - +0.094
+     - 0.746
+     - 1.002
+   * - All classes
+     - 16,433
+     - +0.220
+     - -0.200
+     - 0.678
+     - 1.002
+
+No margin below about 0.9 ns would have covered that loss, and the 0.3 ns
+margin of release 1.1 did not: the ECO stage added 498 setup buffers, 293 of
+them in the tracking multiplier. The estimate had to be corrected rather than
+the margin raised. The multiplier is placed compactly (about 210 by 100 um)
+beside its operand registers, so its placement was not the cause. Its wide
+operand nets, each into 32 partial products, lose most because the loss grows
+with wire load.
+
+The flow now scales each routing layer's LEF figures before every estimate
+(``layer_rc_scale`` and ``set_wire_estimates``): resistance by 0.89 and
+capacitance by 1.5 and by the corner's own scale (1.12 slow, 0.88 fast). The
+factor of 1.5 rather than 1.76 keeps the paths near the clock unbiased. On
+the folded RTL (``make final-ppmd_chip`` at commit 906d692), setup at the
+slow corner from the global route to the routed layout was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Endpoints
+     - Worst at global route (ns)
+     - Worst routed (ns)
+     - Loss, 95% (ns)
+     - Loss, largest (ns)
+   * - Tracking multiplier
+     - 377
+     - +0.318
+     - +0.430
+     - 0.042
+     - 0.103
+   * - SRAM read
+     - 256
+     - +0.141
+     - +0.156
+     - 0.020
+     - 0.038
+   * - Other top register paths
+     - 2,802
+     - +0.532
+     - +0.690
+     - 0.104
+     - 0.336
+   * - All classes
+     - 16,449
+     - +0.141
+     - +0.156
+     - 0.081
+     - 0.403
+   * - Endpoints within 0.5 ns of the clock
+     - 284
+     - +0.141
+     - +0.156
+     - 0.019
+     - 0.038
+
+The largest losses now fall on paths with over 0.5 ns in hand. The global
+route therefore repairs setup to 0.05 ns, which covers the 0.038 ns that a
+path near the clock lost. The ECO keeps its 0.06 ns, because the routes that
+it changes come out up to 0.06 ns slower than its own estimate.
+
+Hold at the fast corner moves little between the two stages. On release 1.1
+the largest loss was 0.046 ns (scan data inputs), and on the run above the
+95th percentile was 0.019 ns. The clock tree and the global route repair hold
+to 0.05 ns, and the ECO repairs it to 0.02 ns on the extracted layout, where
+its own changes moved hold by a few picoseconds. Release 1.1 repaired hold
+to 0.1 ns in every stage with no reason written.
+
+Cells placed by the flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the top placed 33,429 cells, as sign-off counts them, from
+22,877 cells of synthesis. The largest share was 5,474 setup buffers, of
+which about 5,300 stood before the clock tree was built. They came from the
+placer's timing mode, which buffers and sizes the netlist as it spreads it
+and keeps those changes once the density overflow falls below a limit. The
+repairs after placement then found almost nothing left to do. The top now
+sets ``place_keep_buffers`` to 0, so the placer leaves the netlist alone and
+the repairs after it buffer only what the placed cells need. The partition
+does not set it, and its layout is unchanged. ``runs/ppmd_chip_area.rst``
+gives the cells by class for each run that decided a setting.
 
 Floorplan
 ---------

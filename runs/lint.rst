@@ -115,13 +115,13 @@ the design, so no waiver is used and each one is listed here.
        timed by sign-off.
    * - SV-276, a read that can pass the end of an array
      - 1
-     - ``rtl/ppmd_symbol_decision.sv`` line 239, ``histogram[position]``
-       with 31 entries and a 5-bit index
+     - ``rtl/ppmd_symbol_decision.sv`` line 269 (line 239 before release
+       1.2), ``histogram[position]`` with 31 entries and a 5-bit index
      - ``position`` is loaded only from ``total`` in ``STEP`` while
        ``total`` is below ``symbol_slots``, which has 5 bits, so
        ``position`` stays at or below 30 for any register value. The same
-       reads at lines 247, 323 and 324 are not reported again. The search
-       reads at lines 323 and 324 can reach entry 31 only when
+       reads at lines 277, 353 and 354 (247, 323 and 324 before release 1.2)
+       are not reported again. The search reads at lines 353 and 354 can reach entry 31 only when
        ``symbol_slots`` is 0 (M + G of 0 or 32), which the documented ranges
        of the ``symbol`` register exclude. The chip's equivalence job already
        lets the x of this read take any value (``runs/equivalence.rst``).
@@ -151,3 +151,6 @@ What was not checked
 - Stricter settings of the lint, and its lists of x compares, start values,
   divisors and signed indexes, were run once on both levels. They found
   nothing more in the project's RTL and are not part of ``make lint``.
+
+On the RTL of release 1.2 (commit 16f081e) ``make lint`` gives the same
+five warnings at the same four places, with the line numbers above.

@@ -241,6 +241,39 @@ to global route, extraction after). Area counts cells, SRAMs and partitions.
      - 617,604 cells
      - 88.1% (sign-off)
      - ``release_1_1_signoff.rst``, ``ppmd_chip_eco1.rst`` (idle 14.4%)
+   * - ECO 1 folded into the RTL, flow of 1.1 (98d5ec2)
+     - 22,877
+     - final, sign-off timing
+     - +0.135 (sign-off)
+     - 0
+     - +0.145 (sign-off)
+     - not recorded
+     - 0
+     - 33,820 cells
+     - not recorded
+     - ``ppmd_chip_area.rst`` (run ``fold``)
+   * - Placer keeps no buffers, scaled estimate, measured margins (906d692)
+     - 22,877
+     - final, sign-off timing
+     - +0.211 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - not recorded
+     - 0
+     - 29,461 cells
+     - not recorded
+     - ``ppmd_chip_area.rst`` (run ``k3``, idle 14.9%)
+   * - Release 1.2, clock gates, partition clock buffers (16f081e)
+     - 23,565
+     - GDS, views, sign-off
+     - +0.237 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - not recorded
+     - 0
+     - 29,736 cells
+     - 87.6% (sign-off)
+     - ``release_1_2_signoff.rst`` (idle 11.9%)
 
 Cells added by the layout flow
 ------------------------------
@@ -322,4 +355,6 @@ Removing the flow's setup check from scan_en in a partition trial took only
 35 buffers off its tree, so its size comes from wire length and the 0.6 ns
 edge limit, which has its own written reason in
 ``flow/hyp_partition/layout.sdc``. The top's 5,466 setup buffers were not
-broken down further.
+broken down further here. Release 1.2 traced them to the placer's timing
+mode and took them out, with the hold margin taken from measurement
+(``ppmd_chip_area.rst``).
