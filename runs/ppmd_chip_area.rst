@@ -135,13 +135,17 @@ buffers the long nets that the placer's buffers used to carry (about 1,100
 cells), and setup repair rebuilds more logic in place (about 1,500 to 2,200
 cells against 900), but these are far fewer than the buffers they replace.
 
+The final DEF of ``d1`` is identical to that of the release run on commit
+16f081e (``release_1_2_signoff.rst``), whose sign-off counts 29,736 placed
+cells.
+
 What was not checked
 --------------------
 
 - The trials ran the stage scripts by hand in scratch build folders. Only
-  ``fold`` and ``k3`` were made by make, and only ``k3`` was compared with
-  its trial.
+  ``fold``, ``k3`` and the release were made by make, and ``k3`` and ``d1``
+  were compared with them.
 - The hold cells that stand (about 1,000) were not all traced: about 440
   serve the SRAMs' 0.3 ns input hold and about 330 the partition outputs
   (``make drift-ppmd_chip`` on ``k3``).
-- Power was measured on ``k3`` and ``p1`` only (``ppmd_chip_idle_power_1_2.rst``).
+- Power was measured on ``k3``, ``p1`` and the release only (``ppmd_chip_idle_power_1_2.rst``).

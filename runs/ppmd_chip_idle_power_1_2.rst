@@ -163,7 +163,8 @@ Results
 
 ``make power-ppmd_chip`` as described in ``power.rst``, on trial layouts
 with the flow of release 1.2 (``ppmd_chip_area.rst``, runs ``k3`` and
-``p1``):
+``p1``) and in the release run (``release_1_2_signoff.rst``), whose layout
+adds the partition clock buffers to ``p1``:
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +198,16 @@ with the flow of release 1.2 (``ppmd_chip_area.rst``, runs ``k3`` and
      - slow
      - 64.319
      - 7.715
+     - 12.0%
+   * - Release 1.2 (16f081e)
+     - typical
+     - 79.429
+     - 9.452
+     - 11.9%
+   * - Release 1.2
+     - slow
+     - 64.350
+     - 7.736
      - 12.0%
 
 The flow of release 1.2 alone raised the top's idle clock power from 7.1 to
