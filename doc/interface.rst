@@ -278,18 +278,20 @@ status frames on the output link. Writes to unlisted addresses are ignored.
      - 12:0
      - M = 16, G = 4
      - Bits 4:0 data slots per symbol M (2 to 16), bits 12:8 guard slots G (1
-       to 15), with M + G at most 31
+       to 15), with M + G at most 31 (see `Settings outside their ranges`_)
    * - 0x0109
      - ``tracking``
      - 31:0
      - 0x1040_0C04
      - Bits 4:0 phase gain shift KP, bits 12:8 rate gain shift KI, bits
-       23:16 sync symbols (1 to 255), bits 31:24 loss symbols (1 to 255)
+       23:16 sync symbols (1 to 255, 0 is taken as 1), bits 31:24 loss
+       symbols (1 to 255, 0 is taken as 1)
    * - 0x010A
      - ``frame``
      - 9:0
      - 256
-     - Symbols per symbol frame, 4 to 1,020 in steps of 4
+     - Symbols per symbol frame, 4 to 1,020 in steps of 4 (bits 1:0 are
+       ignored, and a value below 4 is taken as 4)
    * - 0x010B
      - ``report``
      - 0
@@ -299,11 +301,26 @@ status frames on the output link. Writes to unlisted addresses are ignored.
 A write to ``dwell_events`` or ``verify_dwells`` takes effect from the next
 dwell, so the dwell in progress keeps its length and count.
 
+The tracking loop takes M, G and the sync symbols at each lock and keeps
+them until the next one. It uses KP, KI, the loss symbols and the frame
+length as they stand.
+
 The scorer parameters (W, ``k1``, ``k0``, A, B) are held in the top and
 written to every partition after each restart, before the first event of an
 acquisition. A write to them during acquisition is forwarded to the
 partitions at the next dwell end, before the next dwell starts. A write is
 therefore never lost, whether or not the partitions are clocked.
+
+Settings outside their ranges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits that a register does not list are ignored. The table gives what a
+value outside a field's range is taken as. For ``symbol`` there is no such
+rule: an M outside 2 to 16, a G outside 1 to 15 or a sum above 31 is stored
+as written, and the symbols and losses of lock that the chip gives with it
+are not specified. Such a setting never stops the chip. Intake, scoring,
+status frames and stops go on as usual, and a valid value written later
+takes effect at the next lock.
 
 Seed table
 ~~~~~~~~~~
@@ -406,7 +423,8 @@ Decisions at the dwell end
 The hand-over to tracking takes place inside the dwell-end pause. The
 tracking loop starts with the next event in the FIFO at the candidate's fold
 phase after the dwell's last event, its stepped rate, and a pulse centre of
-(peak bin + W/2) / 128 of a slot. The partition clocks stop after that.
+(peak bin + W/2) / 128 of a slot, exactly, so an odd W puts the centre in
+the middle of a bin. The partition clocks stop after that.
 Both the centre and the loop's pulse window use the W with which the
 partitions scored the locking dwell. A write to ``window`` during that dwell
 is not forwarded at the dwell end that locks, so it takes effect from the
