@@ -168,6 +168,7 @@ ci-checks: ci-flow
 	$(MAKE) gate-hyp_partition gate-ppmd_chip
 	$(MAKE) equiv-hyp_partition
 	$(MAKE) equiv-ppmd_chip
+	$(MAKE) probes
 
 # Flat timing and the clock tree across the hierarchy, at the slow and fast corners
 HIER_CORNERS = slow_1p08V_125C fast_1p32V_m40C
@@ -230,6 +231,12 @@ $(addprefix scan-,$(LEVELS)): scan-%:
 scan-tests:
 	sh tests/scan/run.sh
 
+# Bench runs with probes inside the chip: partition clock enables and SRAM
+# faults on the kit's own model, which the sign-off bench cannot reach
+.PHONY: probes
+probes:
+	bash scripts/bench_probes.sh
+
 # Four-state check: no control output unknown after reset
 .PHONY: four-state
 four-state:
@@ -284,6 +291,7 @@ signoff_steps = \
 	"$(MAKE) scan-hyp_partition scan-ppmd_chip" \
 	"$(MAKE) power-ppmd_chip" \
 	"$(MAKE) four-state" \
+	"$(MAKE) probes" \
 	"$(MAKE) gatesim-seeds" \
 	"$(MAKE) goals-ppmd_chip" \
 	"python3 scripts/check_floorplan.py --level ppmd_chip --def build/ppmd_chip/final.def"
