@@ -2,6 +2,8 @@
 
 `timescale 1ns / 1ps
 
+`include "four_state_registers.svh"
+
 module ppmd_four_state_tb;
 
   import ppmd_pkg::*;
@@ -12,6 +14,9 @@ module ppmd_four_state_tb;
   logic ev_rst_n = 0;
   logic tck = 0;
   logic trst_n = 0;
+  logic ev_valid = 0;
+  logic ev_sow = 0;
+  logic [15:0] ev_data = '0;
   wire out_clk;
   wire out_valid;
   wire out_sof;
@@ -25,9 +30,9 @@ module ppmd_four_state_tb;
     .rst_n(rst_n),
     .ev_clk(ev_clk),
     .ev_rst_n(ev_rst_n),
-    .ev_valid(1'b0),
-    .ev_sow(1'b0),
-    .ev_data(16'd0),
+    .ev_valid(ev_valid),
+    .ev_sow(ev_sow),
+    .ev_data(ev_data),
     .tck(tck),
     .tms(1'b1),
     .tdi(1'b0),
@@ -93,13 +98,229 @@ module ppmd_four_state_tb;
     end
   endtask
 
+  // Registers behind the clock gates
+  // The list is written by scripts/four_state_registers.py from the
+  // elaborated RTL and is read here once for each use, with the macros
+  // below defined for that use.
+  localparam int GATES = `FOUR_STATE_GATE_COUNT;
+  localparam int REGISTERS = `FOUR_STATE_REGISTER_COUNT;
+  localparam int LOADED = `FOUR_STATE_LOADED_COUNT;
+  localparam int RESETS = `FOUR_STATE_RESET_COUNT;
+  localparam int GATED = `FOUR_STATE_GATED_COUNT;
+
+  int faults = 0;
+  bit deposited = 0;
+  bit in_reset = 0;
+  bit watching = 0;
+  string gate_names [GATES];
+  bit gate_open [GATES];
+  bit gate_reported [GATES];
+  bit register_reported [REGISTERS];
+  int loaded_reads [LOADED];
+  int loaded_unknown [LOADED];
+  int loaded_faults [LOADED];
+  int released [RESETS];
+
+  function automatic string gate_name(int index);
+    return index < 0 ? "no gate" : gate_names[index];
+  endfunction
+
+  function automatic void register_fault(int index, int gate, string name, string text);
+    if (!register_reported[index]) begin
+      register_reported[index] = 1;
+      faults++;
+      $display("FAULT register %s (%s) %s at %0t ns", name, gate_name(gate), text, $realtime);
+    end
+  endfunction
+
+  // Watch each gate's enable and clock on its own clock
+  // The gate is open in reset when its enable is 1 at every edge between
+  // the deposit and the release.
+  `define FOUR_STATE_GATE(index, name, path) \
+    initial gate_names[index] = name; \
+    initial gate_open[index] = 1; \
+    always @(posedge dut.path.clk) begin \
+      #0.5; \
+      if (in_reset && dut.path.enable !== 1'b1) gate_open[index] = 0; \
+      if (watching && !gate_reported[index] && ($isunknown(dut.path.enable) || $isunknown(dut.path.gated_clk))) begin \
+        gate_reported[index] = 1; \
+        faults++; \
+        $display("FAULT gate %s: enable %b, gated clock %b at %0t ns", name, dut.path.enable, dut.path.gated_clk, $realtime); \
+      end \
+    end
+  `define FOUR_STATE_RESET(index, name, path) \
+    initial begin \
+      wait (deposited); \
+      @(posedge dut.path); \
+      check_release(index, name); \
+    end
+  `define FOUR_STATE_LOADED(index, pattern, read_when, read_value) \
+    always @(posedge clk) begin \
+      if (watching && dut.read_when === 1'b1) loaded_reads[index]++; \
+      if (watching && dut.read_when !== 1'b0 && (dut.read_when !== 1'b1 || $isunknown(dut.read_value))) begin \
+        faults++; \
+        if (loaded_faults[index]++ == 0) begin \
+          $display("FAULT %s read while unknown: read condition %b, value %h at %0t ns", pattern, dut.read_when, dut.read_value, $realtime); \
+        end \
+      end \
+    end
+  `define FOUR_STATE_REGISTER(index, gate, name, path, has_value, value, reset, loaded)
+  `include "four_state_list.svh"
+
+  // Make every gated register unknown while the resets stay asserted
+  // The reset edge at the start has cleared them already. Each one must now
+  // be cleared by an edge of its gated clock, as after a reset that starts
+  // low without an edge.
+  task automatic deposit_unknown();
+    `undef FOUR_STATE_GATE
+    `undef FOUR_STATE_RESET
+    `undef FOUR_STATE_LOADED
+    `undef FOUR_STATE_REGISTER
+    `define FOUR_STATE_GATE(index, name, path)
+    `define FOUR_STATE_RESET(index, name, path)
+    `define FOUR_STATE_LOADED(index, pattern, read_when, read_value)
+    `define FOUR_STATE_REGISTER(index, gate, name, path, has_value, value, reset, loaded) \
+      if (gate >= 0) begin \
+        force dut.path = type(dut.path)'('x); \
+        release dut.path; \
+      end
+    `include "four_state_list.svh"
+  endtask
+
+  // Check each gated register where its own reset is released
+  task automatic check_release(int domain, string reset_name);
+    int count = 0;
+    `undef FOUR_STATE_REGISTER
+    `define FOUR_STATE_REGISTER(index, gate, name, path, has_value, value, reset, loaded) \
+      if (gate >= 0 && reset == domain) begin \
+        count++; \
+        if (loaded >= 0) begin \
+          if ($isunknown(dut.path)) loaded_unknown[loaded]++; \
+        end else if (has_value ? dut.path !== value : $isunknown(dut.path)) begin \
+          register_fault(index, gate, name, $sformatf("is %h at the release of %s, reset value %h", dut.path, reset_name, value)); \
+        end \
+      end
+    `include "four_state_list.svh"
+    released[domain] = count;
+    $display("%0t ns: %0d gated registers checked at the release of %s", $realtime, count, reset_name);
+  endtask
+
+  // Check that no register is unknown
+  task automatic check_known(string when, bit ungated);
+    `undef FOUR_STATE_REGISTER
+    `define FOUR_STATE_REGISTER(index, gate, name, path, has_value, value, reset, loaded) \
+      if ((gate >= 0 || ungated) && loaded < 0 && $isunknown(dut.path)) begin \
+        register_fault(index, gate, name, $sformatf("is %h %s", dut.path, when)); \
+      end
+    `include "four_state_list.svh"
+  endtask
+
+  // Count the gated registers that the deposit made unknown
+  function automatic int count_unknown();
+    int count = 0;
+    `undef FOUR_STATE_REGISTER
+    `define FOUR_STATE_REGISTER(index, gate, name, path, has_value, value, reset, loaded) \
+      if (gate >= 0 && $isunknown(dut.path)) count++;
+    `include "four_state_list.svh"
+    return count;
+  endfunction
+
+  // Count the loaded registers that are still unknown
+  task automatic count_loaded();
+    loaded_unknown = '{default: 0};
+    `undef FOUR_STATE_REGISTER
+    `define FOUR_STATE_REGISTER(index, gate, name, path, has_value, value, reset, loaded) \
+      if (loaded >= 0 && $isunknown(dut.path)) loaded_unknown[loaded]++;
+    `include "four_state_list.svh"
+  endtask
+
+  task automatic report_loaded();
+    `undef FOUR_STATE_LOADED
+    `undef FOUR_STATE_REGISTER
+    `define FOUR_STATE_LOADED(index, pattern, read_when, read_value) \
+      $display("%s: read in %0d cycles, %0d of them unknown, %0d registers still unknown (never written)", pattern, loaded_reads[index], loaded_faults[index], loaded_unknown[index]); \
+      if (loaded_reads[index] == 0) begin \
+        faults++; \
+        $display("FAULT %s was never read, so its use is not shown", pattern); \
+      end
+    `define FOUR_STATE_REGISTER(index, gate, name, path, has_value, value, reset, loaded)
+    `include "four_state_list.svh"
+  endtask
+
+  // Send one link word as two beats
+  task automatic send_word(logic [31:0] word);
+    @(posedge ev_clk);
+    #1;
+    ev_valid = 1;
+    ev_sow = 1;
+    ev_data = word[31:16];
+    @(posedge ev_clk);
+    #1;
+    ev_sow = 0;
+    ev_data = word[15:0];
+    @(posedge ev_clk);
+    #1;
+    ev_valid = 0;
+  endtask
+
+  // Output bytes and status frames
+  int status_frames = 0;
+  int frame_bytes = 0;
+
+  always @(negedge out_clk) begin
+    if (watching && out_valid === 1'b1) begin
+      frame_bytes++;
+      if ($isunknown({out_sof, out_data})) begin
+        faults++;
+        $display("FAULT output byte %h, out_sof %b at %0t ns", out_data, out_sof, $realtime);
+      end
+      if (out_sof === 1'b1 && out_data === 8'hA2) status_frames++;
+    end
+  end
+
+  // Every core cycle after the release
+  bit checking = 0;
+
+  always @(posedge clk) begin
+    if (checking) check_known("after the release", 0);
+  end
+
   initial begin
+    int closed;
+    int gated;
+
     $timeformat(-9, 0, "", 0);
     $display("four-state reset check: every register starts unknown");
+    $display("%0d clock gates with %0d registers in the list", GATES, REGISTERS);
 
     // Check inside the resets, once the synchronizers have had their cycles
     repeat (40) @(posedge clk);
     check_outputs("in reset");
+
+    // Make the gated registers unknown and keep the resets a while
+    @(negedge clk);
+    deposit_unknown();
+    deposited = 1;
+    in_reset = 1;
+    watching = 1;
+    #0.1;
+    gated = count_unknown();
+    $display("%0t ns: %0d gated registers made unknown in reset", $realtime, gated);
+    if (gated != GATED) begin
+      faults++;
+      $display("FAULT the deposit made %0d of %0d gated registers unknown", gated, GATED);
+    end
+    repeat (8) @(posedge clk);
+    #1;
+    in_reset = 0;
+    closed = 0;
+    for (int g = 0; g < GATES; g++) begin
+      if (!gate_open[g]) begin
+        closed++;
+        $display("gate %s stays shut in reset", gate_names[g]);
+      end
+    end
+    $display("%0d of %0d gates open in reset", GATES - closed, GATES);
 
     // Release each reset in its own clock domain
     @(negedge ev_clk) ev_rst_n = 1;
@@ -107,13 +328,51 @@ module ppmd_four_state_tb;
     @(negedge clk) rst_n = 1;
 
     // Check again after the release, while the out_clk divider and the partitions settle
+    wait (dut.u_core.core_rst_n === 1'b1);
+    checking = 1;
     repeat (400) @(posedge clk);
+    checking = 0;
     check_outputs("after the release");
     @(negedge out_clk);
     check_outputs("on the falling edge of out_clk");
 
-    if (unknowns == 0) $display("FOUR-STATE PASS");
-    else $display("FOUR-STATE FAIL: %0d unknown control outputs", unknowns);
+    // Start after a word sync and ask for a status frame
+    // The start is refused, since the seeds are not written, so only the
+    // link FIFO, the event FIFO, the spine head, the registers and the output
+    // link move.
+    $display("%0t ns: sending a start and a status request", $realtime);
+    repeat (20) @(posedge ev_clk);
+    send_word(32'h8100_0100);
+    send_word(32'h0000_0005);
+
+    // Follow with events, so that the write pointer passes every entry
+    repeat (10) send_word(32'h0000_0064);
+    wait (status_frames > 0);
+    wait (out_valid === 1'b0);
+    repeat (40) @(posedge clk);
+    $display("%0t ns: %0d status frame sent, %0d bytes", $realtime, status_frames, frame_bytes);
+    if (frame_bytes != 36) begin
+      faults++;
+      $display("FAULT %0d output bytes, expected one status frame of 36", frame_bytes);
+    end
+
+    // Every register of the top, gated or not, must now be known
+    check_known("after the start", 1);
+    count_loaded();
+    report_loaded();
+    check_outputs("after the start");
+
+    for (int r = 0; r < RESETS; r++) begin
+      if (released[r] == 0) begin
+        faults++;
+        $display("FAULT no gated register checked at reset %0d", r);
+      end
+    end
+    if (faults + unknowns > 0) begin
+      $display("FOUR-STATE FAIL: %0d unknown control outputs, %0d faults", unknowns, faults);
+    end else begin
+      $display("FOUR-STATE PASS");
+    end
     $finish;
   end
 
