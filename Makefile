@@ -231,6 +231,13 @@ $(addprefix scan-,$(LEVELS)): scan-%:
 scan-tests:
 	sh tests/scan/run.sh
 
+# Digests of the final DEF and GDS of every level; give
+# LAYOUT_REFERENCE=FILE to compare them with a release's
+LAYOUT_REFERENCE ?=
+.PHONY: layout-digests
+layout-digests:
+	python3 scripts/layout_digest.py $(if $(LAYOUT_REFERENCE),--check $(LAYOUT_REFERENCE)) $(LEVELS)
+
 # Bench runs with probes inside the chip: partition clock enables and SRAM
 # faults on the kit's own model, which the sign-off bench cannot reach
 .PHONY: probes
