@@ -776,6 +776,24 @@ module ppmd_tb;
   bit probes_wanted = 0;
   int root_gates_seen = 0;
   bit clk_en_level[4];
+  int clock_gates_seen = 0;
+  int bist_engines_seen = 0;
+  int bist_results_seen = 0;
+  int probe_faults = 0;
+
+  // Report what a probe finds by itself
+  function automatic void probe_fault(string text);
+    probe_faults++;
+    if (probes_wanted && probe_faults <= 8) $display("MISMATCH at %0t ns: probe: %s", $realtime, text);
+  endfunction
+
+  task automatic check_probes();
+    if (clock_gates_seen == 0) mismatch("bench: no clock gate probe found");
+    if (bist_engines_seen != 4) mismatch($sformatf("bench: %0d partition memory test engines found", bist_engines_seen));
+    if (probe_faults != 0) mismatch($sformatf("probe: %0d faults found inside the chip", probe_faults));
+    $display("%0t ns: probes saw %0d clock gates, %0d partition memory test results, %0d faults", $time,
+             clock_gates_seen, bist_results_seen, probe_faults);
+  endtask
 
   // Count the cycles in which a partition clock runs while it must be stopped
   bit watch_stopped_clocks = 0;
@@ -843,6 +861,7 @@ module ppmd_tb;
     wait_outputs(200);
     $display("%0t ns: %0d frames, %0d dwell reports, %0d status frames, %0d symbol frames", $time, frames_seen,
              reports_seen, status_seen, symbol_frames_seen);
+    if (probes_wanted) check_probes();
     finish_run();
   end
 

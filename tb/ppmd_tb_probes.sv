@@ -6,7 +6,8 @@
 // bench flatten the design.
 module ppmd_gate_probe (
   input logic clock,
-  input logic enable
+  input logic enable,
+  input logic test_enable
 );
 
   import ppmd_sram_faults::*;
@@ -24,6 +25,65 @@ module ppmd_gate_probe (
 
   always @(negedge clock) begin
     if (partition >= 0 && partition < 4) ppmd_tb.clk_en_level[partition] = enable;
+  end
+
+  // Check the test enable, which the bench holds low through scan_en
+  initial ppmd_tb.clock_gates_seen++;
+
+  bit test_enable_seen = 0;
+
+  always @(negedge clock) begin
+    if (test_enable !== 1'b0 && !test_enable_seen) begin
+      test_enable_seen = 1;
+      ppmd_tb.probe_fault($sformatf("test enable of %s is %b", path, test_enable));
+    end
+  end
+
+endmodule
+
+// Result of a partition's memory test engine
+// Each partition reports its own engine's result on bist_done and bist_fail.
+// A run fails when it was started with inject or when an armed fault sits in
+// one of the SRAMs that this engine tests.
+module ppmd_bist_probe (
+  input logic clock,
+  input logic start,
+  input logic inject,
+  input logic busy,
+  input logic done,
+  input logic fail
+);
+
+  import ppmd_sram_faults::*;
+
+  int partition;
+  string path;
+  bit injected = 0;
+  bit faulty = 0;
+  bit done_seen = 0;
+
+  initial begin
+    path = $sformatf("%m");
+    partition = partition_of(path, -1);
+    ppmd_tb.bist_engines_seen++;
+  end
+
+  // Note the run's inject bit and fault when it starts
+  always @(posedge busy) begin
+    injected = inject;
+    faulty = fault_sram >= 0 && sram_engine[fault_sram] == partition;
+  end
+
+  // Compare the result once the engine is done
+  always @(negedge clock) begin
+    if (done && !done_seen && !busy) begin
+      done_seen = 1;
+      ppmd_tb.bist_results_seen++;
+      if (fail !== (injected || faulty))
+        ppmd_tb.probe_fault($sformatf("bist_fail of partition %0d is %b after a run with inject %b and fault %b",
+                                      partition, fail, injected, faulty));
+    end
+    if (!done) done_seen = 0;
   end
 
 endmodule
@@ -67,7 +127,17 @@ endmodule
 
 bind sg13g2_slgcp_1 ppmd_gate_probe u_bench_probe (
   .clock(CLK),
-  .enable(GATE)
+  .enable(GATE),
+  .test_enable(SCE)
+);
+
+bind hyp_bist ppmd_bist_probe u_bench_probe (
+  .clock(clk),
+  .start(start),
+  .inject(inject),
+  .busy(busy),
+  .done(done),
+  .fail(fail)
 );
 
 bind SRAM_1P_behavioral_bm_bist ppmd_cell_fault u_bench_fault (
