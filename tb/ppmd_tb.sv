@@ -629,6 +629,59 @@ module ppmd_tb;
     if (status[1] != expect_fail) mismatch("BIST result wrong");
   endtask
 
+  // TAP paths that skip a shift
+  // Capture-IR to Exit1-IR and Update-IR, which loads the captured value
+  task automatic tap_update_captured_ir();
+    bit unused;
+    tap_step(1, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+  endtask
+
+  // Capture-DR to Exit1-DR and Update-DR
+  task automatic tap_update_captured_dr();
+    bit unused;
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+  endtask
+
+  // Capture-IR to Exit1-IR, Pause-IR and Exit2-IR, then shift the captured value out
+  task automatic tap_shift_ir_after_pause(bit [3:0] code, output bit [3:0] captured);
+    bit unused;
+    tap_step(1, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    for (int i = 0; i < 4; i++) tap_step(i == 3, code[i], captured[i]);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+  endtask
+
+  // Capture-DR to Exit1-DR, Pause-DR and Exit2-DR, then shift the captured value out
+  task automatic tap_shift_dr_after_pause(int length, output bit [31:0] out);
+    bit unused;
+    out = 0;
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    for (int i = 0; i < length; i++) tap_step(i == length - 1, 0, out[i]);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+  endtask
+
   // Resets
   task automatic reset_all();
     monitor_on = 0;

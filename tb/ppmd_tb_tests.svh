@@ -264,6 +264,13 @@
     wait_pause();
     wait_outputs(100);
 
+    // Restart at the largest gain and without cost, so that this pile and the next take every LLR
+    // to its positive limit
+    write_register(REG_CONTROL, 32'h2);
+    write_register(REG_K1, 255);
+    write_register(REG_K0, 0);
+    write_register(REG_CONTROL, 32'h1);
+
     // Pile 8,201 events into one bin and then 100 into another, with W = 6. Bit 13 of the first
     // bin and of the window sums switches, and a window sum that kept part of the first bin after
     // it left the window would make the second pile the peak. The link sends a word every 60 ns,
@@ -284,6 +291,75 @@
     wait_outputs(100);
     $display("model: %0d same-bin pairs", model.same_bin_events);
     if (model.same_bin_events < 100) mismatch("bench: too few same-bin events");
+
+    // Take every LLR to its positive limit, hold it there and bring it back
+    saturate_llrs();
+  endtask
+
+  // Send events with a delta of 0, which pile into the bin where each hypothesis stands. The link
+  // sends a word no faster than every 8 core cycles, the rate at which the lanes take events, so
+  // the FIFO never fills.
+  task automatic send_pile(int events);
+    longint beats;
+    beats = 0;
+    for (int i = 0; i < events; i++) begin
+      push_word(32'd0);
+      beats += 2;
+      while (beats * 10.0 < (i + 1) * 8.0 * period_ns) begin
+        push_idle(1);
+        beats++;
+      end
+    end
+    link_flush();
+  endtask
+
+  // Pile one more dwell into the bins of the last pile, just long enough that the lowest LLR passes
+  // 0x7FFFFF at k1 = 255. The accept threshold is that limit, so every hypothesis accepts there
+  // and nowhere before, and the lowest index becomes the candidate. A short pile then keeps every
+  // LLR at the limit and verifies the candidate once. A cost written before it reaches the
+  // partitions only at its end, so a second short pile takes every LLR back from the limit, and
+  // the candidate fails verification.
+  task automatic saturate_llrs();
+    longint lowest;
+    int events;
+    lowest = model.llr[0];
+    foreach (model.llr[h])
+      if (model.llr[h] < lowest) lowest = model.llr[h];
+    if (model.part_k1 != 255 || model.part_k0 != 0 || model.part_accept != 8388607)
+      mismatch("bench: scorer parameters for the positive limit not set");
+    events = int'((64'sd8388607 - lowest) / model.part_k1 + 1);
+    write_register(REG_DWELL_EVENTS, events);
+    dwell_size = events;
+    $display("%0t ns: pile of %0d events from the lowest LLR %0d", $realtime, events, lowest);
+    send_pile(events);
+    wait_pause();
+    expect_llrs_everywhere(8388607, SCORE_ACCEPT, "at the positive limit");
+    if (model.arb_state != ARB_VERIFYING || model.candidate != 0)
+      mismatch($sformatf("bench: candidate %0d in state %0d after the pile", model.candidate, model.arb_state));
+
+    write_register(REG_DWELL_EVENTS, 8);
+    write_register(REG_K0, 5000);
+    dwell_size = 8;
+    send_pile(8);
+    wait_pause();
+    expect_llrs_everywhere(8388607, SCORE_ACCEPT, "kept at the positive limit");
+    if (model.verify_count != 1) mismatch("bench: the candidate was not verified at the limit");
+
+    send_pile(8);
+    wait_pause();
+    expect_llrs_everywhere(8388607 + 255 * 8 - 5000, SCORE_CONTINUE, "back from the positive limit");
+    if (model.arb_state != ARB_ACQUIRING) mismatch("bench: the candidate did not fail verification");
+    request_status();
+    wait_outputs(100);
+  endtask
+
+  task automatic expect_llrs_everywhere(int llr, int state, string when);
+    int count;
+    count = 0;
+    foreach (model.llr[h])
+      if (model.llr[h] == llr && model.score_state[h] == state) count++;
+    if (count != HYPS) mismatch($sformatf("bench: %0d hypotheses with LLR %0d and state %0d %s", count, llr, state, when));
+    else $display("%0t ns: every LLR %0d %s", $realtime, llr, when);
   endtask
 
   // Burst into the FIFO during a dwell-end pause
@@ -457,6 +533,36 @@
     link_flush();
     wait_outputs(20);
     expect_status_field("dropped packets", 1, 15, 0, packets + 3);
+
+    // Take the link-error count to its limit
+    saturate_link_errors();
+  endtask
+
+  // One lone low half on every beat takes the count to 0xFFFF. A count that wraps also shows 0xFFFF
+  // there, so three more errors of both kinds follow and the count must hold.
+  task automatic saturate_link_errors();
+    int unsigned errors;
+    errors = model.link_errors;
+    link_idle(20);
+    $display("%0t ns: %0d lone low halves start", $realtime, 16'hFFFF - errors);
+    for (; errors < 16'hFFFF; errors++) push_error_beat(0, 16'(random32()));
+    link_flush();
+    request_status();
+    wait_outputs(20);
+    expect_status_field("link errors at the limit", 2, 15, 0, 16'hFFFF);
+
+    link_idle(20);
+    push_error_beat(0, 16'(random32()));
+    push_error_beat(0, 16'(random32()));
+    push_error_beat(1, 16'h8100);
+    push_word({1'b1, HEADER_WRITE, 4'd1, 8'd0, REG_CONTROL});
+    push_word(32'h4);
+    link_flush();
+    errors += 3;
+    wait_outputs(20);
+    expect_status_field("link errors past the limit", 2, 15, 0, 16'hFFFF);
+    if (errors <= 16'hFFFF) mismatch($sformatf("bench: only %0d link errors sent", errors));
+    $display("%0t ns: %0d link errors sent", $realtime, errors);
   endtask
 
   // Acquisition decisions, lock, loss of lock, second lock, exhaustion
@@ -537,6 +643,107 @@
     wait_outputs(50);
     expect_status_field("exhausted", 0, ST_EXHAUSTED, ST_EXHAUSTED, 1);
     expect_status_field("state", 0, 31, 30, ARB_IDLE);
+
+    // Lock on a lane-3 hypothesis with an odd W
+    lock_on_lane_three();
+  endtask
+
+  // Lock on a lane-3 hypothesis of partition 0 with an odd W
+  // Only that seed keeps the true rate and noise is off, so it alone accepts. Every dwell closes on a
+  // photon late in its slot, which sets bits 31:28 of the phase handed over, and a status frame
+  // requested at once must show that phase and the rate. The peak window starts W - 1 bins below
+  // the pulses, so with the centre in the middle of a bin the first pulse after the lock lies half a
+  // bin inside the window edge. Two photons placed half a bin inside each edge follow.
+  task automatic lock_on_lane_three();
+    int target;
+    int window;
+    int offset;
+    int moved[3] = '{5, 20, 55};
+    target = 12 + random_below(4);
+    window = 5 + 2 * random_below(4);
+    offset = 960 + random_below(64);
+    foreach (moved[i]) seed_rate[moved[i]] = TRUE_RATE + 32'd300000;
+    seed_rate[target] = TRUE_RATE;
+    foreach (moved[i]) write_register(16'(2 * moved[i]), seed_rate[moved[i]]);
+    write_register(16'(2 * target), seed_rate[target]);
+    configure(32, window, 1, 0, 24, NO_REJECT);
+    write_register(REG_VERIFY_DWELLS, 1);
+    noise_percent = 0;
+    start_acquisition();
+    for (int dwell = 0; dwell < 4 && model.arb_state != ARB_TRACKING; dwell++) send_dwell_closing_at(offset);
+    if (model.arb_state != ARB_TRACKING || model.candidate != target)
+      mismatch($sformatf("bench: hypothesis %0d locked in state %0d, not %0d", model.candidate, model.arb_state, target));
+    if (!model.track_phase[28] || model.track_window % 2 != 1)
+      mismatch($sformatf("bench: phase %08h and W %0d handed over", model.track_phase, model.track_window));
+    $display("%0t ns: hypothesis %0d locked with phase %08h, rate %08h, W %0d", $realtime, target, model.track_phase,
+             model.track_rate, model.track_window);
+    request_status();
+    wait_outputs(20);
+
+    // Keep noise off until the loop has pulled the pulses to the centre, because a noise photon on the
+    // far side of the centre would push pulses this close to the edge out of the window
+    cyclic_values = 1;
+    send_symbols(1, 8);
+    if (model.track_error != (model.track_window - 1) << 24)
+      mismatch($sformatf("bench: the first pulse after the lock has phase error %0d", model.track_error));
+    send_symbols(TRACKING_SETTING[23:16] + 3, 8);
+    cyclic_values = 0;
+    noise_percent = 50;
+    send_symbols(8, 8);
+
+    // Place a photon half a bin inside each edge of the window, in empty periods
+    send_window_edge_photon(1);
+    send_window_edge_photon(0);
+    request_status();
+    wait_outputs(50);
+    send_symbols(12, 8);
+    write_register(REG_CONTROL, 32'h2);
+    wait_outputs(50);
+  endtask
+
+  // Send one dwell without noise that closes on a photon at a chosen tick of its slot
+  task automatic send_dwell_closing_at(int offset);
+    int target;
+    int dwells;
+    target = model.total_dwells + 1;
+    while (model.total_dwells < target && (model.arb_state == ARB_ACQUIRING || model.arb_state == ARB_VERIFYING)) begin
+      if (model.dwell_count > 0 && model.dwell_count + 1 == model.effective_dwell_events()) begin
+        dwells = model.total_dwells;
+        send_event_at(symbol_start + random_below(data_slots) * SLOT_TICKS + offset, 7'h00);
+        symbol_start += symbol_slots * SLOT_TICKS;
+        pace_after_event(dwells);
+      end else begin
+        send_symbols(1, 0);
+      end
+    end
+  endtask
+
+  // Send one photon in an empty symbol period, about half a bin inside the upper or lower edge of the
+  // pulse window. A centre half a bin off towards that edge, as a rounded centre of an odd W is,
+  // would leave it out.
+  task automatic send_window_edge_photon(bit upper);
+    longint limit;
+    bit [31:0] target;
+    bit [31:0] phase;
+    bit [31:0] distance;
+    longint unsigned at_time;
+    longint error;
+    limit = longint'(model.track_window) << 24;
+    if (upper) target = model.track_centre + 32'(limit - (1 << 23));
+    else target = model.track_centre - 32'(limit - (1 << 23) - (1 << 22));
+
+    // Find the time in the fourth slot of the period where the phase reaches the target
+    at_time = symbol_start + 3 * SLOT_TICKS;
+    phase = model.track_phase + 32'((at_time - tag_time) * model.track_rate);
+    distance = target - phase;
+    at_time += distance / model.track_rate;
+    send_event_at(at_time, 7'h00);
+    symbol_start += symbol_slots * SLOT_TICKS;
+
+    error = upper ? longint'(model.track_error) : -longint'(model.track_error);
+    if (error >= limit || error < limit - (1 << 24))
+      mismatch($sformatf("bench: the photon at phase error %0d is not within half a bin of the window edge",
+                         model.track_error));
   endtask
 
   // Scorer parameters written while the partitions are stopped
@@ -749,6 +956,37 @@
     wait_outputs(20);
   endtask
 
+  // Capture states left for Exit1 without a shift
+  // Update-IR straight after Capture-IR loads the captured 0101, an unused code, so BYPASS must
+  // follow IDCODE. A data register captured and then left through Pause-DR must shift out the
+  // captured value after Exit2-DR.
+  task automatic tap_paths_without_shift();
+    bit [3:0] captured;
+    bit [31:0] value;
+    bit [31:0] pattern;
+    pattern = random32();
+    tap_instruction(IR_IDCODE);
+    tap_update_captured_ir();
+    tap_shift_dr(pattern, 32, value);
+    if (value != {pattern[30:0], 1'b0})
+      mismatch($sformatf("instruction loaded from Capture-IR: %08h shifted out for %08h, expected BYPASS", value,
+                         pattern));
+
+    tap_shift_ir_after_pause(IR_IDCODE, captured);
+    if (captured != 4'b0101) mismatch($sformatf("instruction register shifted out %04b after Pause-IR", captured));
+    tap_shift_dr_after_pause(32, value);
+    if (value != IDCODE) mismatch($sformatf("IDCODE %08h shifted after Pause-DR", value));
+    tap_update_captured_dr();
+    tap_shift_dr(0, 32, value);
+    if (value != IDCODE) mismatch($sformatf("IDCODE %08h after an Update-DR without a shift", value));
+
+    tap_instruction(IR_BIST_STATUS);
+    tap_shift_dr_after_pause(5, value);
+    if (value[4:0] != model.bist_status(0))
+      mismatch($sformatf("BIST_STATUS %05b shifted after Pause-DR, expected %05b", value[4:0], model.bist_status(0)));
+    $display("%0t ns: TAP paths without a shift checked", $realtime);
+  endtask
+
   // Memory BIST over JTAG
   task automatic test_bist();
     bit [4:0] status;
@@ -783,6 +1021,9 @@
       tap_shift_dr(32'hC35A_96E1, 32, value);
       if (value != {31'h435A_96E1, 1'b0}) mismatch($sformatf("instruction %04b: %08h through BYPASS", bypass_codes[i], value));
     end
+
+    // Skip the shift states
+    tap_paths_without_shift();
 
     // A start before the seeds are written is refused
     write_register(REG_CONTROL, 32'h1);
