@@ -129,6 +129,10 @@ package ppmd_model;
     int symbol_episode[$];
     bit episode_start;
 
+    // Symbol setting and sync symbols taken at the last lock
+    bit [12:0] lock_symbol;
+    bit [7:0] lock_sync;
+
     // Expected output
     dwell_report_t reports[$];
     status_t statuses[$];
@@ -173,6 +177,7 @@ package ppmd_model;
       symbol_reg = {5'd4, 3'd0, 5'd16};
       tracking_reg = 32'h1040_0C04;
       frame_reg = 256;
+      take_lock_settings();
       report_reg = 1;
       copy_scorer_parameters();
       foreach (phase[h]) begin
@@ -258,11 +263,11 @@ package ppmd_model;
     endfunction
 
     function int slots_data();
-      return symbol_reg[4:0];
+      return lock_symbol[4:0];
     endfunction
 
     function int slots_guard();
-      return symbol_reg[12:8];
+      return lock_symbol[12:8];
     endfunction
 
     function int symbol_period();
@@ -643,6 +648,7 @@ package ppmd_model;
       symbols_decided = 0;
       next_symbol = 0;
       frame_fill = 0;
+      take_lock_settings();
       locks++;
       tracked_since_reset = 1;
       set_state(ARB_TRACKING);
@@ -673,11 +679,12 @@ package ppmd_model;
       if (verbose && (slot < 60 || verbose_tracking))
         $display("model: track delta %0d slot %0d phase %08h centre %08h error %0d photon %0d rate %08h", delta, slot,
                  track_phase, track_centre, error, photon, track_rate);
+      if (!symbol_supported()) return;
       decide_symbols(slot);
       if (arb_state != ARB_TRACKING) return;
 
       // The event that shows the empty periods is the last one of tracking
-      if (periods_ended(slot) - empty_from >= longint'(tracking_reg[31:24])) begin
+      if (periods_ended(slot) - empty_from >= loss_symbols()) begin
         lose_lock();
         return;
       end
@@ -685,7 +692,7 @@ package ppmd_model;
       if (photon) begin
         empty_from = periods_ended(slot) + (in_partial_period(slot) ? 0 : 1);
         if (!boundary_known) begin
-          if (slot < longint'(tracking_reg[23:16]) * period) sync_count[slot % period]++;
+          if (slot < sync_symbols() * period) sync_count[slot % period]++;
         end else if (slot >= first_symbol_slot) begin
           longint index;
           int offset;
@@ -703,14 +710,14 @@ package ppmd_model;
     // included. The slots between the last sync period and the first symbol are not a period.
     function longint periods_ended(longint at_slot);
       longint sync_slots;
-      sync_slots = longint'(tracking_reg[23:16]) * symbol_period();
+      sync_slots = sync_symbols() * symbol_period();
       if (!boundary_known || at_slot < sync_slots) return at_slot / symbol_period();
-      if (at_slot < first_symbol_slot) return tracking_reg[23:16];
-      return longint'(tracking_reg[23:16]) + (at_slot - first_symbol_slot) / symbol_period();
+      if (at_slot < first_symbol_slot) return sync_symbols();
+      return sync_symbols() + (at_slot - first_symbol_slot) / symbol_period();
     endfunction
 
     function bit in_partial_period(longint at_slot);
-      return boundary_known && at_slot >= longint'(tracking_reg[23:16]) * symbol_period() &&
+      return boundary_known && at_slot >= sync_symbols() * symbol_period() &&
              at_slot < first_symbol_slot;
     endfunction
 
@@ -734,16 +741,38 @@ package ppmd_model;
       end
       boundary = (best_start + guard) % period;
       boundary_known = 1;
-      first_symbol_slot = longint'(tracking_reg[23:16]) * period;
+      first_symbol_slot = sync_symbols() * period;
       while (first_symbol_slot % period != boundary) first_symbol_slot++;
       if (verbose) $display("model: symbol boundary %0d, first symbol slot %0d", boundary, first_symbol_slot);
+    endfunction
+
+    // Settings outside their ranges
+    // M, G and the sync symbols are taken at each lock, the loss symbols as they stand. A symbol
+    // setting outside its ranges leaves symbols and losses unspecified, so the model then decides
+    // neither.
+    function void take_lock_settings();
+      lock_symbol = symbol_reg;
+      lock_sync = tracking_reg[23:16];
+    endfunction
+
+    function longint sync_symbols();
+      return (lock_sync == 0) ? 1 : lock_sync;
+    endfunction
+
+    function longint loss_symbols();
+      return (tracking_reg[31:24] == 0) ? 1 : tracking_reg[31:24];
+    endfunction
+
+    function bit symbol_supported();
+      return slots_data() >= 2 && slots_data() <= 16 && slots_guard() >= 1 && slots_guard() <= 15 &&
+             symbol_period() <= 31;
     endfunction
 
     // Decide every symbol whose data slots are over
     function void decide_symbols(longint at_slot);
       int period;
       period = symbol_period();
-      if (!boundary_known && at_slot >= longint'(tracking_reg[23:16]) * period) find_boundary();
+      if (!boundary_known && at_slot >= sync_symbols() * period) find_boundary();
       if (!boundary_known) return;
       while (at_slot >= first_symbol_slot + next_symbol * period + slots_data()) begin
         int counts[16];

@@ -353,6 +353,18 @@ module ppmd_tb;
     endcase
   endtask
 
+  // Frames that the model does not predict whole
+  bit symbols_unspecified = 0;
+  bit statuses_unspecified = 0;
+  bit frame_drops_allowed = 0;
+  int unspecified_statuses = 0;
+  int unspecified_state_changes = 0;
+  bit [1:0] unspecified_state;
+  int unspecified_symbol_frames = 0;
+  int dropped_frame_numbers = 0;
+  int symbol_frame_counts[$];
+  int partial_frames[4];
+
   // Status frames
   task automatic check_status(bit [31:0] words[$]);
     status_t expected;
@@ -365,6 +377,12 @@ module ppmd_tb;
     $display("%0t ns: status frame state %0d hyp %0d count %0d sticky %02h dropped %0d/%0d breaks %0d bist %02h",
              $time, words[0][31:30], words[0][23:16], words[0][15:8], words[0][7:0], words[1][31:16],
              words[1][15:0], words[2][31:16], words[7][4:0]);
+    if (statuses_unspecified) begin
+      unspecified_statuses++;
+      if (words[0][31:30] != unspecified_state) unspecified_state_changes++;
+      unspecified_state = words[0][31:30];
+      return;
+    end
     if (model.statuses.size() == 0) begin
       mismatch("unexpected status frame");
       return;
@@ -423,6 +441,7 @@ module ppmd_tb;
     int count;
     int number;
     int left;
+    bit skip;
     bit [7:0] symbols[$];
     count = words[0][15:0];
     number = words[0][31:16];
@@ -433,6 +452,8 @@ module ppmd_tb;
       return;
     end
     for (int i = 0; i < count; i++) symbols.push_back(words[1 + i / 4][31 - 8 * (i % 4) -: 8]);
+    note_symbol_frame(number, count, skip);
+    if (skip) return;
     if (count == model.effective_frame()) full_frames_seen++;
 
     // Skip what is left of an earlier lock when this frame starts a new one
@@ -808,6 +829,47 @@ module ppmd_tb;
     field = (last_status[word] >> low) & ((1 << (high - low + 1)) - 1);
     if (field != value) mismatch($sformatf("status %s is %0d, expected %0d", name, field, value));
   endtask
+
+  // Symbol frames that the model does not predict whole
+  // While symbols are unspecified, a frame is checked only for its format. While frames may be
+  // dropped, a frame number that is skipped stands for a frame that found both buffers full, so
+  // its symbols are skipped in the model's log and the frame counts as seen.
+  task automatic note_symbol_frame(int number, int count, output bit skip);
+    int unsigned gap;
+    skip = 0;
+    symbol_frame_counts.push_back(count);
+    if (model.verbose) $display("%0t ns: symbol frame %0d of %0d symbols", $realtime, number, count);
+    if (symbols_unspecified) begin
+      unspecified_symbol_frames++;
+      skip = 1;
+      return;
+    end
+    if (count < model.effective_frame()) partial_frames[count % 4]++;
+    if (!frame_drops_allowed || symbol_episode < 0 || number == 16'(frame_offset)) return;
+    gap = 16'(number - frame_offset);
+    if (gap >= 16'h8000) begin
+      mismatch($sformatf("symbol frame %0d sent after frame %0d", number, 16'(frame_offset - 1)));
+      return;
+    end
+    $display("%0t ns: symbol frames %0d to %0d dropped", $realtime, 16'(frame_offset), 16'(number - 1));
+    for (int i = 0; i < gap * model.effective_frame(); i++)
+      if (symbol_pointer < model.symbol_log.size() && model.symbol_episode[symbol_pointer] == symbol_episode)
+        symbol_pointer++;
+    full_frames_seen += gap;
+    dropped_frame_numbers += gap;
+    frame_offset = number;
+  endtask
+
+  // Status frames that wait while events change the tracking fields and the drop bits
+  function automatic void loosen_waiting_statuses(int count);
+    for (int i = model.statuses.size() - count; i < model.statuses.size(); i++) begin
+      if (i < 0) continue;
+      model.statuses[i].mask[0] &= ~((32'h1 << ST_REPORT_DROPPED) | (32'h1 << ST_FRAME_DROPPED));
+      model.statuses[i].mask[4] = 0;
+      model.statuses[i].mask[5] = 0;
+      model.statuses[i].mask[6] = 0;
+    end
+  endfunction
 
   `include "ppmd_tb_tests.svh"
 

@@ -133,6 +133,8 @@
 
   // Tracking with the partitions stopped
   task automatic test_idle();
+    int fill;
+    int frames;
     seeds_around_true_rate();
     seed_rate[0] = TRUE_RATE;
     write_seeds();
@@ -164,8 +166,11 @@
     $display("model: %0d symbols decided, %0d erasures", model.symbols_decided, model.erasures);
 
     // A stop leaves them stopped, and the next acquisition starts them again
+    fill_frame_to(3, fill);
+    frames = symbol_frame_counts.size();
     write_register(REG_CONTROL, 32'h2);
     if (probes_wanted) wait_clock_enables(0, 200, "after a stop");
+    expect_partial_frame(fill, frames);
     write_register(REG_CONTROL, 32'h1);
     if (probes_wanted) begin
       wait_clock_enables(1, 200, "after a start");
@@ -650,6 +655,7 @@
     if (model.exhaustions == 0) mismatch("bench: the LLR did not reach the reject threshold");
     wait_pause();
     wait_outputs(50);
+    symbol_settings();
   endtask
 
   // Send one photon in an empty symbol period, halfway between the window held from the lock and
@@ -1051,6 +1057,7 @@
     write_register(REG_VERIFY_DWELLS, 3);
     write_register(REG_TRACK, TRACKING_SETTING);
     write_register(REG_FRAME, 4);
+    write_register(REG_FRAME, 32'hFFFF_FC00 | random_below(4));
     guard_photon_last = 1;
     start_acquisition();
     send_dwells(1);
@@ -1070,6 +1077,7 @@
         if (next_type != FRAME_STATUS) mismatch($sformatf("frame %02h came before the requested status frame", next_type));
       end
     join
+    status_requests_during_report();
     acquire_until_lock(8);
     guard_photon_last = 0;
     wait_pause();
@@ -1086,11 +1094,13 @@
         (model.boundary + model.symbol_period() - model.slots_guard()) % model.symbol_period() + model.slots_guard() <=
         model.symbol_period())
       mismatch($sformatf("bench: the guard slots do not straddle slot position 0 (boundary %0d)", model.boundary));
+    frames_behind_status_frames();
 
     // Status request during a symbol frame. Frames of 64 symbols last about 140 cycles, long
     // enough for a request sent at the frame's first byte to meet it. No event follows the request
     // until the status frame is out, so its tracking fields are those at the request.
     write_register(REG_FRAME, 64);
+    write_register(REG_FRAME, 64 + 1 + random_below(3));
     for (int i = 0; i < 200 && !(frame_in_progress && frame_bytes.size() > 0 && frame_bytes[0] == FRAME_SYMBOLS); i++)
       send_symbols(1, 8);
     request_sent = $realtime;
@@ -1102,4 +1112,265 @@
       mismatch("the status request did not meet a symbol frame");
     send_symbols(40, 8);
     wait_outputs(50);
+    stop_with_partial_frame(1);
+  endtask
+
+  // Partial frames at the end of a lock
+  // Without noise every symbol has one event, its pulse. The model decides a symbol when its data
+  // slots end and the design when its guard slots end, so they agree on the symbols decided once
+  // the last event lies in data slots.
+  function automatic bit in_data_slots();
+    return model.boundary_known && model.slot >= model.first_symbol_slot &&
+           (model.slot - model.first_symbol_slot) % model.symbol_period() < model.slots_data();
+  endfunction
+
+  task automatic fill_frame_to(int residue, output int fill);
+    int noise;
+    noise = noise_percent;
+    noise_percent = 0;
+    for (int i = 0; i < 40 && model.arb_state == ARB_TRACKING && (model.frame_fill % 4 != residue || !in_data_slots());
+         i++)
+      send_symbols(1, 8);
+    noise_percent = noise;
+    fill = model.frame_fill;
+    if (model.arb_state != ARB_TRACKING || fill % 4 != residue || !in_data_slots())
+      mismatch($sformatf("bench: no partial frame of 4k + %0d symbols to end the lock with", residue));
+  endtask
+
+  // Wait for the last frame of a lock, which follows the status frame of the stop or loss
+  task automatic expect_partial_frame(int fill, int frames_before);
+    int index;
+    index = -1;
+    for (int i = 0; i < 200 && index < 0; i++) begin
+      for (int j = frames_before; j < symbol_frame_counts.size(); j++)
+        if (symbol_frame_counts[j] == fill) index = j;
+      if (index < 0) #100;
+    end
+    if (index < 0) mismatch($sformatf("no partial symbol frame of %0d symbols when the lock ended", fill));
+    else if (index != symbol_frame_counts.size() - 1)
+      mismatch($sformatf("partial symbol frame of %0d symbols before the end of the lock", fill));
+    else $display("%0t ns: partial symbol frame of %0d symbols", $realtime, fill);
+  endtask
+
+  // Lock without waiting out the pauses of acquisition
+  // Words sent during a pause wait in the FIFO and keep their order, so only the status frame of
+  // the lock is waited for.
+  task automatic quick_lock();
+    pause_after_dwell = 0;
+    start_acquisition();
+    acquire_until_lock(8);
+    pause_after_dwell = 1;
+    wait_outputs(60);
+  endtask
+
+  // A symbol setting outside its ranges
+  // Symbols and losses of lock are then unspecified, but requests and the stop are still served.
+  // A request before the first tracking event is compared in full. Then a valid setting is
+  // written, which waits for the next lock, and symbols are sent. Every frame from then until the
+  // stop is only checked for its format, and the loss count that the design gives is adopted.
+  task automatic track_unsupported(bit [31:0] setting, bit [31:0] next_setting);
+    write_register(REG_SYMBOL, setting);
+    data_slots = 16;
+    symbol_slots = 20;
+    quick_lock();
+    if (model.symbol_supported())
+      mismatch($sformatf("bench: symbol setting %04h is within its ranges", model.lock_symbol));
+    request_status();
+    wait_outputs(20);
+    expect_status_field("state", 0, 31, 30, ARB_TRACKING);
+    write_register(REG_SYMBOL, next_setting);
+    symbols_unspecified = 1;
+    statuses_unspecified = 1;
+    unspecified_statuses = 0;
+    unspecified_state_changes = 0;
+    unspecified_state = ARB_TRACKING;
+    send_symbols(12, 8);
+    request_status();
+    write_register(REG_CONTROL, 32'h2);
+    for (int i = 0; i < 100 && !(unspecified_state == ARB_IDLE && !frame_in_progress); i++) #200;
+    link_idle(100);
+    $display("%0t ns: symbol setting %04h: %0d status frames, %0d symbol frames, %0d losses", $realtime,
+             model.lock_symbol, unspecified_statuses, unspecified_symbol_frames, last_status[3][15:0]);
+    symbols_unspecified = 0;
+    statuses_unspecified = 0;
+
+    // Every status frame is the request's or shows a change of state, and the last one the stop
+    if (unspecified_statuses - unspecified_state_changes != 1)
+      mismatch($sformatf("%0d status frames with %0d changes of state for one request with symbol setting %04h",
+                         unspecified_statuses, unspecified_state_changes, model.lock_symbol));
+    expect_status_field("state after the stop", 0, 31, 30, ARB_IDLE);
+    model.statuses.delete();
+    model.losses = last_status[3][15:0];
+    model.sticky[ST_LOST_LOCK] = last_status[0][ST_LOST_LOCK];
+    request_status();
+    wait_outputs(20);
+  endtask
+
+  // Symbol settings at and beyond the edges of their ranges
+  // Bits that no register lists are set in the writes below.
+  task automatic symbol_settings();
+    int fill;
+    int frames;
+    int losses;
+    longint loss_slot;
+    configure(32, 4, 1, 0, 16, NO_REJECT);
+    write_register(REG_VERIFY_DWELLS, 32'hFFFF_FFF1);
+    write_register(REG_TRACK, TRACKING_SETTING | 32'h0000_E0E0);
+    write_register(REG_FRAME, 32'hFFFF_FC10);
+    write_register(REG_REPORT, 32'hFFFF_FFFE);
+    noise_percent = 50;
+    cyclic_values = 0;
+
+    // M = 17 and M + G = 32, then M = 16 and G = 15 from the next lock
+    track_unsupported(32'hFFFF_EFF1, 32'h5A5A_EFF0);
+    data_slots = 16;
+    symbol_slots = 31;
+    quick_lock();
+    cyclic_values = 1;
+    send_symbols(TRACKING_SETTING[23:16], 8);
+    cyclic_values = 0;
+    send_symbols(16, 8);
+    request_status();
+    wait_status(20);
+    if (model.slots_data() != 16 || model.slots_guard() != 15 || !model.boundary_known)
+      mismatch($sformatf("bench: lock with M %0d and G %0d", model.slots_data(), model.slots_guard()));
+
+    // M below 2 and G = 0, written while tracking, so the lock keeps M = 16 and G = 15
+    write_register(REG_SYMBOL, 32'h0000_E0E0 | random_below(2));
+    send_symbols(8, 8);
+    write_register(REG_CONTROL, 32'h2);
+    wait_outputs(20);
+
+    // Then M = 2 and G = 1, with sync symbols of 0, taken as 1. The lock's last event is a
+    // pulse, and photons a few ticks and one slot after it fill the first two positions of the
+    // one sync period. The next pulse falls in the last data slot of the next symbol, after the
+    // sync period, so the boundary falls at position 0.
+    track_unsupported(model.symbol_reg, 32'h0000_0102);
+    write_register(REG_TRACK, 32'h1000_F4E2);
+    data_slots = 2;
+    symbol_slots = 3;
+    noise_percent = 0;
+    quick_lock();
+    send_event_at(tag_time + 3, 7'h00);
+    send_event_at(tag_time + SLOT_TICKS - 3, 7'h00);
+    send_symbol(1, 1, 8);
+    noise_percent = 50;
+    send_symbols(8, 8);
+    if (model.slots_data() != 2 || model.slots_guard() != 1 || !model.boundary_known || model.boundary != 0 ||
+        model.first_symbol_slot >= 2 * model.symbol_period())
+      mismatch($sformatf("bench: boundary %0d at slot %0d after one sync period", model.boundary,
+                         model.first_symbol_slot));
+
+    // Loss symbols of 0, taken as 1, as they stand. A pulse in the same slot of every symbol
+    // keeps one photon in every period. After one period without it, a pulse in the first slot
+    // of the next period loses lock and decides the symbols of both periods before it, in the
+    // model and in the design alike.
+    losses = model.losses;
+    noise_percent = 0;
+    for (int i = 0; i < 3; i++) send_symbol(1, 1, 8);
+    write_register(REG_TRACK, 32'h0000_F4E2);
+    for (int i = 0; i < 8 && (model.frame_fill + (in_data_slots() ? 2 : 1)) % 4 != 2; i++) send_symbol(1, 1, 8);
+    fill = model.frame_fill + (in_data_slots() ? 2 : 1);
+    frames = symbol_frame_counts.size();
+    link_idle(300);
+    if (model.losses != losses || model.arb_state != ARB_TRACKING || fill % 4 != 2)
+      mismatch("bench: lock lost before the empty period");
+    loss_slot = model.first_symbol_slot +
+                ((model.slot - model.first_symbol_slot) / model.symbol_period() + 2) * model.symbol_period();
+    send_event_at(tag_time + (loss_slot - model.slot) * SLOT_TICKS, 7'h00);
+    while (symbol_start <= tag_time) symbol_start += symbol_slots * SLOT_TICKS;
+    if (model.losses != losses + 1 || model.slot != loss_slot)
+      mismatch("bench: one empty period did not lose lock in the model");
+    link_idle(300);
+    if (model.statuses.size() != 0) mismatch("no status frame after one empty period with loss symbols of 0");
+    wait_outputs(20);
+    expect_partial_frame(fill, frames);
+    write_register(REG_CONTROL, 32'h2);
+    wait_outputs(20);
+
+    if (partial_frames[2] == 0) mismatch("bench: no partial frame of 4k + 2 symbols");
+    noise_percent = 50;
+    write_register(REG_REPORT, 1);
+  endtask
+
+  // Stop a lock with a partial frame of 4k + residue symbols
+  task automatic stop_with_partial_frame(int residue);
+    int fill;
+    int frames;
+    fill_frame_to(residue, fill);
+    frames = symbol_frame_counts.size();
+    write_register(REG_CONTROL, 32'h2);
+    wait_outputs(20);
+    expect_partial_frame(fill, frames);
+    if (partial_frames[residue] == 0) mismatch($sformatf("bench: no partial frame of 4k + %0d symbols", residue));
+  endtask
+
+  // Ten status requests while a dwell report is being sent
+  // Seven status frames can wait and the rest merge, so exactly seven follow the report. The
+  // dwell closes without a pause after it, and no event follows until the seven are out.
+  task automatic status_requests_during_report();
+    int target;
+    int statuses;
+    int frames;
+    pause_after_dwell = 0;
+    send_dwells(1);
+    pause_after_dwell = 1;
+    target = reports_seen + model.reports.size();
+    for (int i = 0; i < 400 && !(reports_seen == target - 1 && frame_in_progress && frame_bytes.size() > 0 &&
+                                 frame_bytes[0] == FRAME_DWELL); i++)
+      #50;
+    link_idle(2);
+    for (int i = 0; i < 10; i++) begin
+      push_word({1'b1, HEADER_WRITE, 4'd1, 8'd0, REG_CONTROL});
+      push_word(32'h4);
+    end
+    link_flush();
+    if (!(frame_in_progress && frame_bytes[0] == FRAME_DWELL && reports_seen == target - 1))
+      mismatch("bench: the status requests were not sent during the dwell report");
+    while (model.statuses.size() > 7) void'(model.statuses.pop_back());
+    while (reports_seen < target) #50;
+    statuses = status_seen;
+    frames = frames_seen;
+    wait_outputs(20);
+    link_idle(100);
+    $display("%0t ns: %0d status frames after the dwell report", $realtime, status_seen - statuses);
+    if (status_seen - statuses != 7 || frames_seen - frames != 7)
+      mismatch($sformatf("%0d frames and %0d status frames after ten requests during a dwell report, expected 7",
+                         frames_seen - frames, status_seen - statuses));
+  endtask
+
+  // Hold the output link with status frames while frames of four symbols fill both buffers
+  // Which frames find no free buffer depends on the link's timing, which the model does not
+  // have. Each frame that comes must equal the model's frame of its number, the older full buffer
+  // must be sent first, and frame_dropped must be set exactly when a number is missing.
+  task automatic frames_behind_status_frames();
+    int first;
+    link_idle(200);
+    if (model.effective_frame() != 4) mismatch("bench: frames are not of four symbols");
+    first = symbol_frame_counts.size();
+    frame_drops_allowed = 1;
+    dropped_frame_numbers = 0;
+    for (int i = 0; i < 7; i++) begin
+      push_word({1'b1, HEADER_WRITE, 4'd1, 8'd0, REG_CONTROL});
+      push_word(32'h4);
+    end
+    link_flush();
+    loosen_waiting_statuses(7);
+    send_symbols(24, 0);
+
+    // Frames after the status frames show the last number that was dropped
+    for (int i = 0; i < 100 && model.statuses.size() > 0; i++) #200;
+    noise_percent = 0;
+    send_symbols(8, 8);
+    noise_percent = 50;
+    wait_outputs(20);
+    frame_drops_allowed = 0;
+    $display("%0t ns: %0d symbol frames dropped behind status frames", $realtime, dropped_frame_numbers);
+    for (int i = first; i < symbol_frame_counts.size(); i++)
+      if (symbol_frame_counts[i] != 4)
+        mismatch($sformatf("symbol frame of %0d symbols with a frame length written below 4", symbol_frame_counts[i]));
+    if (dropped_frame_numbers == 0) mismatch("no symbol frame dropped while status frames held the link");
+    model.sticky[ST_FRAME_DROPPED] = dropped_frame_numbers > 0;
+    request_status();
+    wait_outputs(20);
   endtask
