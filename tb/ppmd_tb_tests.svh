@@ -87,6 +87,78 @@
 
     // Derive the event spacing from the report spacing at two dwell sizes
     $display("FIGURE event_interval_cycles %0.3f", (long_spacing - short_spacing) / 64.0);
+
+    // Check the dwell-end pause itself, here at W = 8 and below at W = 16
+    check_pause(short_spacing, 64, 8);
+    check_pause(long_spacing, 128, 8);
+    reject_at_threshold();
+  endtask
+
+  // Dwell-end pause from the report spacing
+  // The FIFO never runs empty and nothing is replaced, so the next dwell's first event follows the
+  // pause at once and its last one comes 8 x (events - 1) cycles later. Report times are taken on
+  // out_clk, so a single spacing can be off by up to 2 cycles.
+  task automatic check_pause(real spacing, int events, int window);
+    real pause;
+    int expected;
+    expected = 2 * LANES * (127 + window) + 297;
+    pause = spacing - 8.0 * (events - 1);
+    $display("workload: dwell-end pause %0.1f cycles at W = %0d with %0d-event dwells, expected %0d", pause, window,
+             events, expected);
+    if (pause < expected - 2.0 || pause > expected + 2.0)
+      mismatch($sformatf("dwell-end pause %0.1f cycles at W = %0d, expected %0d", pause, window, expected));
+  endtask
+
+  // Send one dwell of random deltas and check the scores that the model gave every hypothesis
+  task automatic threshold_dwell(int events, int state, int llr_value);
+    dwell_report_t report;
+    int dwells;
+    dwells = model.total_dwells;
+    for (int i = 0; i < events; i++) send_delta(24'(random32()), {6'(random32()) & 6'h3E, 1'b0});
+    if (model.total_dwells != dwells + 1 || model.reports.size() == 0) begin
+      mismatch("bench: no dwell report from the threshold dwell");
+      return;
+    end
+    report = model.reports[model.reports.size() - 1];
+    for (int h = 0; h < HYPS; h++)
+      if (report.words[2 * h][31:30] != 2'(state) || report.words[2 * h + 1][23:0] != 24'(llr_value)) begin
+        mismatch($sformatf("bench: hypothesis %0d scored %0d with LLR %0d, meant %0d with %0d", h,
+                           report.words[2 * h][31:30], signed'(report.words[2 * h + 1][23:0]), state, llr_value));
+        return;
+      end
+  endtask
+
+  // Reject threshold B = -4 (0xFFFFFC), with k1 = 0 and k0 = 1 so that every LLR falls by one a dwell
+  // LLR -3 must continue and -4 must reject, so any one bit of B that is wrong shows: a 1 read as
+  // 0 lowers B below -4, a 0 read as 1 raises it to -3 or above. The rejected hypotheses are
+  // replaced and score -1 in the last dwell. Every event is queued at once, so the first three
+  // dwells, which replace nothing, also give the pause at W = 16.
+  task automatic reject_at_threshold();
+    int replacements;
+    int first;
+    real spacing;
+    configure(8, 16, 0, 1, NO_ACCEPT, -4);
+    write_register(REG_CONTROL, 32'h1);
+    replacements = model.replacements;
+    first = report_times.size();
+    for (int dwell = 1; dwell <= 3; dwell++) threshold_dwell(8, SCORE_CONTINUE, -dwell);
+    threshold_dwell(8, SCORE_REJECT, -4);
+    if (model.replacements != replacements + HYPS)
+      mismatch($sformatf("bench: %0d replacements at the reject threshold", model.replacements - replacements));
+    threshold_dwell(8, SCORE_CONTINUE, -1);
+    wait_outputs(60);
+    if (report_times.size() < first + 5) begin
+      mismatch("workload: too few dwell reports at the reject threshold");
+    end else begin
+      spacing = (report_times[first + 2] - report_times[first]) / 2.0 / period_ns;
+      check_pause(spacing, 8, 16);
+      $display("workload: dwell-end pause %0.1f cycles at W = 16 with %0d replacements",
+               (report_times[first + 4] - report_times[first + 3]) / period_ns - 8.0 * 7, HYPS);
+    end
+    write_register(REG_CONTROL, 32'h2);
+    wait_outputs(20);
+    if (model.exhaustions != 0) mismatch("bench: seeds exhausted at the reject threshold");
+    $display("%0t ns: reject threshold -4: LLR -3 continues, -4 rejects and is replaced", $realtime);
   endtask
 
   // Power virus: one long dwell at the full event rate
@@ -880,6 +952,99 @@
     monitor_on = 1;
   endtask
 
+  // Sync periods with events in the guard slots that must not count
+  // Each period carries its pulse and noise, and in every guard slot a vetoed event at the pulse
+  // position and a photon a quarter slot early, far outside the window. Neither may be counted by
+  // slot position, or the guard slots would no longer be the quietest and the boundary would move.
+  // The bench counts both kinds by slot position as the model saw them.
+  localparam int GUARD_OUTSIDE = 1;
+  localparam int GUARD_VETOED = 2;
+
+  int unsigned guard_vetoed[32];
+  int unsigned guard_outside[32];
+
+  function automatic int boundary_counting(int unsigned extra[32]);
+    int period;
+    int best;
+    int best_start;
+    period = model.symbol_period();
+    best = -1;
+    best_start = 0;
+    for (int s = 0; s < period; s++) begin
+      int sum;
+      sum = 0;
+      for (int j = 0; j < model.slots_guard(); j++)
+        sum += model.sync_count[(s + j) % period] + extra[(s + j) % period];
+      if (best < 0 || sum < best) begin
+        best = sum;
+        best_start = s;
+      end
+    end
+    return (best_start + model.slots_guard()) % period;
+  endfunction
+
+  task automatic send_sync_with_guard_events(int pace);
+    longint unsigned times[$];
+    int kinds[$];
+    int vetoed;
+    int outside;
+    foreach (guard_vetoed[i]) begin
+      guard_vetoed[i] = 0;
+      guard_outside[i] = 0;
+    end
+    for (int period = 0; period < 40 && !model.boundary_known; period++) begin
+      times.delete();
+      kinds.delete();
+      times.push_back(symbol_start + random_below(data_slots) * SLOT_TICKS + SLOT_TICKS / 2 + SLOT_TICKS / 256);
+      kinds.push_back(0);
+      if (random_below(100) < noise_percent) begin
+        times.push_back(symbol_start + random_below(symbol_slots * SLOT_TICKS));
+        kinds.push_back(0);
+      end
+      for (int slot = data_slots; slot < symbol_slots; slot++) begin
+        times.push_back(symbol_start + slot * SLOT_TICKS + SLOT_TICKS / 4);
+        kinds.push_back(GUARD_OUTSIDE);
+        times.push_back(symbol_start + slot * SLOT_TICKS + SLOT_TICKS / 2 + SLOT_TICKS / 256);
+        kinds.push_back(GUARD_VETOED);
+      end
+
+      // Send in time order
+      while (times.size() > 0) begin
+        int first;
+        bit in_window;
+        first = 0;
+        foreach (times[i]) if (times[i] < times[first]) first = i;
+        send_event_at(times[first], {6'd0, kinds[first] == GUARD_VETOED});
+        in_window = model.track_error > -(longint'(model.track_window) << 24) &&
+                 model.track_error < (longint'(model.track_window) << 24);
+        if (!model.boundary_known && kinds[first] == GUARD_VETOED && in_window)
+          guard_vetoed[model.slot % model.symbol_period()]++;
+        if (!model.boundary_known && kinds[first] == GUARD_OUTSIDE && !in_window)
+          guard_outside[model.slot % model.symbol_period()]++;
+        times.delete(first);
+        kinds.delete(first);
+        link_idle(pace);
+      end
+      symbol_start += symbol_slots * SLOT_TICKS;
+      symbols_sent++;
+    end
+
+    // Both kinds must be many enough to move the boundary if they were counted
+    vetoed = 0;
+    outside = 0;
+    foreach (guard_vetoed[i]) begin
+      vetoed += guard_vetoed[i];
+      outside += guard_outside[i];
+    end
+    $display("%0t ns: %0d vetoed events and %0d photons outside the window in the guard slots of the sync periods, boundary %0d",
+             $realtime, vetoed, outside, model.boundary);
+    if (!model.boundary_known) mismatch("bench: the sync periods did not end");
+    if (boundary_counting(guard_vetoed) == model.boundary)
+      mismatch("bench: counting the vetoed events would not move the boundary");
+    if (boundary_counting(guard_outside) == model.boundary)
+      mismatch("bench: counting the photons outside the window would not move the boundary");
+  endtask
+
   // Each reset alone in mid-traffic
   task automatic test_resets();
     bit [31:0] value;
@@ -1016,7 +1181,8 @@
     start_acquisition();
     acquire_until_lock(8);
     wait_pause();
-    send_symbols(40, 8);
+    send_sync_with_guard_events(8);
+    send_symbols(24, 8);
     request_status();
     wait_status(20);
     $display("%0t ns: %0d symbols decided before the core reset", $realtime, last_status[6][7:0]);
