@@ -1200,7 +1200,7 @@
   endtask
 
   // Sync periods with events in the guard slots that must not count
-  // Each period carries its pulse and noise, and in every guard slot a vetoed event at the pulse
+  // Each period carries its pulse and noise in the data slots, and in every guard slot a vetoed event at the pulse
   // position and a photon a quarter slot early, far outside the window. Neither may be counted by
   // slot position, or the guard slots would no longer be the quietest and the boundary would move.
   // The bench counts both kinds by slot position as the model saw them.
@@ -1235,17 +1235,22 @@
     int kinds[$];
     int vetoed;
     int outside;
+    int first_slot;
     foreach (guard_vetoed[i]) begin
       guard_vetoed[i] = 0;
       guard_outside[i] = 0;
     end
+    // Step the pulse through the data slots and keep the noise in them, so that the guard slots are
+    // the only quiet run at any seed
+    first_slot = random_below(data_slots);
     for (int period = 0; period < 40 && !model.boundary_known; period++) begin
       times.delete();
       kinds.delete();
-      times.push_back(symbol_start + random_below(data_slots) * SLOT_TICKS + SLOT_TICKS / 2 + SLOT_TICKS / 256);
+      times.push_back(symbol_start + ((first_slot + period * 7) % data_slots) * SLOT_TICKS + SLOT_TICKS / 2 +
+                      SLOT_TICKS / 256);
       kinds.push_back(0);
       if (random_below(100) < noise_percent) begin
-        times.push_back(symbol_start + random_below(symbol_slots * SLOT_TICKS));
+        times.push_back(symbol_start + random_below(data_slots * SLOT_TICKS));
         kinds.push_back(0);
       end
       for (int slot = data_slots; slot < symbol_slots; slot++) begin
