@@ -1074,10 +1074,9 @@ not by scan.
 Not yet verified
 ----------------
 
-In release 1.2 the partition gives SIGNOFF PASS and the chip SIGNOFF OPEN
-in ``make signoff`` on a clean clone, with branch coverage as its one open
-item, and every project check passes (``runs/release_1_2_signoff.rst``).
-These remain outside those runs:
+In release 1.2.1 both levels give SIGNOFF PASS in ``make signoff`` on a
+clean clone, and every project check passes
+(``runs/release_1_2_1_signoff.rst``). These remain outside those runs:
 
 - Only seed 1 of each testbench run is signed off. ``make regress`` runs
   every run at seeds 1 to 128 or 256 on the RTL and passes
@@ -1085,11 +1084,13 @@ These remain outside those runs:
   failed on release 1.0 also run on the routed netlists with
   ``make gatesim-seeds``, from a zero and a random start of the kit's flops,
   but without delays.
-- An odd W written in the locking dwell is not run.
-- The idle-power clock gates were reviewed by comparing the gated RTL with
-  the released RTL from a zero start; starts from unknown values and scan on
-  a netlist with its chains were not part of that review
-  (``doc/design_review.rst``).
+- Only the default draw of mutants is held to its bar. Two more draws fall
+  below it, mostly on survivors that the pads cannot show
+  (``runs/bench_1_2_1.rst``).
+- The four-state check clears every register behind the top's clock gates
+  from an unknown start (``runs/four_state_gated_registers.rst``), but not
+  the partitions' own registers, and it shows the link FIFO entries to be
+  loaded before use for one sequence only.
 - Scan capture and shift timing are covered by the sign-off timing modes,
   but the scan shift simulation has no delays.
 - Metastability itself is not simulated; the crossing check judges only the

@@ -328,3 +328,23 @@ sign-off run:
 
 The seeds that failed on release 1.0 also run on the routed netlists through
 ``make gatesim-seeds`` (``release_1_2_signoff.rst``).
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 keeps the RTL of 1.2 and extends the bench
+(``runs/bench_1_2_1.rst``). On commit 653a8d0 the regression failed
+``resets`` at seeds 12, 35, 41, 67 and 92, each with the bench's own
+scenario check ``counting the vetoed events would not move the boundary``:
+at those seeds a quiet run of data slots, not the guard slots, decided the
+boundary. The stimulus was changed so that the guard slots are the only
+quiet run (commit 11904bd), ``resets`` then passed at seeds 1 to 128, and
+the whole regression ran again on 11904bd with 3 jobs beside a sign-off run:
+
+.. code-block:: text
+
+   make regress REGRESS_JOBS=3
+   regress: 2176 runs, 2176 passed, 0 failed, 441 s of runs with 3 jobs, 830 s in all
+
+The runs are longer than in 1.2 (441 s against 240 s of runs), mostly
+``forwarding`` with its positive LLR limit.
