@@ -523,6 +523,12 @@ Arbiter states are 0 idle, 1 acquiring, 2 verifying and 3 tracking.
    * - 7
      - BIST done (0), fail (1), busy (2), refused (3), ``seeds_invalid`` (4)
 
+The dwell number is 0 after a core reset. It increments by one when the last
+event of each dwell is broadcast and saturates at 0xFFFF. A start, a stop or a
+change of arbiter state does not reset it. The first dwell report after a core
+reset therefore carries dwell number 1, and status word 3 reads the number of
+dwells ended since the reset.
+
 Counters are 16 bits and saturate. The sticky bits are, from bit 0:
 ``packet_dropped``, ``events_dropped``, ``start_refused``, ``exhausted``,
 ``report_dropped``, ``frame_dropped``, ``lost_lock`` and ``time_break``.
@@ -539,7 +545,10 @@ JTAG and memory BIST
 --------------------
 
 The TAP follows IEEE 1149.1 without a boundary-scan register. The
-instruction register has 4 bits and captures 0101.
+instruction register has 4 bits and captures 0101. Its reset is released
+through a two-stage synchronizer on ``tck``, so the TAP stays in
+Test-Logic-Reset at the first two rising edges of ``tck`` after ``trst_n``
+rises, whatever TMS is, and follows TMS from the third.
 
 .. list-table::
    :header-rows: 1
