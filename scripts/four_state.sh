@@ -33,7 +33,7 @@ tests/cases/ppmd_four_state_tb.sv
 LIST
 for path in "$@"; do echo "four_state: using $path"; done
 
-# List the registers behind every clock gate of the top
+# List the registers behind every clock gate
 python3 scripts/four_state_registers.py --rtl "$work/rtl.f" --work "$work" || {
     echo "four_state: FAIL (register list)"
     exit 1

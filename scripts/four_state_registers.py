@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Registers behind the top's clock gates
+# Registers behind the clock gates
 #
 # Usage: scripts/four_state_registers.py --rtl RTL.f --work DIR
 # Writes DIR/four_state_registers.svh and DIR/four_state_list.svh for
@@ -54,78 +54,105 @@ ports = re.findall(r"^\s*(?:input|output)\b[^;]*;", model, re.M)
 with open(os.path.join(args.work, "sram_pins.v"), "w") as box:
     box.write(header + "\n" + "\n".join(ports) + "\nendmodule\n")
 
-# Elaborate the top with the partitions as black boxes
-rtl = open(args.rtl).read().split()
-netlist = os.path.join(args.work, "elaborated.json")
-script = f"""
+
+# Elaborate one module and flatten it
+def elaborate(top, blackbox=None):
+    netlist = os.path.join(args.work, f"elaborated_{top}.json")
+    boxing = f"--blackboxed-module {blackbox}" if blackbox else ""
+    script = f"""
 read_verilog -lib -sv {args.boxes}
 read_verilog -lib {os.path.join(args.work, "sram_pins.v")}
-read_slang -I rtl --top ppmd_chip --blackboxed-module hyp_partition {" ".join(rtl)}
-hierarchy -top ppmd_chip
+read_slang -I rtl --top {top} {boxing} {" ".join(rtl)}
+hierarchy -top {top}
 proc
 flatten
 opt_clean
 write_json {netlist}
 """
-print("four_state_registers: elaborating ppmd_chip with the partitions as black boxes")
-result = subprocess.run(["yosys", "-q", "-l", os.path.join(args.work, "elaborate.log"), "-p", script],
-                        stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
-if result.returncode != 0:
-    sys.exit(f"four_state_registers: elaboration failed, see {args.work}/elaborate.log")
-top = json.load(open(netlist))["modules"]["ppmd_chip"]
+    log = os.path.join(args.work, f"elaborate_{top}.log")
+    result = subprocess.run(["yosys", "-q", "-l", log, "-p", script],
+                            stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        sys.exit(f"four_state_registers: elaboration of {top} failed, see {log}")
+    return json.load(open(netlist))["modules"][top]
 
-# Name every net by its shortest public name
-net_name = {}
-for name, net in top["netnames"].items():
-    if net.get("hide_name"):
-        continue
-    for offset, bit in enumerate(net["bits"]):
-        if not isinstance(bit, int):
+
+# List the gates and registers of an elaborated module under an instance path
+def collect(module, prefix):
+
+    # Name every net by its shortest public name
+    net_name = {}
+    for name, net in module["netnames"].items():
+        if net.get("hide_name"):
             continue
-        if bit not in net_name or name.count(".") < net_name[bit][0].count("."):
-            net_name[bit] = (name, offset, len(net["bits"]))
+        for offset, bit in enumerate(net["bits"]):
+            if not isinstance(bit, int):
+                continue
+            if bit not in net_name or name.count(".") < net_name[bit][0].count("."):
+                net_name[bit] = (name, offset, len(net["bits"]))
+
+    def signal(bit):
+        name, offset, width = net_name[bit]
+        return prefix + (name if width == 1 else f"{name}[{offset}]")
+
+    # Find the gates by their kit cell, which only ppmd_clock_gate instantiates
+    gate_of_clock = {}
+    for name, cell in module["cells"].items():
+        if cell["type"] == "sg13g2_slgcp_1":
+            gate_of_clock[cell["connections"]["GCLK"][0]] = prefix + re.sub(r"\.u_cell$", "", name)
+
+    # Collect every register with its clock and reset
+    found = []
+    for name, cell in module["cells"].items():
+        kind = cell["type"]
+        if not kind.startswith("$") or "CLK" not in cell["connections"]:
+            continue
+        pins = cell["connections"]
+        register = prefix + name.split("$driver$", 1)[1] if "$driver$" in name else signal(pins["Q"][0])
+        clock = pins["CLK"][0]
+        value = None
+        reset = None
+        if kind in ("$aldff", "$aldffe") and all(isinstance(bit, str) and bit in "01" for bit in pins["AD"]):
+            value = "".join(reversed(pins["AD"]))
+            reset = signal(pins["ALOAD"][0])
+        elif kind in ("$adff", "$adffe"):
+            value = cell["parameters"]["ARST_VALUE"][-len(pins["Q"]):]
+            reset = signal(pins["ARST"][0])
+        found.append({
+            "name": register,
+            "gate": gate_of_clock.get(clock),
+            "clock": signal(clock) if isinstance(clock, int) else clock,
+            "width": len(pins["Q"]),
+            "value": value,
+            "reset": reset,
+            "loaded": None,
+        })
+    return sorted(gate_of_clock.values()), found
 
 
-def signal(bit):
-    name, offset, width = net_name[bit]
-    return name if width == 1 else f"{name}[{offset}]"
-
-
-# Find the gates by their kit cell, which only ppmd_clock_gate instantiates
-gate_of_clock = {}
-for name, cell in top["cells"].items():
-    if cell["type"] == "sg13g2_slgcp_1":
-        gate_of_clock[cell["connections"]["GCLK"][0]] = re.sub(r"\.u_cell$", "", name)
-gates = sorted(gate_of_clock.values())
+# Elaborate the top with the partitions as black boxes
+rtl = open(args.rtl).read().split()
+print("four_state_registers: elaborating ppmd_chip with the partitions as black boxes")
+top = elaborate("ppmd_chip", "hyp_partition")
+gates, registers = collect(top, "")
 if not gates:
     fail("no clock gate found in the elaborated top")
 
-# Collect every register with its clock and reset
-registers = []
-for name, cell in top["cells"].items():
-    kind = cell["type"]
-    if not kind.startswith("$") or "CLK" not in cell["connections"]:
-        continue
-    pins = cell["connections"]
-    register = name.split("$driver$", 1)[1] if "$driver$" in name else signal(pins["Q"][0])
-    clock = pins["CLK"][0]
-    value = None
-    reset = None
-    if kind in ("$aldff", "$aldffe") and all(isinstance(bit, str) and bit in "01" for bit in pins["AD"]):
-        value = "".join(reversed(pins["AD"]))
-        reset = signal(pins["ALOAD"][0])
-    elif kind in ("$adff", "$adffe"):
-        value = cell["parameters"]["ARST_VALUE"][-len(pins["Q"]):]
-        reset = signal(pins["ARST"][0])
-    registers.append({
-        "name": register,
-        "gate": gate_of_clock.get(clock),
-        "clock": signal(clock) if isinstance(clock, int) else clock,
-        "width": len(pins["Q"]),
-        "value": value,
-        "reset": reset,
-        "loaded": None,
-    })
+# Elaborate the partition once and list it under each of its instances
+# Every instance is the same module without parameters, so one elaboration
+# gives the registers of all four.
+partitions = sorted(name for name, cell in top["cells"].items() if cell["type"] == "hyp_partition")
+if not partitions:
+    fail("no hyp_partition instance found in the elaborated top")
+print(f"four_state_registers: elaborating hyp_partition for {len(partitions)} instances")
+partition = elaborate("hyp_partition")
+for instance in partitions:
+    found_gates, found = collect(partition, instance + ".")
+    if not found_gates:
+        fail(f"no clock gate found in {instance}")
+    gates += found_gates
+    registers += found
+gates.sort()
 registers.sort(key=lambda entry: (entry["gate"] or "~", entry["name"]))
 gated = [entry for entry in registers if entry["gate"]]
 

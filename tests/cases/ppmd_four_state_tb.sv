@@ -14,6 +14,8 @@ module ppmd_four_state_tb;
   logic ev_rst_n = 0;
   logic tck = 0;
   logic trst_n = 0;
+  logic tms = 1;
+  logic tdi = 0;
   logic ev_valid = 0;
   logic ev_sow = 0;
   logic [15:0] ev_data = '0;
@@ -34,8 +36,8 @@ module ppmd_four_state_tb;
     .ev_sow(ev_sow),
     .ev_data(ev_data),
     .tck(tck),
-    .tms(1'b1),
-    .tdi(1'b0),
+    .tms(tms),
+    .tdi(tdi),
     .trst_n(trst_n),
     .test_mode(1'b0),
     .scan_en(1'b0),
@@ -56,7 +58,7 @@ module ppmd_four_state_tb;
 
   // Stop a run whose output clock never toggles
   initial begin
-    #20000;
+    #40000;
     $display("FOUR-STATE FAIL: the run did not end");
     $finish;
   end
@@ -120,6 +122,7 @@ module ppmd_four_state_tb;
   int loaded_unknown [LOADED];
   int loaded_faults [LOADED];
   int released [RESETS];
+  bit domain_released [RESETS];
 
   function automatic string gate_name(int index);
     return index < 0 ? "no gate" : gate_names[index];
@@ -202,14 +205,17 @@ module ppmd_four_state_tb;
       end
     `include "four_state_list.svh"
     released[domain] = count;
+    domain_released[domain] = 1;
     $display("%0t ns: %0d gated registers checked at the release of %s", $realtime, count, reset_name);
   endtask
 
-  // Check that no register is unknown
+  // Check that no register is unknown once its own reset is released
+  // The partitions leave reset a few cycles after the core, because each
+  // synchronizes the core reset again.
   task automatic check_known(string when, bit ungated);
     `undef FOUR_STATE_REGISTER
     `define FOUR_STATE_REGISTER(index, gate, name, path, has_value, value, reset, loaded) \
-      if ((gate >= 0 || ungated) && loaded < 0 && $isunknown(dut.path)) begin \
+      if ((gate >= 0 || ungated) && loaded < 0 && (reset < 0 || domain_released[reset]) && $isunknown(dut.path)) begin \
         register_fault(index, gate, name, $sformatf("is %h %s", dut.path, when)); \
       end
     `include "four_state_list.svh"
@@ -278,6 +284,98 @@ module ppmd_four_state_tb;
     end
   end
 
+  // TAP release in tck edges
+  // Every task below starts and ends just after a falling edge of tck, so
+  // the TMS value that it sets is the one sampled at the next rising edge.
+  // From the first check in reset to the end, tdo must stay undriven except
+  // while IDCODE is shifted out.
+  localparam logic [31:0] IDCODE = 32'h0A5D0001;
+
+  bit tdo_quiet = 0;
+  int tdo_faults = 0;
+
+  always @(tdo) begin
+    if (tdo_quiet && tdo !== 1'bz) begin
+      faults++;
+      if (tdo_faults++ == 0) $display("FAULT tdo = %b at %0t ns, expected it undriven", tdo, $realtime);
+    end
+  end
+
+  // Hold TMS and TDI over one rising edge and sample tdo there
+  task automatic tap_edge(logic mode, logic data, output logic sampled);
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+    sampled = tdo;
+    @(negedge tck);
+  endtask
+
+  // Pulse trst_n and release it on a falling edge
+  task automatic tap_release(logic mode);
+    @(negedge tck);
+    trst_n = 0;
+    tms = mode;
+    repeat (2) @(negedge tck);
+    trst_n = 1;
+  endtask
+
+  // Read IDCODE from Run-Test/Idle and return there
+  task automatic tap_read_idcode(string when);
+    logic sampled;
+    logic [31:0] word;
+
+    tap_edge(1, 0, sampled);
+    tap_edge(0, 0, sampled);
+    tdo_quiet = 0;
+    tap_edge(0, 0, sampled);
+    for (int i = 0; i < 32; i++) tap_edge(i == 31, 0, word[i]);
+
+    // Wait past the falling edge in Exit1-DR, where tdo turns off
+    #1;
+    tdo_quiet = 1;
+    tap_edge(1, 0, sampled);
+    tap_edge(0, 0, sampled);
+    tap_edge(0, 0, sampled);
+    $display("%0t ns: IDCODE %h %s", $realtime, word, when);
+    if (word !== IDCODE) begin
+      faults++;
+      $display("FAULT IDCODE read as %h %s, expected %h", word, when, IDCODE);
+    end
+  endtask
+
+  // Ignore TMS at the first two rising edges after the release
+  // TMS 0 at the first two edges, then 1, 0, 0, takes a TAP that follows
+  // TMS from the first or second edge into Shift-DR, where it drives tdo.
+  task automatic tap_ignored_edges();
+    logic mode [13] = '{0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    logic sampled;
+
+    $display("%0t ns: releasing trst_n with TMS 0, 0, 1, 0, 0 and 8 more 0", $realtime);
+    tap_release(mode[0]);
+    foreach (mode[edge_index]) begin
+      tap_edge(mode[edge_index], 0, sampled);
+      if (sampled !== 1'bz) begin
+        faults++;
+        $display("FAULT tdo = %b at rising edge %0d of tck after the release, expected it undriven", sampled, edge_index + 1);
+      end
+    end
+    tap_read_idcode("after the ignored edges");
+  endtask
+
+  // Follow TMS from the third rising edge
+  // TMS 0 at the third edge is the only way out of Test-Logic-Reset here,
+  // so a TAP that ignores that edge as well never reaches Shift-DR.
+  task automatic tap_third_edge();
+    logic sampled;
+
+    $display("%0t ns: releasing trst_n with TMS 1, 1, 0", $realtime);
+    tap_release(1);
+    tap_edge(1, 0, sampled);
+    tap_edge(1, 0, sampled);
+    tap_edge(0, 0, sampled);
+    tap_read_idcode("from the third edge");
+  endtask
+
   // Every core cycle after the release
   bit checking = 0;
 
@@ -296,6 +394,7 @@ module ppmd_four_state_tb;
     // Check inside the resets, once the synchronizers have had their cycles
     repeat (40) @(posedge clk);
     check_outputs("in reset");
+    tdo_quiet = 1;
 
     // Make the gated registers unknown and keep the resets a while
     @(negedge clk);
@@ -361,6 +460,12 @@ module ppmd_four_state_tb;
     count_loaded();
     report_loaded();
     check_outputs("after the start");
+
+    // Release the TAP reset alone, twice
+    tap_ignored_edges();
+    tap_third_edge();
+    repeat (2) @(negedge tck);
+    check_outputs("after the TAP reads");
 
     for (int r = 0; r < RESETS; r++) begin
       if (released[r] == 0) begin
