@@ -1248,6 +1248,159 @@ Chain 9 shifts in 60 cycles, because its two falling-edge flops (``tdo`` and
 the idle-power change and the freeze, so its segments will move by a few
 flops in the next layout.
 
+Spare cells
+-----------
+
+Both levels carry spare cells so that a change found after the base layers
+are made can be wired in with new metal and via masks alone. The spares
+serve functional fixes, such as ECO 1 of release 1.1, and timing fixes, such
+as hold delay cells or a fanout buffer. No spare is connected to a
+functional net until such a change wires it in.
+
+Mix
+~~~
+
+The cluster is sized from the changes that this design has needed. ECO 1
+(``runs/ppmd_chip_eco1.rst``) took five flops with reset, one clock gate,
+six gates, five hold delay cells and one buffer, all in one region of the
+band. The idle-power gates of release 1.2 took clock gates and their load
+logic, which are small AND, OR and multiplexer functions. Each cluster
+holds the cells below, so that one cluster and its two nearest neighbours
+give six flops, three clock gates and six delay cells, which cover a change
+of ECO 1's size within one tile of its registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - register with reset, a scan flop so that a change can also stitch it
+       into a chain
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - clock gate with test enable, as the RTL's gates
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_inv_1``
+     - 1 each
+     - load conditions, compares and select logic
+   * - ``sg13g2_dlygate4sd3_1``
+     - 2
+     - hold delay, the cell that the flow's hold repair uses
+   * - ``sg13g2_buf_4``
+     - 1
+     - fanout buffer
+   * - ``sg13g2_tielo``
+     - 4
+     - ties for the 32 input pins, eight to a tie
+
+A cluster has 13 spare cells and 4 ties, 17 cells and 304.8 um2.
+
+Count and spacing
+~~~~~~~~~~~~~~~~~
+
+Every placed logic cell of a level must lie within 200 um of a spare
+cluster, so that a change reaches a spare over a short wire. The flow splits
+the bounding box of the level's placed standard cells into a fixed grid of
+tiles and puts one cluster in each, at the centre of the box that the tile's
+cells span. The count therefore follows from the floorplan alone, and the
+stage stops if a tile holds no cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic box
+     - Grid
+     - Tile
+     - Clusters
+     - Cells
+   * - Partition
+     - 1,176 x 950 um, the core less its outer rows
+     - 5 x 5
+     - 235 x 190 um
+     - 25
+     - 425
+   * - Top
+     - 2,476 x 490 um, the band
+     - 12 x 2
+     - 206 x 245 um
+     - 24
+     - 408
+
+The half-diagonal of a tile is 151 um in the partition and 160 um at the
+top. Where SRAMs and their halos fill part of a tile, the box of its cells is
+smaller than the tile and its centre moves. On the placed cells of release
+1.2.1 the farthest cell lay 152 um (partition) and 156 um (top) from the
+nearest box centre. A grid of 4 x 4 in the partition gave 190 um, and 11 x 2
+at the top 162 um. The grids are chosen so that the farthest cell stays at
+least 20 um inside the limit after legalization, which moves each cluster by
+a few microns.
+
+In the partition the clusters fall among the four lanes and the scorer, and
+at the top among the ingest (link receiver, link FIFO and event FIFO), the
+spine head, seed table and arbiter, the tracking loop, the symbol buffers
+and the output link with its frame builder. Each cluster is named after
+the unit with the most cells in its tile, as
+``spare_UNIT_cCOLUMNrROW_CELL_INDEX``. The chip holds 4 x 425 + 408 = 2,108
+spare cells and ties, counted apart from the design's cells.
+
+Stage
+~~~~~
+
+The clusters are added in the placement stage, after the second global
+placement, when the scan chains are stitched and before the ports are
+buffered, the nets repaired and the cells legalized. The cells' positions
+are then known, so each tile's centre can be found, and the chains are
+already closed, so the spares stay off them. The legalizer then places the
+spares together with every other cell, and the repairs, the clock tree and
+the router treat them as ordinary placed cells. Added after routing, they
+would need free sites among the logic that fill has taken, and added before
+placement they would have no positions to follow.
+
+Ties
+~~~~
+
+Every spare input is tied low through the kit's ``sg13g2_tielo``, eight
+pins to a tie, as the kit's fanout limit is 8, and every spare output is
+left open. A spare flop has its data, scan data, scan enable, clock and
+reset tied low, so it is held in reset, its output stays 0 and it never
+toggles. A spare clock gate has its clock, enable and test enable tied low.
+Spares other than flops, their ties and the tie nets are marked so that no
+repair changes them. The flops are left unmarked, because the tree builder
+stops on a register that it may not touch. They have no timing path, so no
+repair changes them either.
+
+Scan
+~~~~
+
+Every functional flop stays on a chain. The spare flops are scan flops left
+off the chains. The floorplan check (``scripts/check_floorplan.py``) and the
+scan shift check (``scripts/scan_shift.py``) set them apart by their name
+pattern ``spare_*_c*r*_`` and fail if any of their pins is not held by a
+tie. A change that wires a spare flop in can stitch it into the nearest
+chain in the same metal change, between two chain neighbours.
+
+Area
+~~~~
+
+The spares fit the locked outlines, and neither level's die changes. In the
+partition the 25 clusters take 7,620 um2, 0.67% of the core, which moves the
+placed utilization from 62.3% to about 63%, inside the floorplan check's
+band of 59 to 65%. At the top the 24 clusters take 7,316 um2 of the band.
+
+Checks
+~~~~~~
+
+The floorplan check measures the reach from every placed logic cell to the
+nearest cluster, counts the clusters and their cells against this plan, and
+checks that every spare input is held by a tie and that no spare shares a
+net with the design. It fails on a layout without spares. What the sign-off
+checks make of the spares is given in the release record of 1.3.
+
 Power workloads
 ---------------
 

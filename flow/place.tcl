@@ -17,6 +17,11 @@ source flow/scan_stitch.tcl
 # Place again with the chains wired
 global_placement -timing_driven {*}$place_options -density $place_density -skip_initial_place
 
+# Add the spare clusters among the placed cells, off the scan chains
+if {[info exists spare_grid]} {
+  source flow/spares.tcl
+}
+
 # Buffer every port, so that no port meets logic directly
 # A level with a pad ring keeps each port on its pad, so it sets
 # buffer_ports to 0.

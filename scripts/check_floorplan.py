@@ -14,6 +14,7 @@ TARGETS = {
         "utilization_tolerance_pct": 3.0,
         "scan_chains": 2,
         "macro_halo_um": 40.0,
+        "spare_reach_um": 200.0,
     },
     "ppmd_chip": {
         "utilization_pct": None,
@@ -21,8 +22,12 @@ TARGETS = {
         "scan_chains": 10,
         "macro_halo_um": 40.0,
         "channel_um": 30.0,
+        "spare_reach_um": 200.0,
     },
 }
+
+# Spare cells, named by their cluster (doc/plan.rst, Spare cells)
+SPARE = re.compile(r"spare_(\w+)_c(\d+)r(\d+)_")
 
 # Pins that a traced clock path passes through, and pins that it leaves alone
 CLOCK_SIDE_INPUTS = {"GATE", "SCE", "S", "SCD", "D", "RESET_B", "SET_B"}
@@ -253,11 +258,103 @@ class ClockTracer:
         return roots
 
 
+def read_spare_plan(path):
+    """Cluster grid and the cells of one cluster, from the level's settings."""
+    with open(path) as handle:
+        text = handle.read()
+    grid = re.search(r"^set spare_grid \{(\d+) (\d+)\}", text, re.M)
+    cluster = re.search(r"^set spare_cluster \{([^}]*)\}", text, re.M)
+    tie = re.search(r"^set spare_tie (\S+)", text, re.M)
+    if not grid or not cluster or not tie:
+        return None
+    words = cluster.group(1).split()
+    mix = {words[index]: int(words[index + 1]) for index in range(0, len(words), 2)}
+    return int(grid.group(1)) * int(grid.group(2)), mix, tie.group(1)
+
+
+def check_spares(design, masters, failures, plan, reach):
+    if plan is None:
+        failures.check("spare plan in the settings", False, "no spare_grid, spare_cluster or spare_tie")
+        return
+    planned, mix, tie = plan
+    clusters = {}
+    for name, component in design["components"].items():
+        match = SPARE.match(name)
+        if match:
+            clusters.setdefault(match.group(0), []).append(name)
+    failures.check("spare clusters", len(clusters) == planned, f"{len(clusters)} of {planned}")
+    if not clusters:
+        return
+
+    # Compare each cluster with the planned mix and its ties
+    pins_per_cluster = 0
+    for master, count in mix.items():
+        pins_per_cluster += count * sum(1 for pin, direction in masters[master]["pins"].items()
+                                        if direction == "INPUT")
+    wanted = dict(mix)
+    wanted[tie] = -(-pins_per_cluster // 8)
+    wrong = []
+    for prefix, names in sorted(clusters.items()):
+        found = {}
+        for name in names:
+            master = design["components"][name]["master"]
+            found[master] = found.get(master, 0) + 1
+        if found != wanted:
+            wrong.append(prefix)
+    failures.check("every cluster holds the planned cells", not wrong,
+                   f"{len(wrong)} differ, such as {wrong[0]}" if wrong else
+                   f"{sum(wanted.values())} cells each, {sum(len(names) for names in clusters.values())} in all")
+
+    # Keep the spares on nets of their own
+    spares = {name for names in clusters.values() for name in names}
+    shared = []
+    undriven = []
+    for net, connections in design["nets"].items():
+        touched = [inst for inst, _ in connections if inst in spares]
+        if not touched:
+            continue
+        if any(inst not in spares for inst, _ in connections):
+            shared.append(net)
+        drivers = [inst for inst, pin in connections if inst in spares
+                   and masters[design["components"][inst]["master"]]["pins"].get(pin) == "OUTPUT"]
+        if not any(design["components"][inst]["master"] == tie for inst in drivers):
+            undriven.append(net)
+    failures.check("no spare connects to a functional net", not shared,
+                   f"{len(shared)} nets, such as {shared[0]}" if shared else "")
+    failures.check("every spare input is held by a tie cell", not undriven,
+                   f"{len(undriven)} nets, such as {undriven[0]}" if undriven else "")
+    connected = {(inst, pin) for connections in design["nets"].values() for inst, pin in connections}
+    open_inputs = [f"{name}/{pin}" for name in sorted(spares)
+                   for pin, direction in masters[design["components"][name]["master"]]["pins"].items()
+                   if direction == "INPUT" and (name, pin) not in connected]
+    failures.check("no spare input is left open", not open_inputs,
+                   f"{len(open_inputs)}, such as {open_inputs[0]}" if open_inputs else "")
+
+    # Measure the reach from every logic cell to the nearest cluster
+    centres = []
+    for names in clusters.values():
+        boxes = [component_box(design, masters, name) for name in names]
+        centres.append((sum((box[0] + box[2]) / 2.0 for box in boxes) / len(boxes),
+                        sum((box[1] + box[3]) / 2.0 for box in boxes) / len(boxes)))
+    worst = (0.0, "")
+    for name, component in design["components"].items():
+        master = component["master"]
+        if name in spares or masters[master]["class"] != "CORE" or re.match(r"sg13g2_(fill|decap)", master):
+            continue
+        box = component_box(design, masters, name)
+        x, y = (box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0
+        distance = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres)
+        if distance > worst[0]:
+            worst = (distance, name)
+    failures.check(f"every logic cell within {reach:.0f} um of a spare cluster", worst[0] <= reach,
+                   f"farthest {worst[0]:.1f} um ({worst[1]})")
+
+
 def check_gate_enables(design, masters, failures):
     drivers, net_of = build_connectivity(design, masters)
     tracer = ClockTracer(design, masters, drivers, net_of)
     gates = sorted(name for name, component in design["components"].items()
-                   if {"GCLK", "SCE"} <= set(masters[component["master"]]["pins"]))
+                   if {"GCLK", "SCE"} <= set(masters[component["master"]]["pins"]) and not SPARE.match(name))
     elsewhere = [name for name in gates if tracer.roots_of_pin(name, "SCE") != {"scan_en"}]
     failures.check("every clock gate's test enable comes from scan_en", bool(gates) and not elsewhere,
                    f"{len(elsewhere)} of {len(gates)} do not, such as {elsewhere[0]}" if elsewhere
@@ -296,8 +393,9 @@ def trace_chains(design, masters, failures, expected, sync_pattern, block_master
     loads = {}
     for net, connections in design["nets"].items():
         loads[net] = connections
+    # Spare flops stay off the chains until a change wires them in
     scan_flops = {name for name, component in design["components"].items()
-                  if "SCD" in masters.get(component["master"], {}).get("pins", {})}
+                  if "SCD" in masters.get(component["master"], {}).get("pins", {}) and not SPARE.match(name)}
     visited = set()
     chains_found = 0
     for index in range(expected):
@@ -515,6 +613,9 @@ def main():
 
     print("Clock gates", flush=True)
     check_gate_enables(design, masters, failures)
+
+    print("Spare cells", flush=True)
+    check_spares(design, masters, failures, read_spare_plan(settings_path), target["spare_reach_um"])
 
     print(f"{failures.passed} passed, {len(failures.items)} failed")
     return 1 if failures.items else 0

@@ -31,6 +31,9 @@ DRIVE_AT = 0
 SAMPLE_AT = 8
 EDGE_AT = {0: 10, 1: 30}
 
+# Spare cells, named by their cluster (doc/plan.rst, Spare cells)
+SPARE = re.compile(r"spare_\w+_c\d+r\d+_")
+
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO", "p2c"}
 RESET_PORTS = {"rst_n", "ev_rst_n", "trst_n"}
 HIGH_PORTS = {"test_mode", "scan_en"}
@@ -477,15 +480,40 @@ def trace_all(design, count, partition_chains=None, partition_master=None):
     return chains
 
 
+def is_spare(name):
+    return SPARE.match(name.lstrip("\\")) is not None
+
+
+def check_spare_flops(design, failures):
+    """Spare flops are left off the chains, so each must hold every input at a tie cell."""
+    spares = sorted(name for name, (master, _) in design.module.instances.items()
+                    if is_spare(name) and (is_scan_flop(master) or is_plain_flop(master)))
+    loose = []
+    for name in spares:
+        for pin in ("D", "SCD", "SCE", "CLK", "RESET_B"):
+            driver = design.driver.get(design.pin_net.get((name, pin)))
+            if driver is None or driver[0] == "PORT" or not design.master(driver[0]).startswith("sg13g2_tie"):
+                loose.append(f"{name}/{pin}")
+    if loose:
+        failures.append(f"{len(loose)} pins of spare flops are not held by a tie cell, such as {loose[0]}")
+    if spares:
+        log(f"  {len(spares)} spare flops of {design.module.name} are left off the chains, each tied so that it never "
+            "changes; a metal-only change that wires one in stitches it into a chain")
+    return set(spares)
+
+
 def check_scan_flops(design, chains, failures):
-    """Every scan flop lies on exactly one chain, and each chain keeps one clock."""
+    """Every functional scan flop lies on exactly one chain, and each chain keeps one clock."""
     if any(chain.error for chain in chains):
         return
-    plain = sorted(name for name, (master, _) in design.module.instances.items() if is_plain_flop(master))
+    spares = check_spare_flops(design, failures)
+    plain = sorted(name for name, (master, _) in design.module.instances.items()
+                   if is_plain_flop(master) and name not in spares)
     if plain:
         shown = ", ".join(plain[:5]) + (", ..." if len(plain) > 5 else "")
         failures.append(f"{len(plain)} flops of {design.module.name} are not scan flops, so no chain holds them: {shown}")
-    flops = sum(1 for master, _ in design.module.instances.values() if is_scan_flop(master))
+    flops = sum(1 for name, (master, _) in design.module.instances.items()
+                if is_scan_flop(master) and name not in spares)
     on_chains = sum(segment[1] for chain in chains for segment in chain.segments if segment[0] == "own")
     if flops != on_chains:
         failures.append(f"{flops} scan flops in {design.module.name}, {on_chains} on its chains")

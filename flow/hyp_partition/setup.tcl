@@ -83,6 +83,13 @@ set sram_clock_tap_levels 1
 # starts from its result.
 set routed_stage eco
 set eco_corners {slow_1p08V_125C fast_1p32V_m40C}
+
+# Repair setup to 0.15 ns in the ECO
+# The chip's flat timing reads the partition's own paths with the layout
+# constraints, where the modes are timed together. With the spare cells the
+# partition came out of the ECO at 0.00 ns there, which the flat setup goal of
+# +0.065 ns cannot take.
+set eco_setup_margin 0.15
 set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Wire capacitance of each corner against the rules' nominal model
@@ -95,3 +102,29 @@ set corner_capacitance [dict create \
 
 # Global routing
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Spare cells for metal-only changes (doc/plan.rst, Spare cells)
+set spare_cluster {
+  sg13g2_sdfrbpq_1 2
+  sg13g2_slgcp_1 1
+  sg13g2_nand2_1 1
+  sg13g2_nor2_1 1
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_mux2_1 1
+  sg13g2_xor2_1 1
+  sg13g2_inv_1 1
+  sg13g2_dlygate4sd3_1 2
+  sg13g2_buf_4 1
+}
+set spare_tie sg13g2_tielo
+set spare_grid {5 5}
+set spare_units {
+  g_lane?0?.* lane0
+  g_lane?1?.* lane1
+  g_lane?2?.* lane2
+  g_lane?3?.* lane3
+  u_scorer.* scorer
+  u_control.* control
+  u_bist.* bist
+}

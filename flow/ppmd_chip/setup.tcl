@@ -160,3 +160,36 @@ set corner_capacitance [dict create \
 
 # Global routing
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# Spare cells for metal-only changes (doc/plan.rst, Spare cells)
+set spare_cluster {
+  sg13g2_sdfrbpq_1 2
+  sg13g2_slgcp_1 1
+  sg13g2_nand2_1 1
+  sg13g2_nor2_1 1
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_mux2_1 1
+  sg13g2_xor2_1 1
+  sg13g2_inv_1 1
+  sg13g2_dlygate4sd3_1 2
+  sg13g2_buf_4 1
+}
+set spare_tie sg13g2_tielo
+set spare_grid {12 2}
+set spare_units {
+  u_core.u_tracking.* tracking
+  u_core.u_arbiter.* arbiter
+  u_core.u_spine_head.* spine
+  u_core.u_output_link.u_frame_builder.* frames
+  u_core.u_output_link.* output
+  u_core.u_symbol_buffers.* buffers
+  u_core.u_event_fifo.* ingest
+  u_core.u_link_fifo.* ingest
+  u_core.u_link_rx.* ingest
+  u_core.u_seed_table.* seeds
+  u_core.u_registers.* registers
+  u_core.u_bist_control.* bist
+  u_core.u_jtag_tap.* jtag
+  u_core.g_partition?*?.* branches
+}
