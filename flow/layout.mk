@@ -156,10 +156,13 @@ OPENROAD = openroad -exit -no_splash -threads $(THREADS)
 OPENROAD_VERSION = $(shell openroad -version 2>&1 | head -1)
 level_setup = flow/load.tcl flow/hyp_partition/setup.tcl
 picture_run = LEVEL=hyp_partition STAGE=final IMAGE=runs/hyp_partition_route.png IMAGE_WIDTH=500 \
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl && \
+	LEVEL=hyp_partition STAGE=final IMAGE=runs/hyp_partition_spares.png IMAGE_WIDTH=900 \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl && \
+	python3 scripts/mark_spares.py --def build/hyp_partition/final.def --png runs/hyp_partition_spares.png --clusters 25
 
 build/hyp_partition/picture.sha: build/hyp_partition/final.odb FORCE
-	$(call stamp,$@,build/hyp_partition/final.def scripts/layout_image.tcl $(level_setup),$(OPENROAD_VERSION) $(picture_run))
+	$(call stamp,$@,build/hyp_partition/final.def scripts/layout_image.tcl scripts/mark_spares.py $(level_setup),$(OPENROAD_VERSION) $(picture_run))
 
 runs/hyp_partition_route.png: build/hyp_partition/picture.sha
 	$(picture_run) > build/hyp_partition/image.log 2>&1 || { tail -20 build/hyp_partition/image.log; exit 1; }

@@ -21,6 +21,8 @@ set image $build_dir/$stage.png
 if {[info exists ::env(IMAGE)]} {
   set image $::env(IMAGE)
 }
+# Draw the die alone, so that a picture's pixels map to the die's microns
 set die [[ord::get_db_block] getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
-save_image -resolution [expr {$width / double($pixels)}] $image
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+save_image -area $area -resolution [expr {$width / double($pixels)}] $image

@@ -60,10 +60,13 @@ fill-ppmd_chip: $(CHIP)/final.gds
 
 # Picture of the routed chip for the run records
 chip_picture_run = LEVEL=ppmd_chip STAGE=final IMAGE=runs/ppmd_chip_route.png IMAGE_WIDTH=480 \
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl && \
+	LEVEL=ppmd_chip STAGE=final IMAGE=runs/ppmd_chip_spares.png IMAGE_WIDTH=900 \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl && \
+	python3 scripts/mark_spares.py --def $(CHIP)/final.def --png runs/ppmd_chip_spares.png --clusters 24
 
 $(CHIP)/picture.sha: $(CHIP)/final.odb FORCE
-	$(call stamp,$@,$(CHIP)/final.def scripts/layout_image.tcl flow/load.tcl flow/ppmd_chip/setup.tcl,$(OPENROAD_VERSION) $(chip_picture_run))
+	$(call stamp,$@,$(CHIP)/final.def scripts/layout_image.tcl scripts/mark_spares.py flow/load.tcl flow/ppmd_chip/setup.tcl,$(OPENROAD_VERSION) $(chip_picture_run))
 
 runs/ppmd_chip_route.png: $(CHIP)/picture.sha
 	$(chip_picture_run) > $(CHIP)/image.log 2>&1 || { tail -20 $(CHIP)/image.log; exit 1; }
