@@ -210,12 +210,14 @@ drift-ppmd_chip:
 # A missed goal fails unless signoff/pending lists it as goal_NAME.
 GOAL_SKEW_NS = 0.30
 GOAL_FLAT_SETUP_NS = 0.065
+GOAL_FLAT_HOLD_NS = 0.050
 GOAL_IDLE_PCT = 13.0
+GOAL_FLAT_IR_PCT = 0.85
 
 .PHONY: goals-ppmd_chip
 goals-ppmd_chip:
 	python3 scripts/release_goals.py --skew-max $(GOAL_SKEW_NS) --flat-setup-min $(GOAL_FLAT_SETUP_NS) \
-		--idle-max-pct $(GOAL_IDLE_PCT)
+		--flat-hold-min $(GOAL_FLAT_HOLD_NS) --idle-max-pct $(GOAL_IDLE_PCT) --flat-ir-max-pct $(GOAL_FLAT_IR_PCT)
 
 # Idle and full-load cell power from the testbench's activity
 .PHONY: power-ppmd_chip
@@ -319,7 +321,9 @@ IR_BLOCK_RUN ?= build/signoff/hyp_partition
 
 .PHONY: ir-flat
 ir-flat:
+	@mkdir -p build/ir
 	python3 scripts/ir_flat.py --top-def build/ppmd_chip/final.def \
 		--block-lef build/hyp_partition/hyp_partition.lef \
 		--top-run $(IR_TOP_RUN) --block-run $(IR_BLOCK_RUN) \
-		--block-config signoff/hyp_partition.toml --flat-dir build/ir
+		--block-config signoff/hyp_partition.toml --flat-dir build/ir > build/ir/flat.txt; \
+		status=$$?; cat build/ir/flat.txt; exit $$status

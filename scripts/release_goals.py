@@ -39,7 +39,11 @@ def main():
     parser.add_argument("--flat-corners", nargs="+", default=["slow_1p08V_125C", "fast_1p32V_m40C"])
     parser.add_argument("--flat-setup-min", type=float, required=True, help="flat setup slack, ns")
     parser.add_argument("--power-corners", nargs="+", default=["typ_1p20V_25C", "slow_1p08V_125C"])
+    parser.add_argument("--flat-hold-corner", default="fast_1p32V_m40C")
+    parser.add_argument("--flat-hold-min", type=float, required=True, help="flat hold slack, ns")
     parser.add_argument("--idle-max-pct", type=float, required=True, help="idle cell power over full load")
+    parser.add_argument("--flat-ir", type=Path, default=Path("build/ir/flat.txt"))
+    parser.add_argument("--flat-ir-max-pct", type=float, required=True, help="flat static drop, % of the supply")
     args = parser.parse_args()
 
     # Read every figure first, so that a missing report fails before any verdict
@@ -51,6 +55,15 @@ def main():
         setup = float(read_figure(args.reports / f"flat_timing_{corner}.rpt", r"^setup WNS (\S+) ns", "setup WNS"))
         figures.append(("flat_setup", f"flat setup slack at {corner}", setup, "ns",
                         setup >= args.flat_setup_min, f"at least {args.flat_setup_min:+}"))
+    hold = float(read_figure(args.reports / f"flat_timing_{args.flat_hold_corner}.rpt", r"^hold WNS (\S+) ns",
+                             "hold WNS"))
+    figures.append(("flat_hold", f"flat hold slack at {args.flat_hold_corner}", hold, "ns",
+                    hold >= args.flat_hold_min, f"at least {args.flat_hold_min:+}"))
+    for net in ("VDD", "VSS"):
+        drop = float(read_figure(args.flat_ir, rf"^{net}\n(?:.*\n)*?  flat: .* = (\S+)% against",
+                                 f"the flat drop on {net}"))
+        figures.append(("flat_ir", f"flat static drop on {net}", drop, "%",
+                        drop <= args.flat_ir_max_pct, f"at most {args.flat_ir_max_pct}"))
     for corner in args.power_corners:
         ratio = float(read_figure(args.power, rf"^{re.escape(corner)}: idle \S+ mW over full load \S+ mW is (\S+)%$",
                                   f"the idle ratio at {corner}"))

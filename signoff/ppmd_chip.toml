@@ -161,15 +161,16 @@ workload = "test=virus,seed=1"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 
-# Targets of release 1.2 that this command measures
+# Targets of releases 1.2 and 1.3 that this command measures
 # Clock skew across the hierarchy, idle power, flat setup slack and scan
 # flush are measured by the project's own checks.
 # Placed cells: the trees, hold and port cells of 1.1 less the setup and hold
 # repair that its margins bought beyond the measured drift (doc/plan.rst,
-# Repair margins), against 33,429 in release 1.1
+# Repair margins), against 33,429 in release 1.1, and from release 1.3 the
+# top's 408 planned spare cells and ties (doc/plan.rst, Spare cells)
 [[goal]]
 figure = "placed_cells"
-max = 30000
+max = 30408
 
 # No loss of setup slack against release 1.1 (+0.088 ns in capture mode)
 [[goal]]
