@@ -91,6 +91,20 @@ foreach cell $cells {
   }
 }
 
+# Keep targets off the macros and their halos
+set halo 0
+if {[info exists sram_halo]} {
+  set halo [expr {round($sram_halo * $dbu)}]
+}
+set keep_out {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
 # Add one cluster to each tile
 # Every input is tied low through the kit's tie cells, eight pins to a tie,
 # and every output is left open. The flops take their clock and reset from
@@ -112,6 +126,16 @@ for {set row 0} {$row < $rows} {incr row} {
       set unit [lindex [lsort -stride 2 -index 1 -integer -decreasing $units] 0]
     }
     set prefix spare_${unit}_c${column}r${row}
+
+    # Move a target that falls on a macro or its halo to the nearest edge outside
+    foreach area $keep_out {
+      lassign $area left bottom right top
+      if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+        set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+          [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+      }
+    }
 
     set inputs {}
     set kept {}
@@ -161,3 +185,6 @@ for {set row 0} {$row < $rows} {incr row} {
   }
 }
 puts "Added $spare_count spare cells in [expr {$columns * $rows}] clusters"
+
+# Join the spares to the supplies
+global_connect

@@ -75,13 +75,18 @@ def read_lefs(paths):
     current = None
     pin = None
     for path in paths:
+        current = None
+        pin = None
         with open(path, errors="replace") as handle:
             for line in handle:
                 words = line.split()
                 if not words:
                     continue
+                if words[0] == "END" and len(words) > 1 and current is not None and words[1] == current["name"]:
+                    current = None
+                    continue
                 if words[0] == "MACRO":
-                    current = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                    current = {"name": words[1], "class": "", "size": (0.0, 0.0), "pins": {}}
                     masters[words[1]] = current
                 elif current is None:
                     continue
@@ -97,6 +102,22 @@ def read_lefs(paths):
                 elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
     return masters
+
+
+def read_site_heights(paths):
+    heights = {}
+    site = None
+    for path in paths:
+        with open(path, errors="replace") as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["SITE"] and len(words) == 2:
+                    site = words[1]
+                elif site and words[:1] == ["SIZE"]:
+                    heights[site] = float(words[3])
+                elif words[:1] == ["END"] and len(words) > 1 and words[1] == site:
+                    site = None
+    return heights
 
 
 def read_def(path):
@@ -181,10 +202,11 @@ def core_box(design):
     dbu = design["dbu"]
     boxes = []
     for row in design["rows"]:
+        # ROW name site x y orient DO columns BY 1 STEP x_step y_step, with the row height from its site
         x, y = float(row[3]), float(row[4])
         count = int(row[7])
-        step = float(row[12]) if len(row) > 12 else 0.0
-        boxes.append((x, y, x + count * step, y))
+        step = float(row[11]) if len(row) > 11 else 0.0
+        boxes.append((x, y, x + count * step, y + design["row_height"] * design["dbu"]))
     x_min = min(box[0] for box in boxes) / dbu
     y_min = min(box[1] for box in boxes) / dbu
     x_max = max(box[2] for box in boxes) / dbu
@@ -293,14 +315,21 @@ def check_spares(design, masters, failures, plan, reach):
                                         if direction == "INPUT")
     wanted = dict(mix)
     wanted[tie] = -(-pins_per_cluster // 8)
+    # A change that wires a spare in renames it eco_spare_..., so it counts as used
+    used = {}
+    for name, component in design["components"].items():
+        match = re.match(r"eco_(" + SPARE.pattern + ")", name)
+        if match:
+            used.setdefault(match.group(1), []).append(component["master"])
     wrong = []
     for prefix, names in sorted(clusters.items()):
         found = {}
-        for name in names:
-            master = design["components"][name]["master"]
+        for master in [design["components"][name]["master"] for name in names] + used.get(prefix, []):
             found[master] = found.get(master, 0) + 1
         if found != wanted:
             wrong.append(prefix)
+    if used:
+        print(f"  info  {sum(len(masters) for masters in used.values())} spares are wired in by a change", flush=True)
     failures.check("every cluster holds the planned cells", not wrong,
                    f"{len(wrong)} differ, such as {wrong[0]}" if wrong else
                    f"{sum(wanted.values())} cells each, {sum(len(names) for names in clusters.values())} in all")
@@ -324,30 +353,54 @@ def check_spares(design, masters, failures, plan, reach):
     failures.check("every spare input is held by a tie cell", not undriven,
                    f"{len(undriven)} nets, such as {undriven[0]}" if undriven else "")
     connected = {(inst, pin) for connections in design["nets"].values() for inst, pin in connections}
+    driving = [f"{name}/{pin}" for name in sorted(spares)
+               if design["components"][name]["master"] != tie
+               for pin, direction in masters[design["components"][name]["master"]]["pins"].items()
+               if direction == "OUTPUT" and (name, pin) in connected]
+    failures.check("every spare output is left open", not driving,
+                   f"{len(driving)} on a net, such as {driving[0]}" if driving else "")
     open_inputs = [f"{name}/{pin}" for name in sorted(spares)
                    for pin, direction in masters[design["components"][name]["master"]]["pins"].items()
                    if direction == "INPUT" and (name, pin) not in connected]
     failures.check("no spare input is left open", not open_inputs,
                    f"{len(open_inputs)}, such as {open_inputs[0]}" if open_inputs else "")
 
-    # Measure the reach from every logic cell to the nearest cluster
-    centres = []
-    for names in clusters.values():
-        boxes = [component_box(design, masters, name) for name in names]
-        centres.append((sum((box[0] + box[2]) / 2.0 for box in boxes) / len(boxes),
-                        sum((box[1] + box[3]) / 2.0 for box in boxes) / len(boxes)))
-    worst = (0.0, "")
+    # Measure the reach from every logic cell to the nearest spare of each kind
+    # Antenna diodes, ties, fill and decap cells are not logic.
+    kinds = {}
+    for name in spares:
+        master = design["components"][name]["master"]
+        if master != tie:
+            box = component_box(design, masters, name)
+            kinds.setdefault(master, []).append(((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0))
+    bin_size = 100.0
+    binned = {}
+    for master, points in kinds.items():
+        for x, y in points:
+            binned.setdefault(master, {}).setdefault((int(x // bin_size), int(y // bin_size)), []).append((x, y))
+    worst = {master: (0.0, "") for master in kinds}
+    reach_bins = int(reach // bin_size) + 2
     for name, component in design["components"].items():
         master = component["master"]
-        if name in spares or masters[master]["class"] != "CORE" or re.match(r"sg13g2_(fill|decap)", master):
+        if name in spares or masters[master]["class"] != "CORE" or \
+                re.match(r"sg13g2_(fill|decap|antenna|tie)", master):
             continue
         box = component_box(design, masters, name)
         x, y = (box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0
-        distance = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres)
-        if distance > worst[0]:
-            worst = (distance, name)
-    failures.check(f"every logic cell within {reach:.0f} um of a spare cluster", worst[0] <= reach,
-                   f"farthest {worst[0]:.1f} um ({worst[1]})")
+        column, row = int(x // bin_size), int(y // bin_size)
+        for kind, bins in binned.items():
+            nearest = float("inf")
+            for dx in range(-reach_bins, reach_bins + 1):
+                for dy in range(-reach_bins, reach_bins + 1):
+                    for px, py in bins.get((column + dx, row + dy), ()):
+                        nearest = min(nearest, ((x - px) ** 2 + (y - py) ** 2) ** 0.5)
+            if nearest > worst[kind][0]:
+                worst[kind] = (nearest, name)
+    farthest = max(worst.items(), key=lambda item: item[1][0])
+    failures.check(f"every logic cell within {reach:.0f} um of a spare of every kind", farthest[1][0] <= reach,
+                   f"farthest {farthest[1][0]:.1f} um ({farthest[1][1]} to a {farthest[0]})"
+                   if farthest[1][0] != float("inf") else f"none within {reach_bins * bin_size:.0f} um of "
+                   f"{farthest[1][1]} ({farthest[0]})")
 
 
 def check_gate_enables(design, masters, failures):
@@ -500,6 +553,12 @@ def main():
         if not design[key]:
             print(f"FAIL  {def_path} has no {key}")
             return 1
+    heights = read_site_heights(lefs)
+    sites = {row[2] for row in design["rows"]}
+    if not sites <= set(heights):
+        print(f"FAIL  no LEF gives the height of site {', '.join(sorted(sites - set(heights)))}")
+        return 1
+    design["row_height"] = max(heights[site] for site in sites)
     unknown = {component["master"] for component in design["components"].values()} - set(masters)
     if unknown:
         print(f"FAIL  masters without a LEF: {', '.join(sorted(unknown))}")

@@ -485,7 +485,7 @@ def is_spare(name):
 
 
 def check_spare_flops(design, failures):
-    """Spare flops are left off the chains, so each must hold every input at a tie cell."""
+    """Spare flops are left off the chains, so each must hold every input at a tie cell and leave Q open."""
     spares = sorted(name for name, (master, _) in design.module.instances.items()
                     if is_spare(name) and (is_scan_flop(master) or is_plain_flop(master)))
     loose = []
@@ -494,8 +494,11 @@ def check_spare_flops(design, failures):
             driver = design.driver.get(design.pin_net.get((name, pin)))
             if driver is None or driver[0] == "PORT" or not design.master(driver[0]).startswith("sg13g2_tie"):
                 loose.append(f"{name}/{pin}")
+        net = design.pin_net.get((name, "Q"))
+        if net is not None and design.loads.get(net):
+            loose.append(f"{name}/Q")
     if loose:
-        failures.append(f"{len(loose)} pins of spare flops are not held by a tie cell, such as {loose[0]}")
+        failures.append(f"{len(loose)} pins of spare flops are not tied or not open, such as {loose[0]}")
     if spares:
         log(f"  {len(spares)} spare flops of {design.module.name} are left off the chains, each tied so that it never "
             "changes; a metal-only change that wires one in stitches it into a chain")

@@ -90,6 +90,15 @@ set eco_corners {slow_1p08V_125C fast_1p32V_m40C}
 # partition came out of the ECO at 0.00 ns there, which the flat setup goal of
 # +0.065 ns cannot take.
 set eco_setup_margin 0.15
+
+# Scale the wire estimates to extraction, as the top does
+# With the layers' own figures the scorer's result paths into the lanes read
+# 0.65 ns better at the global route than after extraction. With the spare
+# clusters among the lanes they came out of routing 0.29 ns short, more than
+# the ECO can repair with the placed cells locked.
+set layer_rc_scale {0.89 1.5}
+set estimated_layers {Metal2 Metal3 Metal4 Metal5}
+set groute_setup_margin 0.1
 set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Wire capacitance of each corner against the rules' nominal model
@@ -105,7 +114,7 @@ set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Spare cells for metal-only changes (doc/plan.rst, Spare cells)
 set spare_cluster {
-  sg13g2_sdfrbpq_1 2
+  sg13g2_sdfrbpq_1 6
   sg13g2_slgcp_1 1
   sg13g2_nand2_1 1
   sg13g2_nor2_1 1
@@ -114,7 +123,7 @@ set spare_cluster {
   sg13g2_mux2_1 1
   sg13g2_xor2_1 1
   sg13g2_inv_1 1
-  sg13g2_dlygate4sd3_1 2
+  sg13g2_dlygate4sd3_1 6
   sg13g2_buf_4 1
 }
 set spare_tie sg13g2_tielo

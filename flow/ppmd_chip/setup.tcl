@@ -163,7 +163,7 @@ set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal
 
 # Spare cells for metal-only changes (doc/plan.rst, Spare cells)
 set spare_cluster {
-  sg13g2_sdfrbpq_1 2
+  sg13g2_sdfrbpq_1 6
   sg13g2_slgcp_1 1
   sg13g2_nand2_1 1
   sg13g2_nor2_1 1
@@ -172,7 +172,7 @@ set spare_cluster {
   sg13g2_mux2_1 1
   sg13g2_xor2_1 1
   sg13g2_inv_1 1
-  sg13g2_dlygate4sd3_1 2
+  sg13g2_dlygate4sd3_1 6
   sg13g2_buf_4 1
 }
 set spare_tie sg13g2_tielo
