@@ -167,10 +167,10 @@ to_ns = "virus_end_ns"
 # Placed cells: the trees, hold and port cells of 1.1 less the setup and hold
 # repair that its margins bought beyond the measured drift (doc/plan.rst,
 # Repair margins), against 33,429 in release 1.1, and from release 1.3 the
-# top's 408 planned spare cells and ties (doc/plan.rst, Spare cells)
+# top's 672 planned spare cells and ties (doc/plan.rst, Spare cells)
 [[goal]]
 figure = "placed_cells"
-max = 30408
+max = 30672
 
 # No loss of setup slack against release 1.1 (+0.088 ns in capture mode)
 [[goal]]
