@@ -304,3 +304,185 @@ of the enables, which the layout and its sign-off judge. With ``scan_en``
 high in the RTL, the gated groups load on every edge and differ inside from
 the released RTL, while no port differs. In the netlist every register
 shifts in both designs, so this is not a fault.
+
+Review of the spare cells
+-------------------------
+
+Release 1.3 adds spare cells at both levels for metal-only changes (``doc/plan.rst``,
+Spare cells). The plan's section, ``flow/spares.tcl`` and its call in
+``flow/place.tcl``, the spare settings of both levels, the spare checks in
+``scripts/check_floorplan.py`` and ``scripts/scan_shift.py``, and the top's
+placed-cell goal were reviewed by one reviewer who had no part in them. The
+cases were worked on the routed layouts of both levels built with the spares
+(``final.def`` and ``final.v``), measured with throwaway scripts, and the two
+check scripts were run on those layouts and on edited copies of them.
+
+The following held. Each level has its planned clusters (25 and 24), each
+with 13 spares and 4 ties, and 425 and 408 cells in all. Every tie drives
+exactly 8 pins, which is the kit's fanout limit, and the routed tie nets are 13
+to 69 um long. No spare is on a functional net, and every spare output is open.
+Each spare flop has its clock, data, scan data, scan enable and reset on a tie,
+so it is held in reset and its output stays 0. A tied clock gate's output stays
+low. The scan shift simulation passed through all ten chains of the top, with
+50 spare flops of the partition and 48 of the top set apart by name, and it
+failed when one spare's clock pin was moved onto a clock net. Both die areas are
+unchanged. Over the whole partition core the spares take 0.67%, which moves
+the utilization from 62.24% to 62.91%. The built top has 30,313 placed cells
+against the goal of 30,408, which is 30,000 plus the 408 planned spares. The
+spares leak about 4 nW a cluster at the typical corner (0.5 uW for the chip) and
+18 nW at the slow corner, which leaves the idle-power ratio unchanged.
+The cluster count is fixed by the grid, and the stage stops rather than
+change it. ECO 1's six gates (three NOR2, one NAND2, one AND2 and one inverter)
+fit the gates of three clusters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - SP1
+     - medium
+     - A change of ECO 1's size (five flops with reset, a clock gate and five
+       hold delay cells) needs three clusters, because each holds two flops
+       and two delay cells. At the south-west corner of the top's band
+       (410, 1400 um) the three nearest clusters lie 171, 293 and 322 um away.
+       At the middle of the partition's pin edge (590, 6 um) they lie 101, 284
+       and 291 um away. For 15,568 of the top's 29,892 logic cells and 10,255
+       of the partition's 28,379, the fifth-nearest spare flop is beyond
+       200 um (at most 345 and 338 um). The plan's claim that three clusters
+       cover such a change within one tile holds only in the middle of a level.
+     - Give each cluster six flops, six delay cells and seven ties, so that one
+       cluster covers a change of ECO 1's size. A cluster is then 645.9 um2,
+       and the partition's utilization becomes about 63.7%, inside the band.
+       The alternative is to state the reach of the third cluster in the plan
+       and derive the grid from it.
+     - a reach figure for the third-nearest cluster in the floorplan check
+     - fixed in 270fce7: six flops and six delay cells a cluster
+   * - SP2
+     - medium
+     - The floorplan check reads the I/O LEF after the cell LEF without
+       closing the last macro, so the SITE lines of the I/O LEF give
+       ``sg13g2_xor2_1`` a size of 180 x 180 um and the class PAD. Each
+       cluster centre then moves about 5 um in x and in y, and the 589
+       functional XOR2 cells of the partition and 523 of the top are left out
+       of the reach, halo and utilization measurements. The check reports
+       173.5 um in the partition where the true figure is 166.2 um, and
+       178.7 um at the top where it is 171.7 um.
+     - End a macro at ``END LIBRARY`` and at the start of every file, and let
+       the check fail when a cell master changes its class.
+     - floorplan check on a copy of the layout with one cluster's XOR2 moved
+       250 um away, which must fail
+     - fixed in 270fce7; a copy with one cluster's XOR2 moved 250 um fails
+       the reach (200.3 um)
+   * - SP3
+     - medium
+     - The floorplan check takes the Y step of a DEF row (0) as its X step, so
+       the core box ends at the origin of the last row. In the partition the
+       box is x 2.4 to 459.4 um, the west strip with two of the SRAMs, and its
+       62.3% is not the utilization of the core. The check therefore cannot
+       show that the spares keep the partition inside 59 to 65%. The whole
+       core gives 62.91% with the spares.
+     - Take the step from field 11 of the ROW statement, and add the row
+       height to the top edge.
+     - floorplan check, which should report 62.9% on this layout
+     - fixed in 270fce7; the check reads 64.1% over the whole core
+   * - SP4
+     - medium
+     - The spare checks do not test that outputs are open. A copy of the
+       partition layout with a spare inverter's output joined to its own tie
+       net passed every spare check (37 passed, 0 failed), although the tie
+       and the inverter then drive the same net. The scan check does not read
+       a spare flop's Q either.
+     - Fail when any spare output other than a tie's is on a net, in both
+       checks.
+     - both checks on that edited copy, which must fail
+     - fixed in 270fce7; the floorplan check fails on the copy with the
+       output on its tie net
+   * - SP5
+     - medium
+     - The checks cannot pass the layout of a metal-only change that uses a
+       spare. A spare that keeps its name and is wired in fails "every
+       cluster holds the planned cells", "no spare connects to a functional
+       net" and the scan check's tie test. A stitched spare flop breaks the
+       floorplan check's chain trace, which skips spare flops, and the scan
+       check's count of flops on the chains. A used spare clock gate is still
+       exempt from the test that its test enable comes from ``scan_en``. The
+       plan does not say how a used spare is named or recorded.
+     - State that a change renames each spare that it uses to the function's
+       name, or lists the used spares in its own file. Make the checks accept
+       a cluster that lacks only those cells and give the used cells the
+       design's tests.
+     - the first metal-only change, whose checks then pass
+     - rule in the plan (Scan) and the floorplan check counts ``eco_spare_``
+       cells as used; open until the first metal-only change
+   * - SP6
+     - low
+     - ``flow/spares.tcl`` creates the spares without connecting their supply
+       pins. All 850 supply pins of the partition's spares are on no supply net
+       in the placed database, and they stay so until the final stage runs
+       ``global_connect``. The flow gate runs on the final stage, so no check
+       fails now, but a gate or drop analysis of an earlier stage would count
+       them.
+     - Run ``global_connect`` after the clusters are added.
+     - flow gate at the placement stage
+     - fixed in 270fce7
+   * - SP7
+     - low
+     - The plan says that legalization moves each cluster by a few microns. In
+       the partition, 8 of the 25 box centres lie inside an SRAM or its halo
+       (the centre of ``c1r0`` is inside lane 0's SRAM), and those clusters
+       moved 10 to 66 um. Clusters spread up to 37 um from their centres. The
+       farthest cells after routing lie 166 and 172 um from a cluster, not the
+       152 and 156 um that the plan gives. The top's logic box is
+       2,457 x 472 um, not 2,476 x 490 um.
+     - Place each cluster at the free site nearest the box centre, outside
+       every halo, and give the figures of the routed layouts.
+     - floorplan check's reach figure
+     - fixed in 270fce7; the plan gives the routed figures
+   * - SP8
+     - low
+     - The plan requires every logic cell to be within 200 um of a cluster,
+       but the check measures to the mean of the cluster's cells and counts
+       antenna diodes as logic (``ANTENNA_3`` is the top's farthest cell). The
+       nearest spare of a needed kind lies farther than the mean, for example
+       the nearest NAND2 at 184.5 um where the centre is at 171.7 um.
+     - Measure from each cell to the nearest spare of every kind, leave out
+       antenna, fill and decap cells, and state this measure in the plan.
+     - floorplan check
+     - fixed in 270fce7
+   * - SP9
+     - low
+     - To wire in a spare flop, its clock, reset, scan enable, scan data and
+       data pins must all be moved off the ties. The clock and reset must come
+       from the function's own domain, after the ``test_mode`` bypass of the
+       reset synchronizer. The flop must join a chain of the same clock, and
+       the chain-length table and the DEF's scan chains must change with it.
+       Within 200 um of ``spare_ingest_c0r0`` lie flops of the link FIFO, the
+       link receiver (``ev_clk``) and the event FIFO (``clk``). The plan says
+       only that the flop can join the nearest chain.
+     - Give these rules in the plan's Scan paragraph.
+     - the first metal-only change that uses a spare flop
+     - rules in the plan (Scan); open until the first change that uses a
+       spare flop
+
+Not checked by the review: a whole sign-off of the top with the spares, and
+the timing checks of either level. OpenSTA lists the partition's 50 spare
+flops as unclocked registers because their clock pins are tied, and how the
+sign-off treats them was not seen. The project's own equivalence proof of the
+netlists with spares was not run, and neither was a rebuild of ECO 1 on the
+spared top. No metal-only change was made with a spare, so the wire delay to a
+spare 200 to 345 um away and the clock skew behind a spare clock gate were
+not computed. Reset and scan-enable leaves with room for one more load were
+counted near the clusters but not tried. The layouts were built from the
+working copy that was then committed, and the reviewed files did not change
+in that commit.
+
+The findings were taken into the flow, the checks and the plan before the
+layouts of release 1.3 were signed off (commit 270fce7). SP5 and SP9 give
+rules for a change that does not exist yet, so they stay open until one is
+made.

@@ -1071,6 +1071,82 @@ reset synchronizers are bypassed, so each reset pad acts directly on its
 flops, and the SRAMs are disabled. The SRAMs are covered by the self-test,
 not by scan.
 
+ECO provision
+-------------
+
+From release 1.3 both levels hold spare cells, so that a fault found after
+the base layers are made can be fixed with new metal and via masks alone.
+The plan gives the mix and its derivation (``doc/plan.rst``, Spare cells).
+Each cluster holds six scan flops with reset (``sg13g2_sdfrbpq_1``), one
+clock gate with test enable (``sg13g2_slgcp_1``), one each of
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1`` and
+``sg13g2_inv_1``, six hold delay cells (``sg13g2_dlygate4sd3_1``), one
+``sg13g2_buf_4`` and seven ``sg13g2_tielo`` that hold the inputs low. Every
+placed logic cell lies within 200 um of a spare of every kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - Flops
+     - Clock gates
+     - Gates
+     - Delay cells
+     - Buffers
+   * - Each partition: lanes 0 to 3 and the scorer
+     - 25
+     - 150
+     - 25
+     - 175
+     - 150
+     - 25
+   * - Top band: ingest, spine head, arbiter, tracking loop, symbol
+       buffers, output link and frame builder
+     - 24
+     - 144
+     - 24
+     - 168
+     - 144
+     - 24
+   * - Chip
+     - 124
+     - 744
+     - 124
+     - 868
+     - 744
+     - 124
+
+A cluster is named ``spare_UNIT_cCOLUMNrROW``, after the unit with the most
+cells in its tile and its place in the grid, and its cells
+``spare_UNIT_cCOLUMNrROW_CELL_INDEX``. In the layouts of release 1.3 the
+partition's clusters are named after lane 0 (5), lane 1 (6), lane 2 (5),
+lane 3 (4) and the scorer (5), and the top's after the arbiter (6), the
+tracking loop (8), the frame builder (3), the ingest (3), the symbol buffers
+(2), the spine head (1) and the BIST controller (1).
+
+A change uses the spares as follows:
+
+1. Synthesize the changed RTL and take the fan-in cone of each changed
+   register, as ECO 1 did (``runs/ppmd_chip_eco1.rst``).
+2. Map each gate of the cone onto a spare of the same function, or onto
+   NAND, NOR and inverter spares, in the cluster nearest to its loads.
+3. Take each used spare's inputs off its tie, connect them to the new
+   nets, and rename the spare ``eco_spare_...``. A spare flop also takes its clock from the nearest leaf of the
+   tree with room under the fanout limit of 8, its reset from the reset
+   tree of its domain, its test enable from ``scan_en``, and its scan data
+   from a chain neighbour, so that it joins that chain. Delay cells serve
+   hold, and the buffer a net that the change takes over its fanout limit.
+4. Route the changed nets incrementally and extract, and sign the result off
+   with a ``[frozen]`` table that keeps the base layers.
+
+Only Metal1 to Metal5, TopMetal1 and TopMetal2 and the vias between them
+may change. The wells, implants, Activ, GatPoly and Cont stay as released,
+fill cells included, so no cell is added, removed or moved. A function that
+the spares cannot build within reach, or a change that needs more flops
+than the clusters near it hold, needs new base layers.
+
 Not yet verified
 ----------------
 

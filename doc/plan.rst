@@ -1265,9 +1265,8 @@ The cluster is sized from the changes that this design has needed. ECO 1
 six gates, five hold delay cells and one buffer, all in one region of the
 band. The idle-power gates of release 1.2 took clock gates and their load
 logic, which are small AND, OR and multiplexer functions. Each cluster
-holds the cells below, so that one cluster and its two nearest neighbours
-give six flops, three clock gates and six delay cells, which cover a change
-of ECO 1's size within one tile of its registers.
+holds the cells below, so that a change of ECO 1's size fits one cluster,
+within 200 um of every cell that it touches.
 
 .. list-table::
    :header-rows: 1
@@ -1276,7 +1275,7 @@ of ECO 1's size within one tile of its registers.
      - Count
      - Use
    * - ``sg13g2_sdfrbpq_1``
-     - 2
+     - 6
      - register with reset, a scan flop so that a change can also stitch it
        into a chain
    * - ``sg13g2_slgcp_1``
@@ -1288,26 +1287,27 @@ of ECO 1's size within one tile of its registers.
      - 1 each
      - load conditions, compares and select logic
    * - ``sg13g2_dlygate4sd3_1``
-     - 2
+     - 6
      - hold delay, the cell that the flow's hold repair uses
    * - ``sg13g2_buf_4``
      - 1
      - fanout buffer
    * - ``sg13g2_tielo``
-     - 4
-     - ties for the 32 input pins, eight to a tie
+     - 7
+     - ties for the 56 input pins, eight to a tie
 
-A cluster has 13 spare cells and 4 ties, 17 cells and 304.8 um2.
+A cluster has 21 spare cells and 7 ties, 28 cells and 645.9 um2.
 
 Count and spacing
 ~~~~~~~~~~~~~~~~~
 
-Every placed logic cell of a level must lie within 200 um of a spare
-cluster, so that a change reaches a spare over a short wire. The flow splits
-the bounding box of the level's placed standard cells into a fixed grid of
-tiles and puts one cluster in each, at the centre of the box that the tile's
-cells span. The count therefore follows from the floorplan alone, and the
-stage stops if a tile holds no cell.
+Every placed logic cell of a level must lie within 200 um of a spare of
+every kind, so that a change reaches a spare over a short wire. The flow
+splits the bounding box of the level's placed standard cells into a fixed
+grid of tiles and puts one cluster in each, at the centre of the box that
+the tile's cells span. A centre that falls on an SRAM or its 40 um halo is
+moved to the nearest edge outside it. The count therefore follows from the
+floorplan alone, and the stage stops if a tile holds no cell.
 
 .. list-table::
    :header-rows: 1
@@ -1319,33 +1319,35 @@ stage stops if a tile holds no cell.
      - Clusters
      - Cells
    * - Partition
-     - 1,176 x 950 um, the core less its outer rows
+     - 1,169 x 944 um, the core less its outer rows
      - 5 x 5
-     - 235 x 190 um
+     - 234 x 189 um
      - 25
-     - 425
+     - 700
    * - Top
-     - 2,476 x 490 um, the band
+     - 2,463 x 472 um, the band less its blocked margins
      - 12 x 2
-     - 206 x 245 um
+     - 205 x 236 um
      - 24
-     - 408
+     - 672
 
-The half-diagonal of a tile is 151 um in the partition and 160 um at the
+The half-diagonal of a tile is 150 um in the partition and 156 um at the
 top. Where SRAMs and their halos fill part of a tile, the box of its cells is
 smaller than the tile and its centre moves. On the placed cells of release
 1.2.1 the farthest cell lay 152 um (partition) and 156 um (top) from the
 nearest box centre. A grid of 4 x 4 in the partition gave 190 um, and 11 x 2
-at the top 162 um. The grids are chosen so that the farthest cell stays at
-least 20 um inside the limit after legalization, which moves each cluster by
-a few microns.
+at the top 162 um. The grids keep the farthest cell at least 20 um inside
+the limit, because each cluster spreads over some 30 um when it is
+legalized. In the layouts of release 1.3 the farthest logic cell lies
+174.7 um (partition) and 162.6 um (top) from the nearest spare of its
+farthest kind.
 
 In the partition the clusters fall among the four lanes and the scorer, and
 at the top among the ingest (link receiver, link FIFO and event FIFO), the
 spine head, seed table and arbiter, the tracking loop, the symbol buffers
-and the output link with its frame builder. Each cluster is named after
-the unit with the most cells in its tile, as
-``spare_UNIT_cCOLUMNrROW_CELL_INDEX``. The chip holds 4 x 425 + 408 = 2,108
+and the output link with its frame builder. Each cluster is named after the
+unit with the most cells in its tile, as
+``spare_UNIT_cCOLUMNrROW_CELL_INDEX``. The chip holds 4 x 700 + 672 = 3,472
 spare cells and ties, counted apart from the design's cells.
 
 Stage
@@ -1372,7 +1374,7 @@ toggles. A spare clock gate has its clock, enable and test enable tied low.
 Spares other than flops, their ties and the tie nets are marked so that no
 repair changes them. The flops are left unmarked, because the tree builder
 stops on a register that it may not touch. They have no timing path, so no
-repair changes them either.
+repair changes them either, and the timer lists them as unclocked.
 
 Scan
 ~~~~
@@ -1380,26 +1382,39 @@ Scan
 Every functional flop stays on a chain. The spare flops are scan flops left
 off the chains. The floorplan check (``scripts/check_floorplan.py``) and the
 scan shift check (``scripts/scan_shift.py``) set them apart by their name
-pattern ``spare_*_c*r*_`` and fail if any of their pins is not held by a
-tie. A change that wires a spare flop in can stitch it into the nearest
-chain in the same metal change, between two chain neighbours.
+pattern ``spare_*_c*r*_`` and fail if any of their inputs is not held by a
+tie or their output is not open.
+
+A change that wires a spare flop in takes its clock from a leaf of the tree
+of its own clock domain, with room under the fanout limit, its reset from
+the same domain's reset tree after the ``test_mode`` bypass, and its test
+enable from ``scan_en``. It stitches the flop into a chain of the same
+clock, between two chain neighbours, and updates the chain lengths in
+``doc/integration.rst`` and the layout's scan chain list. A cluster can sit
+among flops of two domains (``spare_ingest_c0r0`` lies among ``ev_clk`` and
+``clk`` flops), so the domain is chosen per flop. The change renames every
+spare that it wires in from ``spare_...`` to ``eco_spare_...``. The checks
+then count it as used in its cluster and apply the design's own rules to
+it: scan chains, the clock gates' test enable and the ties of what is left.
 
 Area
 ~~~~
 
 The spares fit the locked outlines, and neither level's die changes. In the
-partition the 25 clusters take 7,620 um2, 0.67% of the core, which moves the
-placed utilization from 62.3% to about 63%, inside the floorplan check's
-band of 59 to 65%. At the top the 24 clusters take 7,316 um2 of the band.
+partition the 25 clusters take 16,148 um2, 1.42% of the core. With the
+repairs that the scaled wire estimates buy, the placed utilization is 64.1%
+against 62.2% in release 1.2.1, inside the floorplan check's band of 59 to
+65%. At the top the 24 clusters take 15,502 um2 of the band.
 
 Checks
 ~~~~~~
 
-The floorplan check measures the reach from every placed logic cell to the
-nearest cluster, counts the clusters and their cells against this plan, and
-checks that every spare input is held by a tie and that no spare shares a
-net with the design. It fails on a layout without spares. What the sign-off
-checks make of the spares is given in the release record of 1.3.
+The floorplan check measures the reach from every placed logic cell (antenna
+diodes, ties, fill and decap aside) to the nearest spare of every kind,
+counts the clusters and their cells against this plan, and checks that
+every spare input is held by a tie, every spare output is open and no spare
+shares a net with the design. It fails on a layout without spares. What the
+sign-off checks make of the spares is given in the release record of 1.3.
 
 Power workloads
 ---------------
