@@ -402,7 +402,8 @@ fit the gates of three clusters.
        checks.
      - both checks on that edited copy, which must fail
      - fixed in 270fce7; the floorplan check fails on the copy with the
-       output on its tie net
+       output on its tie net, and scan shift on a netlist whose spare flop
+       drives a spare inverter
    * - SP5
      - medium
      - The checks cannot pass the layout of a metal-only change that uses a
