@@ -1163,10 +1163,12 @@ clean clone, and every project check passes
 - Only the default draw of mutants is held to its bar. Two more draws fall
   below it, mostly on survivors that the pads cannot show
   (``runs/bench_1_2_1.rst``).
-- The four-state check clears every register behind the top's clock gates
-  from an unknown start (``runs/four_state_gated_registers.rst``), but not
-  the partitions' own registers, and it shows the link FIFO entries to be
-  loaded before use for one sequence only.
+- The four-state check clears every register behind the top's and the
+  partitions' clock gates from an unknown start
+  (``runs/four_state_gated_registers.rst``) and checks the TAP's reset
+  release in ``tck`` edges (``runs/four_state_tap_release.rst``). It shows
+  the link FIFO entries to be loaded before use for one sequence only, and
+  leaves the SRAM contents and the synchronizers known.
 - Scan capture and shift timing are covered by the sign-off timing modes,
   but the scan shift simulation has no delays.
 - Metastability itself is not simulated; the crossing check judges only the
