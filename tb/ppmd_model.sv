@@ -27,13 +27,14 @@ package ppmd_model;
     int state_after;
     bit corrupt;
     bit [31:0] words[128];
-    bit first_of_episode;
+    realtime closed;
   } dwell_report_t;
 
   typedef struct {
     bit [31:0] words[8];
     bit [31:0] mask[8];
     string cause;
+    int unsigned dwell_number;
   } status_t;
 
   class ppmd_ref;
@@ -127,7 +128,6 @@ package ppmd_model;
     int unsigned optional_frames;
     bit [7:0] symbol_log[$];
     int symbol_episode[$];
-    bit episode_start;
 
     // Symbol setting and sync symbols taken at the last lock
     bit [12:0] lock_symbol;
@@ -457,7 +457,6 @@ package ppmd_model;
       dwell_corrupt = 0;
       candidate = 0;
       verify_count = 0;
-      episode_start = 1;
     endfunction
 
     function void load_seed(int h, int s);
@@ -539,11 +538,12 @@ package ppmd_model;
       bit corrupt;
       corrupt = dwell_corrupt;
       state_before = arb_state;
-      dwell_number++;
+      if (dwell_number < 16'hFFFF) dwell_number++;
       total_dwells++;
       if (corrupt) corrupt_dwells++;
       for (int h = 0; h < HYPS; h++) score_hypothesis(h, corrupt);
       report.number = dwell_number;
+      report.closed = $realtime;
       report.state_before = state_before;
       report.corrupt = corrupt;
       for (int h = 0; h < HYPS; h++) begin
@@ -611,8 +611,6 @@ package ppmd_model;
       dwell_corrupt = 0;
       if (hold_at_dwell_end) hold = 1;
       report.state_after = arb_state;
-      report.first_of_episode = episode_start;
-      episode_start = 0;
       if (report_reg) reports.push_back(report);
       if (verbose) print_dwell(report, accepts);
     endfunction
@@ -851,6 +849,7 @@ package ppmd_model;
     function void push_status(string cause);
       status_t status;
       status.cause = cause;
+      status.dwell_number = dwell_number;
       status.words[0] = {2'(arb_state), 6'd0, 8'(candidate), 8'(verify_count), sticky};
       status.words[1] = {16'(dropped_events), 16'(dropped_packets)};
       status.words[2] = {16'(time_breaks), 16'(link_errors)};
@@ -866,6 +865,7 @@ package ppmd_model;
       if (arb_state == ARB_VERIFYING) status.mask[0] |= 32'h0000_FF00;
       status.mask[1] = 32'hFFFF_FFFF;
       status.mask[2] = link_errors_loose ? 32'h0 : 32'h0000_FFFF;
+      // The dwell number can grow between the request and the frame, so the bench checks it as a range
       status.mask[3] = 32'h0000_FFFF;
       status.mask[4] = 0;
       status.mask[5] = 0;

@@ -273,7 +273,6 @@ module ppmd_tb;
   bit [7:0] last_frame_type;
   bit [7:0] status_after;
   realtime symbol_end_time;
-  int dwell_offset = 0;
   bit frame_in_progress = 0;
 
   always @(negedge out_clk or negedge rst_n) begin
@@ -365,6 +364,30 @@ module ppmd_tb;
   int symbol_frame_counts[$];
   int partial_frames[4];
 
+  // Dwell reports that find no free buffer
+  // The model has no timing of the output link, so a report that is dropped shows as a dwell number
+  // that the reports skip. While drops are allowed, status frames are only logged with their start
+  // time, and the bench judges report_dropped in them afterwards.
+  bit report_drops_allowed = 0;
+  int dropped_reports = 0;
+  realtime first_drop_closed;
+  realtime first_drop_shown;
+  realtime stream_status_times[$];
+  bit stream_status_drops[$];
+  bit [1:0] stream_status_states[$];
+
+  task automatic skip_dropped_reports(bit [15:0] number, ref dwell_report_t expected);
+    while (number > 16'(expected.number) && model.reports.size() > 0) begin
+      if (dropped_reports == 0) begin
+        first_drop_closed = expected.closed;
+        first_drop_shown = frame_start_time;
+      end
+      dropped_reports++;
+      $display("%0t ns: dwell report %0d dropped", $realtime, expected.number);
+      expected = model.reports.pop_front();
+    end
+  endtask
+
   // Status frames
   task automatic check_status(bit [31:0] words[$]);
     status_t expected;
@@ -377,6 +400,12 @@ module ppmd_tb;
     $display("%0t ns: status frame state %0d hyp %0d count %0d sticky %02h dropped %0d/%0d breaks %0d bist %02h",
              $time, words[0][31:30], words[0][23:16], words[0][15:8], words[0][7:0], words[1][31:16],
              words[1][15:0], words[2][31:16], words[7][4:0]);
+    if (report_drops_allowed) begin
+      stream_status_times.push_back(frame_start_time);
+      stream_status_drops.push_back(words[0][ST_REPORT_DROPPED]);
+      stream_status_states.push_back(words[0][31:30]);
+      return;
+    end
     if (statuses_unspecified) begin
       unspecified_statuses++;
       if (words[0][31:30] != unspecified_state) unspecified_state_changes++;
@@ -388,6 +417,9 @@ module ppmd_tb;
       return;
     end
     expected = model.statuses.pop_front();
+    if (words[3][31:16] < 16'(expected.dwell_number) || words[3][31:16] > 16'(model.dwell_number))
+      mismatch($sformatf("status frame (%s) dwell number %0d, expected %0d to %0d", expected.cause, words[3][31:16],
+                         expected.dwell_number, model.dwell_number));
     for (int i = 0; i < 8; i++)
       if ((words[i] & expected.mask[i]) != (expected.words[i] & expected.mask[i]))
         mismatch($sformatf("status frame (%s) word %0d: got %08h, expected %08h under mask %08h", expected.cause, i,
@@ -412,9 +444,9 @@ module ppmd_tb;
     expected = model.reports.pop_front();
     number = words[0][31:16];
     if (reports_seen <= 3 || model.verbose) $display("%0t ns: dwell report word 0 %08h", $realtime, words[0]);
-    if (expected.first_of_episode) dwell_offset = int'(number) - int'(expected.number);
-    else if (number != 16'(int'(expected.number) + dwell_offset))
-      mismatch($sformatf("dwell report number %0d, expected %0d", number, 16'(int'(expected.number) + dwell_offset)));
+    if (report_drops_allowed) skip_dropped_reports(number, expected);
+    if (number != 16'(expected.number))
+      mismatch($sformatf("dwell report number %0d, expected %0d", number, 16'(expected.number)));
     if (words[0][3:2] != 2'(expected.state_before) && words[0][3:2] != 2'(expected.state_after))
       mismatch($sformatf("dwell %0d report state %0d, expected %0d or %0d", expected.number, words[0][3:2],
                          expected.state_before, expected.state_after));

@@ -253,6 +253,9 @@
     write_register(REG_CONTROL, 32'h2);
     wait_outputs(20);
     lose_lock_across_boundary();
+
+    // Lose lock through one delta of 1,024 slots
+    lose_lock_over_long_delta();
   endtask
 
   // Loss of lock across the symbol boundary
@@ -299,6 +302,62 @@
     wait_outputs(50);
     expect_status_field("losses of lock", 3, 15, 0, losses + 1);
     noise_percent = 50;
+    write_register(REG_CONTROL, 32'h2);
+    wait_outputs(20);
+  endtask
+
+  // Loss of lock over one delta of 1,024 slots
+  // Hypothesis 0 locks at 1/32 slot per tick, so rate bits 31:16 are 0x0800, and a delta of 0x8000
+  // ticks makes bit 10 of the slot count from delta bits 15:8 alone. Every event falls at the start
+  // of bin 64, which is the centre of a window of W = 2, so the loop corrects nothing and the rate
+  // stays exact. Sync symbols of 255 keep the 50 or so empty periods inside the sync periods, so no
+  // symbol is decided in them, and the photon that ends them must find lock lost.
+  localparam bit [31:0] FAST_RATE = 32'h0800_0000;
+  localparam longint unsigned FAST_SLOT = 32;
+  localparam bit [23:0] LONG_DELTA = 24'h00_8000;
+
+  task automatic lose_lock_over_long_delta();
+    int losses;
+    int events;
+    longint slot;
+    bit [31:0] partial;
+    seed_rate[0] = FAST_RATE;
+    write_register(16'd0, FAST_RATE);
+    write_register(REG_DWELL_EVENTS, 8);
+    write_register(REG_WINDOW, 2);
+    write_register(REG_K0, 0);
+    write_register(REG_ACCEPT, 8);
+    write_register(REG_TRACK, {8'd16, 8'd255, TRACKING_SETTING[15:0]});
+    start_acquisition();
+
+    // Acquire on the fast slot grid without waiting out the pauses
+    events = 0;
+    while (model.arb_state != ARB_TRACKING && events < 24) begin
+      send_event_at(((tag_time / FAST_SLOT) + 1 + random_below(40)) * FAST_SLOT + FAST_SLOT / 2, 7'h00);
+      events++;
+    end
+    if (model.arb_state != ARB_TRACKING || model.candidate != 0 || model.track_centre != 32'h8000_0000)
+      mismatch($sformatf("bench: hypothesis %0d locked in state %0d with centre %08h", model.candidate,
+                         model.arb_state, model.track_centre));
+
+    // Pulses in the sync periods, then the long delta with the sticky bits cleared
+    for (int period = 0; period < 8; period++) send_delta(24'(20 * FAST_SLOT), 7'h00);
+    write_register(REG_CONTROL, 32'h8);
+    losses = model.losses;
+    slot = model.slot;
+    partial = LONG_DELTA[15:8] * model.track_rate[31:16];
+    if (!partial[18] || model.track_rate != FAST_RATE)
+      mismatch($sformatf("bench: rate %08h before the long delta", model.track_rate));
+    send_delta(LONG_DELTA, 7'h00);
+    if (model.losses != losses + 1 || model.boundary_known)
+      mismatch($sformatf("bench: the long delta gave %0d losses of lock", model.losses - losses));
+    $display("%0t ns: lock lost over a delta of %0d slots", $realtime, model.slot - slot);
+    wait_outputs(40);
+    request_status();
+    wait_outputs(20);
+    expect_status_field("state", 0, 31, 30, ARB_ACQUIRING);
+    expect_status_field("lost_lock", 0, ST_LOST_LOCK, ST_LOST_LOCK, 1);
+    expect_status_field("losses of lock", 3, 15, 0, losses + 1);
     write_register(REG_CONTROL, 32'h2);
     wait_outputs(20);
   endtask
@@ -513,6 +572,9 @@
     expect_status_field("time_break", 0, ST_TIME_BREAK, ST_TIME_BREAK, 1);
     if (last_status[2][31:16] <= breaks) mismatch("time-break count did not grow");
     if (model.corrupt_dwells != 2) mismatch($sformatf("bench: %0d corrupt dwells", model.corrupt_dwells));
+
+    // Marker on a full FIFO
+    marker_on_full_fifo();
   endtask
 
   // Packet cut by a link reset, and intake after memory BIST in mid-packet
@@ -723,6 +785,9 @@
 
     // Lock on a lane-3 hypothesis with an odd W
     lock_on_lane_three();
+
+    // Lock on a lane-3 hypothesis of every other partition
+    lock_on_lane_three_elsewhere();
   endtask
 
   // Lock on a lane-3 hypothesis of partition 0 with an odd W
@@ -776,6 +841,51 @@
     send_symbols(12, 8);
     write_register(REG_CONTROL, 32'h2);
     wait_outputs(50);
+  endtask
+
+  // Lock on a lane-3 hypothesis of partitions 1, 2 and 3
+  // A lane's fold phase is handed over only at a lock, and an error of a few units per event never
+  // moves a pulse in the middle of a bin to another bin, so no dwell report shows it. Each lock
+  // therefore requests a status frame right after the locking dwell's last event and compares the
+  // phase handed over. The true rate has bits 21:0 clear, so every product of a delta and that rate
+  // has its low bits clear, and an error in one of them adds up over every event since the seed
+  // was loaded. The pauses are not waited out and reports are off, because only the phase matters.
+  task automatic lock_on_lane_three_elsewhere();
+    int previous;
+    int target;
+    int noise;
+    noise = noise_percent;
+    noise_percent = 0;
+    previous = model.candidate;
+    write_register(REG_REPORT, 0);
+    configure(16, 4, 1, 0, 16, NO_REJECT);
+    for (int partition = 1; partition < PARTITIONS; partition++) begin
+      target = HYPS_PER_PARTITION * partition + 12 + random_below(4);
+
+      // Move the true rate from the last lock to the target
+      seed_rate[previous] = TRUE_RATE + 32'd300000;
+      seed_rate[target] = TRUE_RATE;
+      write_register(16'(2 * previous), seed_rate[previous]);
+      write_register(16'(2 * target), seed_rate[target]);
+
+      // Lock, then request the status frame ahead of any further event
+      pause_after_dwell = 0;
+      start_acquisition();
+      acquire_until_lock(3);
+      pause_after_dwell = 1;
+      if (model.candidate != target)
+        mismatch($sformatf("bench: hypothesis %0d locked in partition %0d, not %0d", model.candidate, partition,
+                           target));
+      $display("%0t ns: hypothesis %0d locked with phase %08h, rate %08h", $realtime, target, model.track_phase,
+               model.track_rate);
+      request_status();
+      wait_outputs(40);
+      write_register(REG_CONTROL, 32'h2);
+      previous = target;
+    end
+    wait_outputs(20);
+    write_register(REG_REPORT, 1);
+    noise_percent = noise;
   endtask
 
   // Send one dwell without noise that closes on a photon at a chosen tick of its slot
@@ -1374,7 +1484,6 @@
     link_to_model = 0;
     #20;
     model.core_reset();
-    dwell_offset = 0;
     if (probes_wanted) wait_clock_enables(1, 4, "in reset");
     repeat (4) @(posedge clk);
     if (out_valid !== 1'b0) mismatch("output link not idle in reset");
@@ -1525,6 +1634,9 @@
     send_symbols(40, 8);
     wait_outputs(50);
     stop_with_partial_frame(1);
+
+    // Dwell reports behind status frames
+    reports_behind_status_frames();
   endtask
 
   // Partial frames at the end of a lock
@@ -1784,5 +1896,213 @@
     if (dropped_frame_numbers == 0) mismatch("no symbol frame dropped while status frames held the link");
     model.sticky[ST_FRAME_DROPPED] = dropped_frame_numbers > 0;
     request_status();
+    wait_outputs(20);
+  endtask
+
+  // Dwell reports faster than the output link sends them
+  // Dwells of one event end one pause apart, 1,321 cycles at W = 1, and a report takes 1,040 cycles
+  // to send. Seven status requests taken at each pause end put about 520 more cycles ahead of the
+  // waiting reports, so the reports fall behind until one finds both buffers full. The first dwell
+  // scores every LLR at B + 1 with B at its reset value, so a bit of B read as 1 where it is 0, or
+  // bit 23 read as 0, makes every hypothesis reject there.
+  localparam int STREAM_DWELLS = 9;
+
+  task automatic reports_behind_status_frames();
+    int unsigned pause;
+    realtime started;
+    int quiet;
+    int frames_clear;
+    int frames_set;
+    pause = 2 * LANES * (127 + 1) + 297;
+    configure(1, 1, 0, 32'h7F_FFFF, NO_ACCEPT, 32'h80_0000);
+    write_register(REG_CONTROL, 32'h8);
+    write_register(REG_CONTROL, 32'h1);
+    threshold_dwell(1, SCORE_CONTINUE, -8388607);
+    started = $realtime;
+
+    // Send each batch a little before the pause that it follows ends, so that the FIFO never runs
+    // empty. A k0 of 0 reaches the partitions at the end of the second dwell, which rejects every
+    // hypothesis at the negative limit, so the later dwells continue at 0.
+    report_drops_allowed = 1;
+    dropped_reports = 0;
+    stream_status_times.delete();
+    stream_status_drops.delete();
+    stream_status_states.delete();
+    for (int batch = 1; batch <= STREAM_DWELLS; batch++) begin
+      bit [23:0] delta;
+      while ($realtime < started + (batch * pause - 100.0) * period_ns) @(negedge ev_clk);
+      if (batch == 1) begin
+        push_word({1'b1, HEADER_WRITE, 4'd1, 8'd0, REG_K0});
+        push_word(32'd0);
+      end
+      repeat (7) begin
+        push_word({1'b1, HEADER_WRITE, 4'd1, 8'd0, REG_CONTROL});
+        push_word(32'h4);
+      end
+      delta = random32() & 32'hFFFF;
+      tag_time += delta;
+      push_word({8'd0, delta});
+      link_flush();
+    end
+    if (model.total_dwells < STREAM_DWELLS + 1 || model.replacements < HYPS)
+      mismatch("bench: the stream of one-event dwells did not take place");
+
+    // Let every waiting frame out, then close one more dwell, whose report finds a free buffer and
+    // so shows whether the last reports of the stream were dropped
+    wait_pause();
+    quiet = 0;
+    while (quiet < 20) begin
+      #100;
+      quiet = (frame_in_progress || out_valid) ? 0 : quiet + 1;
+    end
+    model.statuses.delete();
+    send_delta(24'(random32() & 32'hFFFF), 7'd0);
+    wait_pause();
+    wait_outputs(50);
+    report_drops_allowed = 0;
+    $display("%0t ns: %0d of %0d dwell reports dropped, %0d status frames in the stream", $realtime,
+             dropped_reports, STREAM_DWELLS + 2, stream_status_times.size());
+
+    // A status frame that starts before the first dropped dwell closed must show report_dropped
+    // clear, and one that starts after the next report began must show it set
+    frames_clear = 0;
+    frames_set = 0;
+    if (dropped_reports == 0) mismatch("no dwell report dropped while status frames held the output link");
+    foreach (stream_status_times[i]) begin
+      if (stream_status_states[i] != ARB_ACQUIRING)
+        mismatch($sformatf("status frame at %0t ns in the stream shows state %0d", stream_status_times[i],
+                           stream_status_states[i]));
+      if (dropped_reports == 0 || stream_status_times[i] < first_drop_closed) begin
+        frames_clear++;
+        if (stream_status_drops[i])
+          mismatch($sformatf("report_dropped set in the status frame at %0t ns, before a report was dropped",
+                             stream_status_times[i]));
+      end else if (stream_status_times[i] > first_drop_shown) begin
+        frames_set++;
+        if (!stream_status_drops[i])
+          mismatch($sformatf("report_dropped clear in the status frame at %0t ns, after report drops",
+                             stream_status_times[i]));
+      end
+    end
+    if (frames_clear == 0 || frames_set == 0)
+      mismatch($sformatf("bench: %0d status frames before the first report drop and %0d after it", frames_clear,
+                         frames_set));
+
+    // The bit holds after the stream until control bit 3 clears it
+    model.sticky[ST_REPORT_DROPPED] = dropped_reports > 0;
+    request_status();
+    wait_outputs(20);
+    expect_status_field("report_dropped", 0, ST_REPORT_DROPPED, ST_REPORT_DROPPED, 1);
+    write_register(REG_CONTROL, 32'h8);
+    request_status();
+    wait_outputs(20);
+    expect_status_field("report_dropped after a clear", 0, ST_REPORT_DROPPED, ST_REPORT_DROPPED, 0);
+    write_register(REG_CONTROL, 32'h2);
+    wait_outputs(20);
+  endtask
+
+  // Time-break marker that waits on a full FIFO while a word sync is in flight
+  // In the pause after a dwell of one event, one event for each try and then seed writes fill all
+  // 256 entries. Each pause end takes one of those events, which closes the next dwell, so the FIFO
+  // stays full. Before each pause end a link reset stores a marker that waits for that free entry,
+  // and a word sync S, directly followed by more events, arrives around the pause end. Intake must
+  // resume at S, and S and the events after it find no free entry, so each of them is dropped and
+  // counted. The pads give the pause end only to about two cycles, so S alternates between two
+  // cycles, and W = 3 makes a pause of 1,337 cycles, which moves the link clock's phase against
+  // the core clock by 3.65 ns from one try to the next.
+  localparam int MARKER_TRIES = 4;
+  localparam int MARKER_OFFSET = 239;
+  localparam int MARKER_FOLLOWERS = 3;
+
+  task automatic marker_on_full_fifo();
+    int unsigned pause;
+    realtime closed;
+    int entries;
+    int address;
+    int dropped;
+    int corrupt;
+    realtime reference;
+    pause = 2 * LANES * (127 + 3) + 297;
+    write_register(REG_CONTROL, 32'h2);
+    wait_outputs(50);
+    configure(1, 3, 1, 0, NO_ACCEPT, 32'h80_0000);
+    write_register(REG_CONTROL, 32'h1);
+    link_idle(20);
+    dropped = model.dropped_events;
+
+    // Close a dwell and fill the FIFO in its pause
+    model.hold_at_dwell_end = 1;
+    send_delta(24'(random32() & 32'hFFF), 7'd0);
+    closed = $realtime;
+    entries = FIFO_DEPTH - model.fifo_used();
+    for (int i = 0; i < MARKER_TRIES; i++) begin
+      bit [23:0] delta;
+      delta = random32() & 32'hFFF;
+      tag_time += delta;
+      push_word({8'd0, delta});
+    end
+    entries -= MARKER_TRIES;
+    address = 0;
+    while (entries > 0) begin
+      int length;
+      length = (entries > 16) ? 15 : entries - 1;
+      if (entries - length - 1 == 1) length--;
+      push_word({1'b1, HEADER_WRITE, 4'(length), 8'd0, 16'(address)});
+      for (int i = 0; i < length; i++)
+        push_word(((address + i) % 2 == 0) ? seed_rate[(address + i) / 2] : seed_step[(address + i) / 2]);
+      address += length;
+      entries -= length + 1;
+    end
+    link_flush();
+    if (model.fifo_used() != FIFO_DEPTH || $realtime > closed + (pause - 200) * period_ns)
+      mismatch($sformatf("bench: %0d entries filled %0.0f ns after the dwell closed", model.fifo_used(),
+                         $realtime - closed));
+
+    // Time every word sync from the start of the report of the dwell that closed before the fill.
+    // The FIFO never runs empty, so the pause ends follow each other exactly one pause apart. The
+    // offset of 239 cycles puts S in flight at the first free entry in this design.
+    wait (frame_in_progress && frame_bytes.size() > 0 && frame_bytes[0] == FRAME_DWELL && frame_start_time > closed);
+    reference = frame_start_time;
+    for (int try_index = 0; try_index < MARKER_TRIES; try_index++) begin
+      realtime target;
+      target = reference + (try_index * pause + MARKER_OFFSET + try_index % 2) * period_ns;
+      while ($realtime < target - 1500.0) @(negedge ev_clk);
+
+      // Link reset well before the pause end, so that its marker waits for the free entry
+      ev_rst_n = 0;
+      model.intake_stop();
+      link_idle(4);
+      @(posedge ev_clk);
+      #2 ev_rst_n = 1;
+      link_idle_cycles = 0;
+
+      // Word sync and followers at full link rate
+      while ($realtime < target) @(negedge ev_clk);
+      $display("%0t ns: word sync %0d, %0.1f cycles after the report start and %0d pauses", $realtime, try_index,
+               ($realtime - reference) / period_ns - try_index * pause, try_index);
+      for (int i = 0; i <= MARKER_FOLLOWERS; i++) begin
+        bit [23:0] delta;
+        delta = random32() & 32'hFFF;
+        tag_time += delta;
+        push_word({8'd0, delta});
+      end
+      link_flush();
+      if (try_index == MARKER_TRIES - 1) model.hold_at_dwell_end = 0;
+      model.release_hold();
+    end
+    if (model.dropped_events != dropped + MARKER_TRIES * (1 + MARKER_FOLLOWERS))
+      mismatch($sformatf("bench: %0d events dropped around the markers", model.dropped_events - dropped));
+
+    // The next dwell is corrupt. Its event is vetoed, because the specification does not say
+    // whether a marker stored after dropped events clears the gap, which that event carries.
+    wait_pause();
+    corrupt = model.corrupt_dwells;
+    send_delta(24'(random32() & 32'hFFF), 7'h01);
+    if (model.corrupt_dwells != corrupt + 1) mismatch("bench: the dwell after the markers is not corrupt");
+    wait_pause();
+    request_status();
+    wait_outputs(50);
+    expect_status_field("dropped events", 1, 31, 16, dropped + MARKER_TRIES * (1 + MARKER_FOLLOWERS));
+    write_register(REG_CONTROL, 32'h2);
     wait_outputs(20);
   endtask
