@@ -1314,11 +1314,23 @@
   // position and a photon a quarter slot early, far outside the window. Neither may be counted by
   // slot position, or the guard slots would no longer be the quietest and the boundary would move.
   // The bench counts both kinds by slot position as the model saw them.
+  // A second pulse in the last data slot makes that slot the busiest, and it is the last photon before the
+  // guard events. A guard event that took over the count of the photon before it, instead of being left out,
+  // would then make the guard slots busier than the run that starts one slot later, so the boundary would move.
   localparam int GUARD_OUTSIDE = 1;
   localparam int GUARD_VETOED = 2;
 
   int unsigned guard_vetoed[32];
   int unsigned guard_outside[32];
+
+  // Boundary with one position's count replaced
+  // Guard positions hold no photon, so the count is added to nothing
+  function automatic int boundary_replacing(int position, int count);
+    int unsigned extra[32];
+    foreach (extra[i]) extra[i] = 0;
+    extra[position] = count;
+    return boundary_counting(extra);
+  endfunction
 
   function automatic int boundary_counting(int unsigned extra[32]);
     int period;
@@ -1346,10 +1358,15 @@
     int vetoed;
     int outside;
     int first_slot;
+    int last_count;
+    int taken_count[32];
+    int moved;
     foreach (guard_vetoed[i]) begin
       guard_vetoed[i] = 0;
       guard_outside[i] = 0;
+      taken_count[i] = -1;
     end
+    last_count = -1;
     // Step the pulse through the data slots and keep the noise in them, so that the guard slots are
     // the only quiet run at any seed
     first_slot = random_below(data_slots);
@@ -1359,6 +1376,10 @@
       times.push_back(symbol_start + ((first_slot + period * 7) % data_slots) * SLOT_TICKS + SLOT_TICKS / 2 +
                       SLOT_TICKS / 256);
       kinds.push_back(0);
+      if ((first_slot + period * 7) % data_slots != data_slots - 1) begin
+        times.push_back(symbol_start + (data_slots - 1) * SLOT_TICKS + SLOT_TICKS / 2 + SLOT_TICKS / 256);
+        kinds.push_back(0);
+      end
       if (random_below(100) < noise_percent) begin
         times.push_back(symbol_start + random_below(data_slots * SLOT_TICKS));
         kinds.push_back(0);
@@ -1383,6 +1404,14 @@
           guard_vetoed[model.slot % model.symbol_period()]++;
         if (!model.boundary_known && kinds[first] == GUARD_OUTSIDE && !in_window)
           guard_outside[model.slot % model.symbol_period()]++;
+
+        // Note the count of the last photon counted before each event that is not counted
+        if (!model.boundary_known) begin
+          if (kinds[first] != GUARD_VETOED && in_window)
+            last_count = model.sync_count[model.slot % model.symbol_period()];
+          else if (last_count >= 0)
+            taken_count[model.slot % model.symbol_period()] = last_count;
+        end
         times.delete(first);
         kinds.delete(first);
         link_idle(pace);
@@ -1405,6 +1434,20 @@
       mismatch("bench: counting the vetoed events would not move the boundary");
     if (boundary_counting(guard_outside) == model.boundary)
       mismatch("bench: counting the photons outside the window would not move the boundary");
+
+    // Every guard position must move the boundary if it took over the count of the photon before it
+    moved = 0;
+    for (int j = 0; j < model.slots_guard(); j++) begin
+      int position;
+      position = (model.boundary + model.symbol_period() - model.slots_guard() + j) % model.symbol_period();
+      if (taken_count[position] >= 0 && model.sync_count[position] == 0 &&
+          boundary_replacing(position, taken_count[position]) != model.boundary)
+        moved++;
+    end
+    $display("%0t ns: taking over the last photon's count moves the boundary from %0d guard positions of %0d",
+             $realtime, moved, model.slots_guard());
+    if (moved != model.slots_guard())
+      mismatch("bench: a guard event that took over the last photon's count would not move the boundary");
   endtask
 
   // Each reset alone in mid-traffic
