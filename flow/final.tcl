@@ -17,6 +17,12 @@ check_placement
 
 # Save before extraction, which drops the router's patches
 save_stage final
+
+# Write each net's paths in connected order
+# A DEF reader joins a new path only where a point on the same layer has
+# been read already. The router's order left a spare tie net of the top in
+# two pieces for sign-off's extraction, though the layout connects it.
+puts [exec python3 scripts/order_def_wires.py --def $build_dir/final.def]
 write_verilog $build_dir/final.v
 
 # Extract and report at the slow corner

@@ -10,7 +10,8 @@ VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 	picture-hyp_partition ir-hyp_partition handoff-hyp_partition
 
 # Stamps take the layout SDC under flow/ too
-flow_files = $(sort $(wildcard flow/*.tcl flow/$1/*.tcl flow/$1/*.sdc tools/layout_*.tcl)) $(call sdc_files,$1)
+flow_files = $(sort $(wildcard flow/*.tcl flow/$1/*.tcl flow/$1/*.sdc tools/layout_*.tcl)) $(call sdc_files,$1) \
+	scripts/order_def_wires.py
 
 # ECO on the routed database, ahead of fill and extraction
 build/hyp_partition/eco.sha: build/hyp_partition/route.odb FORCE
