@@ -348,3 +348,19 @@ the whole regression ran again on 11904bd with 3 jobs beside a sign-off run:
 
 The runs are longer than in 1.2 (441 s against 240 s of runs), mostly
 ``forwarding`` with its positive LLR limit.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps the RTL of 1.2 and adds pads-level checks to ``decisions``,
+``idle``, ``frames``, ``overflow`` and ``resets`` and the dwell number's
+origin to every run (``runs/mutants_1_3.rst``). The regression ran on the
+bench of commit 289b92b, whose ``rtl/`` and ``tb/`` are those of release 1.3,
+with 3 jobs beside two mutant draws and a sign-off run:
+
+.. code-block:: text
+
+   make regress REGRESS_JOBS=3
+   regress: 2176 runs, 2176 passed, 0 failed, 486 s of runs with 3 jobs, 1029 s in all
+
+The bench build took 543 s of that on the loaded machine.
