@@ -771,6 +771,20 @@ to 0.05 ns, and the ECO repairs it to 0.02 ns on the extracted layout, where
 its own changes moved hold by a few picoseconds. Release 1.1 repaired hold
 to 0.1 ns in every stage with no reason written.
 
+The partition scales its wire estimates by the same factors from release
+1.3 on, because its scorer-to-lane paths read 0.65 ns better at the global
+route than after extraction. It scales them only from the global route on
+(``layer_rc_scale_from_groute``), and places and builds its tree on the
+layers' own figures, as release 1.2.1 did. Scaled from placement on, the
+placement repairs took 4,389 buffers where 3,600 serve, and the tree took 53
+of the largest clock buffers where 16 serve. The partition then drew 39.87 mW
+under the virus workload instead of 39.15 mW, which took the top's static
+drop over its release goal (``runs/release_1_3_1_signoff.rst``). The
+partition repairs setup to 0.1 ns at the global route and to 0.15 ns in its
+ECO, and hold to 0.05 ns before the ECO and to 0.1 ns in it. Its SRAM
+enables came out of an ECO at 0.05 ns with +0.08 ns by its own timing and
++0.079 ns at sign-off, under the release goal of +0.08 ns.
+
 Cells placed by the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1402,7 +1416,7 @@ Area
 
 The spares fit the locked outlines, and neither level's die changes. In the
 partition the 25 clusters take 16,148 um2, 1.42% of the core. With the
-repairs that the scaled wire estimates buy, the placed utilization is 64.1%
+repairs and hold cells of release 1.3.1, the placed utilization is 64.3%
 against 62.2% in release 1.2.1, inside the floorplan check's band of 59 to
 65%. At the top the 24 clusters take 15,502 um2 of the band.
 

@@ -32,7 +32,15 @@ proc set_wire_estimates {} {
   # Scale the layers' figures to extraction, where a level gives factors
   # The technology LEF leaves out coupling to neighbouring wires, so its
   # capacitance is well under what extraction finds on a routed layout.
-  if {[info exists ::layer_rc_scale]} {
+  # A level that sets layer_rc_scale_from_groute keeps the layers' own
+  # figures for placement and the tree, and scales them from the global
+  # route on.
+  set scale [info exists ::layer_rc_scale]
+  if {$scale && [info exists ::layer_rc_scale_from_groute] && $::layer_rc_scale_from_groute
+      && (![info exists ::previous_stage] || $::previous_stage in {floorplan place})} {
+    set scale 0
+  }
+  if {$scale} {
     lassign $::layer_rc_scale resistance_scale capacitance_scale
     set tech [ord::get_db_tech]
     set dbu [$tech getDbUnitsPerMicron]
@@ -101,6 +109,7 @@ proc open_stage {previous {corners {}}} {
   } else {
     read_libraries
   }
+  set ::previous_stage $previous
   read_db $::build_dir/$previous.odb
   if {$previous ni {floorplan place}} {
     set ::clock_tree_built 1

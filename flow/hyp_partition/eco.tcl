@@ -47,7 +47,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 foreach inst $placed {
   $inst setPlacementStatus PLACED

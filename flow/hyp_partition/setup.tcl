@@ -75,6 +75,13 @@ set abstract_stage place
 # timers; 0.03 ns has been seen to leave nothing at sign-off.
 set hold_margin 0.05
 
+# Repair hold to 0.1 ns in the ECO, on the extracted layout at both corners
+# The release goal asks +0.08 ns of hold at sign-off. At 0.05 the ECO left
+# the SRAM enables at +0.08 ns by its own timing, and sign-off read
+# +0.079 ns (g_lane[1] A_MEN, fast corner). The two timers agree there, so
+# the margin is the goal with the ECO's 0.02 ns of rounding on top.
+set eco_hold_margin 0.1
+
 # Levels above the leaves of its read registers at which each SRAM taps the tree
 set sram_clock_tap_levels 1
 
@@ -97,6 +104,14 @@ set eco_setup_margin 0.15
 # clusters among the lanes they came out of routing 0.29 ns short, more than
 # the ECO can repair with the placed cells locked.
 set layer_rc_scale {0.89 1.5}
+# Placement and the tree keep the layers' own figures, as in release 1.2.1,
+# and the scale applies from the global route on, where those paths are
+# repaired. Scaled from placement on, the placement repairs bought 4,389
+# buffers where 3,600 serve, and the tree took larger buffers (53 of
+# sg13g2_buf_16 where 16 serve). The partition then drew 39.87 mW under the
+# virus instead of 39.15 mW, which took the top's static drop over its
+# release goal (runs/release_1_3_1_signoff.rst).
+set layer_rc_scale_from_groute 1
 set estimated_layers {Metal2 Metal3 Metal4 Metal5}
 set groute_setup_margin 0.1
 set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
