@@ -779,8 +779,10 @@ layers' own figures, as release 1.2.1 did. Scaled from placement on, the
 placement repairs took 4,389 buffers where 3,600 serve, and the tree took 53
 of the largest clock buffers where 16 serve. The partition then drew 39.87 mW
 under the virus workload instead of 39.15 mW, which took the top's static
-drop over its release goal (``runs/release_1_3_1_signoff.rst``). The
-partition repairs setup to 0.1 ns at the global route and to 0.15 ns in its
+drop over its release goal (``runs/release_1_3_1_signoff.rst``). From
+release 1.3.1 a leaf of the partition's tree may also span 120 um, as at the
+top (``Clock tree``), which takes 1,563 buffers where 60 um leaves took
+1,685, and the partition draws 38.84 mW. The partition repairs setup to 0.1 ns at the global route and to 0.15 ns in its
 ECO, and hold to 0.05 ns before the ECO and to 0.1 ns in it. Its SRAM
 enables came out of an ECO at 0.05 ns with +0.08 ns by its own timing and
 +0.079 ns at sign-off, under the release goal of +0.08 ns.
@@ -1416,7 +1418,7 @@ Area
 
 The spares fit the locked outlines, and neither level's die changes. In the
 partition the 25 clusters take 16,148 um2, 1.42% of the core. With the
-repairs and hold cells of release 1.3.1, the placed utilization is 64.3%
+repairs and hold cells of release 1.3.1, the placed utilization is 64.0%
 against 62.2% in release 1.2.1, inside the floorplan check's band of 59 to
 65%. At the top the 24 clusters take 15,502 um2 of the band.
 

@@ -31,13 +31,17 @@ foreach sram $srams {
 
 # Build the tree
 # Leaves of eight sinks at most, as the kit's fanout limit of 8 binds the
-# tree too.
+# tree too. A leaf may span 120 um, as at the top. At 60 um the tree took
+# 1,685 buffers where 1,563 serve, and drew 0.3 mW more under the virus
+# workload. The top built on that partition came out with its tree two
+# levels deeper (insertion 3.45 against 3.04 ns) and 460 more hold buffers,
+# over its placed-cell goal (runs/release_1_3_1_signoff.rst).
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 \
+  -sink_clustering_max_diameter 120 \
   -balance_levels
 
 # Hang each SRAM on the tree through a buffer of its own
