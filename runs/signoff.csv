@@ -6,19 +6,19 @@ hyp_partition,bench_virus_end_ns,115102
 hyp_partition,bench_virus_start_ns,15351.9
 hyp_partition,bench_workload_end_ns,197622
 hyp_partition,bench_workload_start_ns,13471.9
-hyp_partition,cell_area_um2,530899
+hyp_partition,cell_area_um2,529778
 hyp_partition,core_area_um2,1.13753e+06
 hyp_partition,die_area_um2,1.1511e+06
 hyp_partition,excepted_endpoints,16484
 hyp_partition,exceptions,5
-hyp_partition,hold_slack_ns,0.091102
+hyp_partition,hold_slack_ns,0.129993
 hyp_partition,max_delays_ns,6.45
 hyp_partition,period_ns,6.45
-hyp_partition,power_mw,39.8724
-hyp_partition,setup_slack_ns,0.391498
+hyp_partition,power_mw,38.8358
+hyp_partition,setup_slack_ns,0.425155
 hyp_partition,synth_cells,23350
 hyp_partition,timed_endpoints,58087
-hyp_partition,wire_length_um,1.37593e+06
+hyp_partition,wire_length_um,1.38439e+06
 ppmd_chip,bench_event_interval_cycles,8
 ppmd_chip,bench_idle_end_ns,176802
 ppmd_chip,bench_idle_start_ns,109752
@@ -26,19 +26,19 @@ ppmd_chip,bench_virus_end_ns,115102
 ppmd_chip,bench_virus_start_ns,15351.9
 ppmd_chip,bench_workload_end_ns,197622
 ppmd_chip,bench_workload_start_ns,13471.9
-ppmd_chip,cell_area_um2,599264
+ppmd_chip,cell_area_um2,608689
 ppmd_chip,core_area_um2,6.14881e+06
 ppmd_chip,die_area_um2,1.06662e+07
 ppmd_chip,excepted_endpoints,21167
 ppmd_chip,exceptions,8
-ppmd_chip,hold_slack_ns,0.052911
+ppmd_chip,hold_slack_ns,0.071312
 ppmd_chip,max_delays_ns,6.45
 ppmd_chip,period_ns,6.45
-ppmd_chip,power_mw,177.138
-ppmd_chip,setup_slack_ns,0.127334
-ppmd_chip,synth_cells,23538
+ppmd_chip,power_mw,172.915
+ppmd_chip,setup_slack_ns,0.136071
+ppmd_chip,synth_cells,23556
 ppmd_chip,timed_endpoints,64315
-ppmd_chip,wire_length_um,2.16085e+06
+ppmd_chip,wire_length_um,2.25664e+06
 ppmd_chip-eco1,bench_event_interval_cycles,8
 ppmd_chip-eco1,bench_idle_end_ns,176802
 ppmd_chip-eco1,bench_idle_start_ns,109752
