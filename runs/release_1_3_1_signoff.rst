@@ -229,8 +229,12 @@ settings. A trial top whose tree may use no ``sg13g2_buf_16`` below its root
 (``-buf_list {sg13g2_buf_4 sg13g2_buf_8}``, on the partition of 1.3.1)
 drew 11.9% idle at the typical corner and 12.0% at the slow one, with
 an insertion of 3.01 ns and a skew of 0.187 ns, but placed about 30,800
-cells (counted from its netlist), over the goal of 30,672. It was not
-carried further in this release.
+cells (counted from its netlist), over the goal of 30,672. Its partial
+sign-off run (``slack``, ``clocks``, ``electrical``, and ``power`` and
+``ir`` with the partition's 38.84 mW given as ``power.macro_mw``) gave
+setup +0.196 ns, hold +0.089 ns and a drop of 0.635%, and flat timing
++0.146 ns setup and +0.080 ns hold. It was not carried further in this
+release, and where its extra cells come from was not traced.
 
 The top's worst setup path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
