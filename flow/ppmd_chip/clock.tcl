@@ -7,12 +7,18 @@
 # partitions' timing views give at their clk pins. Skew is bounded to the
 # top's share of the budget, so that the builder does not spend it on timing
 # at the SRAM clock pins. No skew is built on purpose.
+# Leaves are driven by sg13g2_buf_4. Left to pick them, the builder drove
+# 255 leaves of four to eight registers with sg13g2_buf_16 in release 1.3.1,
+# and the tree's idle power rose by 0.7 mW. With the leaf cell named, the
+# tree took 184 more buffers but the repairs after it fewer, and the trunk
+# still takes the larger cells.
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 120 \
+  -sink_clustering_buffer sg13g2_buf_4 \
   -balance_levels \
   -max_skew $top_clock_skew \
   -useful_skew 0 \
