@@ -142,19 +142,25 @@ $(addprefix gate-,$(LEVELS)): gate-%:
 CI_OUT = build/ci
 ci_function = lock,design,bench,mutants
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks
-ci: ci-function ci-flow ci-early ci-checks
+# The function groups need only the sources, so each level's runs beside
+# the flow, three jobs of $(THREADS) threads; the output of each job is kept
+# together. The early sign-off and the checks follow the flow.
+.PHONY: ci ci-function ci-flow ci-early ci-checks $(addprefix ci-function-,$(LEVELS))
+ci:
+	$(MAKE) -j 3 --output-sync=target $(addprefix ci-function-,$(LEVELS)) ci-flow
+	$(MAKE) ci-early ci-checks
 	@echo "ci: done"
 
-ci-function:
-	@for level in $(LEVELS); do \
-		echo "ci: function of $$level"; \
-		signoff run signoff/$$level.toml --only $(ci_function) -j $(THREADS) --out $(CI_OUT)/$${level}_function || exit 1; \
-	done
+ci-function: $(addprefix ci-function-,$(LEVELS))
 
+$(addprefix ci-function-,$(LEVELS)): ci-function-%:
+	@echo "ci: function of $*"
+	signoff run signoff/$*.toml --only $(ci_function) -j $(THREADS) --out $(CI_OUT)/$*_function
+
+# The flow's stages run one at a time, each on $(THREADS) threads
 ci-flow:
-	$(MAKE) handoff-hyp_partition
-	$(MAKE) final-ppmd_chip
+	$(MAKE) -j 1 handoff-hyp_partition
+	$(MAKE) -j 1 final-ppmd_chip
 
 ci-early: ci-flow
 	@for level in $(LEVELS); do \
