@@ -142,12 +142,13 @@ $(addprefix gate-,$(LEVELS)): gate-%:
 CI_OUT = build/ci
 ci_function = lock,design,bench,mutants
 
-# The function groups need only the sources, so each level's runs beside
-# the flow, three jobs of $(THREADS) threads; the output of each job is kept
-# together. The early sign-off and the checks follow the flow.
+# The function groups and the probe runs need only the sources, so they run
+# beside the flow, at most three jobs of $(THREADS) threads at a time; the
+# output of each job is kept together. The early sign-off and the checks
+# follow the flow.
 .PHONY: ci ci-function ci-flow ci-early ci-checks $(addprefix ci-function-,$(LEVELS))
 ci:
-	$(MAKE) -j 3 --output-sync=target $(addprefix ci-function-,$(LEVELS)) ci-flow
+	$(MAKE) -j 3 --output-sync=target $(addprefix ci-function-,$(LEVELS)) ci-flow probes
 	$(MAKE) ci-early ci-checks
 	@echo "ci: done"
 
@@ -174,7 +175,6 @@ ci-checks: ci-flow
 	$(MAKE) gate-hyp_partition gate-ppmd_chip
 	$(MAKE) equiv-hyp_partition
 	$(MAKE) equiv-ppmd_chip
-	$(MAKE) probes
 
 # Flat timing and the clock tree across the hierarchy, at the slow and fast corners
 HIER_CORNERS = slow_1p08V_125C fast_1p32V_m40C
