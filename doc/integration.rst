@@ -31,8 +31,9 @@ Supplies and pads
 
 Every core supply pad must be connected, because the grid is sized for the
 current to enter at all six. The power was measured on the routed netlists
-at the typical corner (1.20 V, 25 C) with the testbench's own workloads
-(``runs/power.rst``, final layouts):
+of release 1.3.2 at the typical corner (1.20 V, 25 C) with the testbench's
+own workloads (``make power-ppmd_chip`` in the release's sign-off run,
+``runs/release_1_3_2_signoff.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -42,17 +43,18 @@ at the typical corner (1.20 V, 25 C) with the testbench's own workloads
      - SRAMs
      - Pad cells
    * - Full load (``workload``)
-     - 81.5 mW
+     - 77.4 mW
      - 37.0 mW
-     - 8.3 mW
+     - 8.2 mW
    * - Tracking with the partitions stopped (``idle``)
-     - 11.7 mW
+     - 9.6 mW
      - 1.1 mW
-     - 7.2 mW
+     - 6.7 mW
 
-Idle cell power is 14.4% of full load at both the typical and the slow
-corner, against the 15% target. Over the virus window (the full event rate)
-the chip draws 177.7 mW at the typical corner, about 148 mA at 1.2 V.
+Idle cell power is 12.4% of full load at the typical corner and 12.5% at
+the slow corner, against the 15% target. Over the virus window (the full
+event rate) the chip draws 172.3 mW at the typical corner in the chip's
+sign-off ``power`` check, about 144 mA at 1.2 V.
 
 The die is 3,265.92 um square with 80 pads at a 90 um pitch. Pad timing
 assumes 5 pF of board load on every pad and input edges no slower than those

@@ -501,6 +501,16 @@ corner was:
      - 2.875 to 3.054
      - 0.352
 
+The top's tree drives its leaves with ``sg13g2_buf_4``
+(``-sink_clustering_buffer``). A leaf holds at most eight register clock
+pins within 120 um, which that cell drives with slews under 0.1 ns. Left to
+pick the cell, the tree builder drove a third of the leaves with
+``sg13g2_buf_16`` on the top's netlist of release 1.3.1, and the top's idle
+clock power rose by 0.7 mW. With the leaf cell named, release 1.3.2 has
+idle cell power of 12.4% of full load at the typical corner, and a flat skew
+of 0.244 ns at the slow corner (0.153 ns in 1.3.1), inside the 0.30 ns
+that it aims at (``runs/release_1_3_2_signoff.rst``).
+
 Timing budgets
 --------------
 
