@@ -1366,7 +1366,8 @@ at the top 162 um. The grids keep the farthest cell at least 20 um inside
 the limit, because each cluster spreads over some 30 um when it is
 legalized. In the layouts of release 1.3 the farthest logic cell lies
 174.7 um (partition) and 162.6 um (top) from the nearest spare of its
-farthest kind, and in those of release 1.3.1 177.7 um and 163.5 um.
+farthest kind, in those of release 1.3.1 177.7 um and 163.5 um, and in
+those of release 1.3.2 177.7 um and 162.8 um.
 
 In the partition the clusters fall among the four lanes and the scorer, and
 at the top among the ingest (link receiver, link FIFO and event FIFO), the
