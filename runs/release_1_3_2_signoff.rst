@@ -245,10 +245,18 @@ Before and after
      - 3.089 ns, 0.196 ns
      - 3.044 ns, 0.153 ns
      - 3.078 ns, 0.244 ns
+   * - Placed cells, partition (spares and ties apart)
+     - 28,499
+     - 29,131 (28,431 and 700)
+     - 29,131 (28,431 and 700)
    * - Placed cells, top (goal 30,672)
      - 29,736
      - 30,550 (29,878 and 672)
      - 30,390 (29,718 and 672)
+   * - Partition utilization over the whole core
+     - 62.2%
+     - 64.0%
+     - 64.0%
    * - Top clock tree buffers on ``clk``
      - not recorded
      - 1,054
@@ -301,8 +309,9 @@ regression (2,176 of 2,176 runs, ``regress.rst``) and its mutant draws
 
 ``.ci/run`` passed on a clean clone of f31b2c5, which is 62841a4 with
 ``make ci``'s function groups run beside the flow, in 24 min with an empty
-home, beside the sign-off run. The README gives the time of the run on the
-commit that names this record.
+home, beside the sign-off run. On a clean clone of fb58374, the README
+commit that names this record, with the probe runs beside the flow as
+well, it passed in 16 min with nothing else running.
 
 What was not checked
 --------------------
