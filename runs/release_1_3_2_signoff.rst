@@ -148,6 +148,33 @@ from this build, and the routed pictures of the top
 (``ppmd_chip_route.png``, ``ppmd_chip_spares.png``) were drawn again from
 it. ``runs/signoff.csv`` was written again by ``--record``.
 
+Static drop maps
+~~~~~~~~~~~~~~~~
+
+Drawn with ``scripts/ir_map.py`` from the voltage files of this sign-off
+run under the virus window, VDD left and VSS right, as in ``ir.rst``: the
+partition (0 to 0.4 mV; its worst 0.374 mV on VSS), the top (0 to 10 mV,
+each partition painted with the drop at its pins; worst 7.63 mV on VDD)
+and the flat sum from ``make ir-flat`` (0 to 10 mV; worst 8.00 mV on VDD
+at partition 3, 0.833% at 1.25 times).
+
+.. image:: hyp_partition_ir_1_3_2.png
+
+.. image:: ppmd_chip_ir_1_3_2.png
+
+.. image:: ppmd_chip_ir_flat_1_3_2.png
+
+.. code-block:: sh
+
+   python3 scripts/ir_map.py --def build/hyp_partition/final.def --sources signoff/hyp_partition.toml \
+     --vdd build/signoff/hyp_partition/ir/VDD.voltage.csv --vss build/signoff/hyp_partition/ir/VSS.voltage.csv \
+     --scale-mv 0.4 --png runs/hyp_partition_ir_1_3_2.png
+   python3 scripts/ir_map.py --def build/ppmd_chip/final.def --block-lef build/hyp_partition/hyp_partition.lef \
+     --vdd build/signoff/ppmd_chip/ir/VDD.voltage.csv --vss build/signoff/ppmd_chip/ir/VSS.voltage.csv \
+     --scale-mv 10 --pixel-um 10 --zoom 1 --png runs/ppmd_chip_ir_1_3_2.png
+   python3 scripts/ir_map.py --def build/ppmd_chip/final.def --vdd build/ir/VDD.flat.csv --vss build/ir/VSS.flat.csv \
+     --scale-mv 10 --pixel-um 10 --zoom 1 --png runs/ppmd_chip_ir_flat_1_3_2.png
+
 Idle power
 ~~~~~~~~~~
 
