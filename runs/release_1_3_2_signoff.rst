@@ -17,10 +17,12 @@ Cause
 The routed top of 1.3.1 holds 412 ``sg13g2_buf_16``, 846 ``sg13g2_buf_8``
 and 772 ``sg13g2_buf_4`` (every buffer of the top, counted from the final
 DEF). In the tree as the tree stage left it, 255 of the ``sg13g2_buf_16``
-drive a leaf of four to eight registers and nothing else (1.3: 68), against
-276 leaves on ``sg13g2_buf_4`` (1.3: 618). The tree builder picks the leaf
-cell itself unless it is named, and on the netlist of 1.3.1 it picked the
-largest cell for a third of the leaves. A leaf of at most eight register
+drive a leaf of registers and nothing else, 252 of them four to eight
+registers (1.3: 68 such leaves), against 276 leaves on ``sg13g2_buf_4``
+(1.3: 618). The tree builder picks the leaf cell itself unless it is named,
+and on the netlist of 1.3.1 it picked the largest cell for nearly a third of
+the leaves. (The comment in the top's clock script says 255 leaves of four
+to eight registers; three of them hold one to three.) A leaf of at most eight register
 clock pins within 120 um needs no such drive: the leaves on
 ``sg13g2_buf_4`` in the same tree reach their registers with slews under
 0.1 ns.
