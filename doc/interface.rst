@@ -277,8 +277,9 @@ status frames on the output link. Writes to unlisted addresses are ignored.
      - ``symbol``
      - 12:0
      - M = 16, G = 4
-     - Bits 4:0 data slots per symbol M (2 to 16), bits 12:8 guard slots G (1
-       to 15), with M + G at most 31 (see `Settings outside their ranges`_)
+     - Bits 4:0 data slots per symbol M (2 to 16; 0 and 1 are taken as 2,
+       17 to 31 as 16), bits 12:8 guard slots G (1 to 15; 0 is taken as 1,
+       16 to 31 as 15), so M + G is at most 31
    * - 0x0109
      - ``tracking``
      - 31:0
@@ -315,12 +316,13 @@ Settings outside their ranges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Bits that a register does not list are ignored. The table gives what a
-value outside a field's range is taken as. For ``symbol`` there is no such
-rule: an M outside 2 to 16, a G outside 1 to 15 or a sum above 31 is stored
-as written, and the symbols and losses of lock that the chip gives with it
-are not specified. Such a setting never stops the chip. Intake, scoring,
-status frames and stops go on as usual, and a valid value written later
-takes effect at the next lock.
+value outside a field's range is taken as, and the register stores that
+value. For ``symbol``, each field is taken into its range on its own: an M
+of 0 or 1 is taken as 2 and an M of 17 to 31 as 16, a G of 0 is taken as 1
+and a G of 16 to 31 as 15. M + G is therefore at most 31, and every write
+of ``symbol`` gives a setting inside the ranges. A write of ``symbol``
+while tracking takes effect at the next lock, as a write inside the ranges
+does.
 
 Seed table
 ~~~~~~~~~~
