@@ -316,13 +316,12 @@ Settings outside their ranges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Bits that a register does not list are ignored. The table gives what a
-value outside a field's range is taken as, and the register stores that
-value. For ``symbol``, each field is taken into its range on its own: an M
-of 0 or 1 is taken as 2 and an M of 17 to 31 as 16, a G of 0 is taken as 1
-and a G of 16 to 31 as 15. M + G is therefore at most 31, and every write
-of ``symbol`` gives a setting inside the ranges. A write of ``symbol``
-while tracking takes effect at the next lock, as a write inside the ranges
-does.
+value outside a field's range is taken as. For ``symbol``, each field is
+taken into its range on its own: an M of 0 or 1 is taken as 2 and an M of
+17 to 31 as 16, a G of 0 is taken as 1 and a G of 16 to 31 as 15. M + G is
+therefore at most 31, and every write of ``symbol`` gives a setting inside
+the ranges. A write of ``symbol`` while tracking takes effect at the next
+lock, as a write inside the ranges does.
 
 Seed table
 ~~~~~~~~~~
