@@ -294,7 +294,25 @@ def read_spare_plan(path):
     return int(grid.group(1)) * int(grid.group(2)), mix, tie.group(1)
 
 
-def check_spares(design, masters, failures, plan, reach):
+def read_used_spares(paths):
+    """Spares that a change's settings file wires in: the names that open its eco_spares entries."""
+    used = set()
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        block = re.search(r"^set eco_spares \{(.*?)^\}", text, re.M | re.S)
+        if block is None:
+            print(f"FAIL  {path} has no eco_spares list")
+            sys.exit(1)
+        names = re.findall(r"^  (\S+) \{", block.group(1), re.M)
+        if not names:
+            print(f"FAIL  {path} lists no spare")
+            sys.exit(1)
+        used.update(names)
+    return used
+
+
+def check_spares(design, masters, failures, plan, reach, used_names=frozenset()):
     if plan is None:
         failures.check("spare plan in the settings", False, "no spare_grid, spare_cluster or spare_tie")
         return
@@ -315,27 +333,46 @@ def check_spares(design, masters, failures, plan, reach):
                                         if direction == "INPUT")
     wanted = dict(mix)
     wanted[tie] = -(-pins_per_cluster // 8)
-    # A change that wires a spare in renames it eco_spare_..., so it counts as used
-    used = {}
-    for name, component in design["components"].items():
-        match = re.match(r"eco_(" + SPARE.pattern + ")", name)
-        if match:
-            used.setdefault(match.group(1), []).append(component["master"])
     wrong = []
     for prefix, names in sorted(clusters.items()):
         found = {}
-        for master in [design["components"][name]["master"] for name in names] + used.get(prefix, []):
+        for master in [design["components"][name]["master"] for name in names]:
             found[master] = found.get(master, 0) + 1
         if found != wanted:
             wrong.append(prefix)
-    if used:
-        print(f"  info  {sum(len(masters) for masters in used.values())} spares are wired in by a change", flush=True)
     failures.check("every cluster holds the planned cells", not wrong,
                    f"{len(wrong)} differ, such as {wrong[0]}" if wrong else
                    f"{sum(wanted.values())} cells each, {sum(len(names) for names in clusters.values())} in all")
 
-    # Keep the spares on nets of their own
-    spares = {name for names in clusters.values() for name in names}
+    # Set apart the spares that a change wires in
+    # They keep their names, and the change's settings file lists them.
+    every_spare = {name for names in clusters.values() for name in names}
+    missing = sorted(name for name in used_names if name not in every_spare)
+    failures.check("every used spare of the change's list is a spare of this layout", not missing,
+                   f"{len(missing)} are not, such as {missing[0]}" if missing else f"{len(used_names)} used")
+    used = every_spare & set(used_names)
+    if used:
+        connected_pins = {}
+        for net, connections in design["nets"].items():
+            for inst, pin in connections:
+                connected_pins[(inst, pin)] = net
+        ties = {name for name in every_spare if design["components"][name]["master"] == tie}
+        tied = []
+        unloaded = []
+        for name in sorted(used):
+            for pin, direction in masters[design["components"][name]["master"]]["pins"].items():
+                net = connected_pins.get((name, pin))
+                if direction == "INPUT" and (net is None or any(inst in ties for inst, _ in design["nets"][net])):
+                    tied.append(f"{name}/{pin}")
+                if direction == "OUTPUT" and (net is None or len(design["nets"][net]) < 2):
+                    unloaded.append(f"{name}/{pin}")
+        failures.check("every input of a used spare is on a design net, not a tie", not tied,
+                       f"{len(tied)} are not, such as {tied[0]}" if tied else "")
+        failures.check("every output of a used spare drives a load", not unloaded,
+                       f"{len(unloaded)} do not, such as {unloaded[0]}" if unloaded else "")
+
+    # Keep the unused spares on nets of their own
+    spares = every_spare - used
     shared = []
     undriven = []
     for net, connections in design["nets"].items():
@@ -505,6 +542,8 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_file", help="placed DEF, default build/LEVEL/place.def")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
+    parser.add_argument("--used-spares", action="append", default=[],
+                        help="settings file of a change, whose eco_spares list names the spares that it wires in")
     args = parser.parse_args()
 
     target = TARGETS[args.level]
@@ -674,7 +713,8 @@ def main():
     check_gate_enables(design, masters, failures)
 
     print("Spare cells", flush=True)
-    check_spares(design, masters, failures, read_spare_plan(settings_path), target["spare_reach_um"])
+    check_spares(design, masters, failures, read_spare_plan(settings_path), target["spare_reach_um"],
+                 read_used_spares(args.used_spares))
 
     print(f"{failures.passed} passed, {len(failures.items)} failed")
     return 1 if failures.items else 0

@@ -160,7 +160,42 @@ trans_region = trans_region.rectilinear() + trans_region.non_rectilinear().exten
 # area. Tiles start on the die origin and are a whole number of pitches wide,
 # so no rectangle crosses a tile edge.
 areas = {}
+
+# Carry the front-end fill over from a released GDS, where one is given
+# A metal-only change must leave Activ and GatPoly as released, but its new
+# vias are cells too and would move the fill's keep-out.
+carried = {}
+front_end_source = globals().get("front_end", "")
+if front_end_source:
+    source = pya.Layout()
+    source.read(front_end_source)
+    source_top = source.cell(top)
+    if source_top is None:
+        print(f"FAIL  no cell {top} in {front_end_source}")
+        sys.exit(1)
+    if abs(source.dbu - dbu) > 1e-9:
+        print(f"FAIL  {front_end_source} has a database unit of {source.dbu}, against {dbu}")
+        sys.exit(1)
+    for name, (layer, _) in FRONT_END.items():
+        index = source.find_layer(layer[0], FILL_DATATYPE)
+        region = pya.Region(source_top.begin_shapes_rec(index)) if index is not None else pya.Region()
+        if region.is_empty():
+            print(f"FAIL  {front_end_source} has no {name} fill to carry over")
+            sys.exit(1)
+        carried[name] = region
+    progress(f"Read the front-end fill of {front_end_source}")
+
 for name, (layer, rectangles) in FRONT_END.items():
+    if name in carried:
+        top_cell.shapes(layer_index(layer[0], FILL_DATATYPE)).insert(carried[name])
+        areas[name] = run_tiles(name, layer[0], {
+            "existing": top_cell.begin_shapes_rec(layer_index(*layer)),
+            "carried": carried[name],
+        }, """
+            _output(layer_area, (existing & _tile).area + (carried & _tile).area)
+        """)
+        progress(f"Carried over {carried[name].count()} {name} fill shapes")
+        continue
     areas[name] = run_tiles(name, layer[0], {
         "existing": top_cell.begin_shapes_rec(layer_index(*layer)),
         "cells": outlines,

@@ -480,8 +480,13 @@ def trace_all(design, count, partition_chains=None, partition_master=None):
     return chains
 
 
+# Spares that a change wires in, which keep their names and join the chains
+USED_SPARES = set()
+
+
 def is_spare(name):
-    return SPARE.match(name.lstrip("\\")) is not None
+    name = name.lstrip("\\")
+    return SPARE.match(name) is not None and name not in USED_SPARES
 
 
 def check_spare_flops(design, failures):
@@ -724,7 +729,14 @@ def main():
     parser.add_argument("--partition-chains", type=int, default=2)
     parser.add_argument("--out", help="work folder, default build/scan/LEVEL")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each of build and run")
+    parser.add_argument("--used-spares", action="append", default=[],
+                        help="settings file of a change, whose eco_spares list names the spares that it wires in")
     args = parser.parse_args()
+    if args.used_spares:
+        sys.path.insert(0, HERE)
+        from check_floorplan import read_used_spares
+        USED_SPARES.update(read_used_spares(args.used_spares))
+        log(f"{len(USED_SPARES)} spares are wired in by a change and count as design cells")
 
     started = time.time()
     netlist = args.netlist
