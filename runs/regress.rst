@@ -53,7 +53,9 @@ To run the regression on the patched copy of an ECO, give its folders.
 
 The seed ranges stand in one table (``RUNS``) at the top of the script. A run
 that took under half a second at seed 1 gets seeds 1 to 256, and the others
-get 1 to 128. A failing seed stays in its range.
+get 1 to 128. A failing seed stays in its range. The seed ranges of the
+runs that an ECO's bench adds stand in a second table (``ECO_RUNS``), and
+are taken only when the bench under test holds them.
 
 A run fails in any of these cases:
 

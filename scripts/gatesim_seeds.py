@@ -197,7 +197,7 @@ def main():
         fail("--jobs must be at least 1")
 
     # Check the inputs before any run
-    runs = read_seed_list(args.seeds, regress.bench_runs())
+    runs = read_seed_list(args.seeds, regress.bench_runs(regress.bench_files("rtl", "tb")[1]))
     instances = check_netlists(args.top, args.partition)
     if not Path(args.simulator).is_file():
         fail(f"no simulator script {args.simulator}")

@@ -32,6 +32,14 @@ RUNS = {
     "virus": (range(1, 257), 0.2),
 }
 
+# Runs that an ECO's bench adds before a design file lists them
+# Each is taken only when the bench under test holds it, so a regression of
+# the released bench leaves it out.
+ECO_RUNS = {
+    "symbol_range": (range(1, 129), 1.7),
+}
+SEED_RANGES = RUNS | ECO_RUNS
+
 # Stop a run at ten times its normal time, but never before 30 s, because
 # other jobs on the machine can slow a short run several times over.
 TIMEOUT_FACTOR = 10
@@ -48,6 +56,7 @@ KIT_MODELS = [
 MISMATCH = re.compile(r"^MISMATCH\b")
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)\b")
 HEADER = re.compile(r"^test (\S+) seed (\d+) ")
+SELECTION = re.compile(r'^\s*"(\w+)"\s*:\s*test_\w+\s*\(', re.MULTILINE)
 
 
 def fail(text):
@@ -66,7 +75,7 @@ def parse_seeds(text):
     return sorted(set(seeds))
 
 
-def bench_runs():
+def bench_runs(tb_files):
     names = []
     for path in DESIGNS:
         for plusargs in json.load(open(path))["bench"]["plusargs"]:
@@ -75,13 +84,31 @@ def bench_runs():
                 fail(f"{path} lists a bench run without +test: {plusargs}")
             if match.group(1) not in names:
                 names.append(match.group(1))
-    missing = [name for name in names if name not in RUNS]
+    missing = [name for name in names if name not in SEED_RANGES]
     if missing:
         fail("no seed range for " + " ".join(missing))
     unlisted = [name for name in RUNS if name not in names]
     if unlisted:
         fail("seed ranges for runs that no design lists: " + " ".join(unlisted))
-    return names
+
+    # Read the runs that the bench under test selects by +test
+    held = []
+    for path in tb_files:
+        for name in SELECTION.findall(Path(path).read_text(errors="replace")):
+            if name not in held:
+                held.append(name)
+    if not held:
+        fail("found no run in the bench's run selection")
+    absent = [name for name in names if name not in held]
+    if absent:
+        fail("the bench holds no run " + " ".join(absent))
+    unknown = [name for name in held if name not in SEED_RANGES]
+    if unknown:
+        fail("no seed range for the bench's runs " + " ".join(unknown))
+    added = [name for name in ECO_RUNS if name in held and name not in names]
+    print(f"regress: the bench holds {len(held)} runs: " + " ".join(held), flush=True)
+    print("regress: runs beyond the design files: " + (" ".join(added) or "none"), flush=True)
+    return names + added
 
 
 def read_list(path):
@@ -226,7 +253,8 @@ def main():
         fail("--jobs must be at least 1")
 
     # Choose the runs and their seeds
-    names = bench_runs()
+    rtl_files, tb_files = bench_files(args.rtl, args.tb)
+    names = bench_runs(tb_files)
     if args.tests:
         chosen = args.tests.replace(",", " ").split()
         unknown = [name for name in chosen if name not in names]
@@ -236,17 +264,16 @@ def main():
     override = parse_seeds(args.seeds) if args.seeds else None
     jobs = []
     for name in names:
-        seeds, normal = RUNS[name]
+        seeds, normal = SEED_RANGES[name]
         for seed in override or seeds:
             jobs.append((name, seed, max(TIMEOUT_FACTOR * normal, TIMEOUT_FLOOR)))
     if not jobs:
         fail("no runs chosen")
     for name in names:
-        seeds = override or list(RUNS[name][0])
+        seeds = override or list(SEED_RANGES[name][0])
         print(f"regress: {name} at {len(seeds)} seeds, {seeds[0]} to {seeds[-1]}")
 
     # Build the bench once
-    rtl_files, tb_files = bench_files(args.rtl, args.tb)
     if args.rtl != "rtl" or args.tb != "tb":
         print(f"regress: RTL from {args.rtl}, bench from {args.tb}")
     out = Path(args.out)
@@ -273,7 +300,7 @@ def main():
             results.append((test, seed, reason, first, seconds))
             verdict = "FAIL" if reason else "PASS"
             detail = first if reason == "BENCH FAIL" and first else ", ".join(filter(None, [reason, first]))
-            print(f"{test:<10} {seed:>4} {verdict} {seconds:6.1f} s  {detail}".rstrip(), flush=True)
+            print(f"{test:<12} {seed:>4} {verdict} {seconds:6.1f} s  {detail}".rstrip(), flush=True)
     wall = time.monotonic() - started
 
     # Record every run
@@ -287,11 +314,11 @@ def main():
 
     # Summarize per run and overall
     failures = [entry for entry in results if entry[2]]
-    print(f"\n{'test':<10} {'seeds':>5} {'passed':>6} {'failed':>6}")
+    print(f"\n{'test':<12} {'seeds':>5} {'passed':>6} {'failed':>6}")
     for name in names:
         mine = [entry for entry in results if entry[0] == name]
         failed = sum(1 for entry in mine if entry[2])
-        print(f"{name:<10} {len(mine):>5} {len(mine) - failed:>6} {failed:>6}")
+        print(f"{name:<12} {len(mine):>5} {len(mine) - failed:>6} {failed:>6}")
     print(f"\nregress: {len(results)} runs, {len(results) - len(failures)} passed, {len(failures)} failed, "
           f"{wall:.0f} s of runs with {args.jobs} jobs, {time.monotonic() - begun:.0f} s in all")
     for test, seed, reason, first, seconds in failures:
