@@ -124,7 +124,8 @@ check has passed, and the run that passed it is then named in its place.
        synthesis at 62%, and the departure from the 5.2 mm2 core estimate is
        stated.
      - first synthesis record in runs/, utilization script
-     - passed, ``runs/first_synthesis.rst`` and 62.35% in the partition sign-off
+     - passed, ``runs/first_synthesis.rst`` and 62.35% in the partition sign-
+       off
    * - R9
      - medium
      - Over a partition the top owns only horizontal TopMetal2, so current
@@ -199,7 +200,8 @@ check has passed, and the run that passed it is then named in its place.
        ``ppmd_clock_mux``.
      - scan shift simulation through every chain, sign-off timing in the
        ``shift`` mode
-     - passed, scan shift through all ten chains (``runs/scan_shift.rst``); shift timing open until the top's sign-off
+     - passed, scan shift through all ten chains (``runs/scan_shift.rst``);
+       shift timing open until the top's sign-off
 
 Review of ECO 1
 ---------------
@@ -419,8 +421,10 @@ fit the gates of three clusters.
        a cluster that lacks only those cells and give the used cells the
        design's tests.
      - the first metal-only change, whose checks then pass
-     - rule in the plan (Scan) and the floorplan check counts ``eco_spare_``
-       cells as used; open until the first metal-only change
+     - closed by ECO 2, the first metal-only change: a used spare keeps its
+       name, the change's settings file lists it, and the floorplan and scan
+       shift checks read that list (``--used-spares``) and pass on the ECO's
+       layout
    * - SP6
      - low
      - ``flow/spares.tcl`` creates the spares without connecting their supply
@@ -487,3 +491,251 @@ The findings were taken into the flow, the checks and the plan before the
 layouts of release 1.3 were signed off (commit 270fce7). SP5 and SP9 give
 rules for a change that does not exist yet, so they stay open until one is
 made.
+
+Review of ECO 2
+---------------
+
+ECO 2 takes the ``symbol`` setting into its range with eleven spare gates and
+new metal on the routed top of release 1.3.2 (the plan, ECO 2). The plan,
+``eco/rtl.patch``, ``eco/eco2.tcl``, ``eco/metal_eco.tcl``, ``eco/eco2.mk``
+and ``signoff/ppmd_chip-eco2.toml`` were reviewed before the final layout,
+against the plan's Spare cells section and the interface specification
+(Registers, Settings outside their ranges). The cases were worked on the
+trial layout of the plan in ``build/eco2/build/ppmd_chip`` (netlist
+``268a1d7f``, DEF ``1d749a4f`` and GDS ``9ebfb223`` by their SHA-256) and on
+the released top, with throwaway scripts kept outside the repository.
+
+The following held. Each of the ten register bits was evaluated from the
+netlists over all 4,096 combinations of the hold select (``net60687``), the
+bit's own output and the written M and G, which are bits 4:0 and 12:8 of the
+spine head's ``reg_data``. In the released netlist every bit loads the
+written value and holds while the hold select is high. In the ECO's netlist
+every bit loads the clamped M and G of the specification for each of the 32
+values of each field, and holds as before. ``data_slots[4]`` and
+``guard_slots[2]`` reset to 1, so they store their bit inverted and have no
+inverter after their AOI cell, and their mapping is right all the same. The
+same evaluation against the written value fails on nine bits, as it must.
+The inverted bits that the change takes are what the plan says
+(``u_core._2583_``, ``_2585_``, ``_2587_`` and ``_2589_`` are ~d0 to ~d3,
+``net64248``, ``net64185`` and ``u_core.u_registers._0218_`` are ~g1, ~g4
+and ~g2). The two netlists hold the same 61,547 instances with the same names
+and masters, and differ in 48 pin connections, all of them listed in
+``eco/eco2.tcl``. No clock, reset, scan data or scan enable pin moved. The
+equivalence script of the project, run into a scratch folder, proves the
+trial netlist equal to the patched RTL and finds no proof against the
+released RTL.
+
+The floorplan check with ``--used-spares eco/eco2.tcl`` passes 149 items on
+the trial, with the farthest logic cell 195.9 um from an unused O21AI
+(162.8 um on release 1.3.2). Measured apart, the farthest cells lie 195.9,
+194.3, 191.9, 190.1, 187.7 and 179.0 um from an unused O21AI, inverter, NOR2,
+MUX2, NAND2 and A21OI. Taking one gate of a used kind from
+``spare_tracking_c3r0`` leaves cells 232.0 to 237.3 um from that kind, and
+from ``spare_spine_c4r0`` up to 267.7 um, as the plan gives. Every net that
+the change touches has at most 7 loads, every tie keeps 2 to 7 unused spare
+pins, and no input of a used spare stays on a tie. The check fails without
+the list, and ``tests/check_floorplan_used_spares.sh`` passed (3 of 3).
+
+The trial database was timed with the stage's extraction in the ``func``,
+``capture``, ``shift`` and ``bist`` modes at the slow and fast corners. The
+worst setup slack through a new net is 0.447 ns (``guard_slots[1]`` through
+``spare_arbiter_c6r0_nand2_1_0``) and the worst hold slack 0.386 ns at the
+fast corner (``guard_slots[2]`` through the MUX2 of
+``spare_tracking_c1r0``), the same in ``func``, ``capture`` and ``bist``. The
+top's worst slacks (0.17 ns setup, 0.06 ns hold) lie on paths that the change
+does not touch. The NOR2 that drives W takes 1.69 ns at a slew of 1.77 ns, as
+the plan gives. The sign-off's ``frozen``, ``structure`` and ``electrical``
+checks passed when run alone (11 of 11, 6 of 6 and 37 of 37 items, no cell
+added, removed, resized or moved). The stage's antenna check found no
+violation. In the trial database the unused spares other than flops, their
+ties and the 168 tie nets keep their don't-touch marks, and the eleven used
+spares lose theirs like the design's own cells. The router exits with an
+error status when the stage raises one. The eleven new nets are 9.5 to 732 um long, 4.30 mm
+together, and the signal wire grows by 9.85 mm, as the plan gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - E2-1
+     - high
+     - The trial GDS changes a base layer. ``scripts/gds_xor.py`` on it
+       against the released GDS reports ``1 base layer differs:
+       Activ.filler 1/22``, one Activ fill square at (1400.3, 1535.5) to
+       (1404.3, 1539.5) um that only the ECO has. ``scripts/fill_gds.py``
+       keeps front-end fill clear of every instance in the top, and the DEF's
+       via cells are instances there (370,999 outlines in the release,
+       371,279 in the ECO). The reroute of ``net60533`` took away a Via4 at
+       (1402.77, 1540.56) um and freed the site. The plan's statement that
+       Activ and GatPoly fill come out as released is therefore wrong, and
+       this GDS needs a new Activ mask. GatPoly fill was equal only because
+       no changed via lay near a free GatPoly site.
+     - Carry the released Activ and GatPoly fill (1/22 and 5/22) into the
+       ECO's GDS unchanged and fill only the metal layers again, or build the
+       front-end keep-out from cell, macro and pad instances alone, which
+       changes the release's own fill. Say in the plan which.
+     - ``make xor-ppmd_chip_eco2``, which must pass with every base layer
+       equal
+     - fixed: the fill script carries the Activ and GatPoly fill over from the
+       released GDS (``front_end``), and the XOR finds all 20 base layers equal
+   * - E2-2
+     - high
+     - ``eco/eco2.mk`` applies ``eco/tb.patch`` and ``eco/README.rst``
+       describes it, but the file is not in the repository, and the bench has
+       no run ``symbol_range``. ``make eco2-sources`` stops at the patch
+       step, and with it ``eco2-ppmd_chip``, ``ci-checks`` (which now builds
+       ECO 2) and ``make signoff``. The fault ``released_symbol_write`` of the
+       ECO's sign-off configuration, ``eco/gatesim_seeds.txt`` and the design
+       file name that run. The trial was built with ``eco/rtl.patch`` alone,
+       so no simulation of the patched RTL or netlist has checked a clamped
+       setting, and the plan names neither the run nor its cases.
+     - Add ``eco/tb.patch`` with the run ``symbol_range`` and the model's
+       rule. Let it write M of 0, 1, 2, 16, 17 and 31 and G of 0, 1, 15, 16
+       and 31, M and G of 31 together, and a write while tracking, and check
+       the symbols after each next lock against the model. Name the run and
+       its cases in the plan.
+     - ``symbol_range`` on the patched RTL and on the ECO's netlist, and the
+       fault ``released_symbol_write``, which must fail it
+     - fixed: ``eco/tb.patch`` adds ``symbol_range``, which the sign-off runs
+       inside ``parameters`` (``runs/eco2_bench.rst``); the fault fails
+       ``parameters``
+   * - E2-3
+     - medium
+     - The stage writes the router's markers to ``reports/eco_drc.rpt`` but
+       never reads them, and stops only on cells and antennas. No flow gate
+       runs on the ECO's database, in make or in ``ci-checks``, although CI
+       must fail on a router DRC violation, an unrouted net or negative
+       slack. In the trial the detailed router's first pass left 35
+       violations (shorts and spacing on Metal2 to Metal5), which its second
+       pass cleared. A run that ends with markers or an unrouted net saves
+       ``final.odb`` and passes make and CI.
+     - Count the markers of ``eco_drc.rpt`` and the signal nets with more
+       than one pin and no wire in the stage, and stop on either. Run the
+       flow gate on the ECO's final database in ``ci-checks``, with
+       ``--drc`` on ``eco_drc.rpt``.
+     - the gate on the ECO's database, seen to fail once on a copy with the
+       wire of one new net removed
+     - fixed: the stage stops on router markers and open nets
+       (``eco/route_check.tcl``, seen to fail in
+       ``tests/eco_stage_checks.sh``), and ``ci-checks`` runs the flow gate on
+       the ECO's layout
+   * - E2-4
+     - low
+     - The plan says that the stage routes the 40 nets that gain or lose a
+       pin and that metal fill differs only where the new wires cross. The
+       detailed router also rewired 24 nets that the change does not touch.
+       64 nets differ in their wiring between the two DEFs, and the
+       sign-off's frozen check counts 63 rerouted. Among them are
+       ``reset_tree57492``, ``u_core.u_bist_control._002_``,
+       ``u_core.u_spine_head._0219_`` and three histogram nets of the symbol
+       decision. None of them is in the stage's list or in
+       ``eco_paths.rpt``.
+     - Record every net whose wiring changed, from a compare of the two
+       DEFs, and let the plan say that the router may rewire neighbouring
+       nets and that metal fill follows every changed wire.
+     - the frozen check's ``nets_rerouted`` and the run record of ECO 2
+     - fixed: the record counts every rerouted net, and the plan says that the
+       router may rewire neighbours
+   * - E2-5
+     - low
+     - The stage routes signals on Metal2 to TopMetal1, the top's own range,
+       while the frozen check holds TopVia1 to TopMetal2 unchanged and the
+       plan says that Metal1 to TopMetal2 may change. The released top has
+       9.5 mm of signal wire on TopMetal1. A reroute that takes TopMetal1
+       passes the stage and fails sign-off. The trial used none.
+     - Limit the stage's signal routing to Metal2 to Metal5, and say Metal1
+       to Metal5 and Via1 to Via4 in the plan, as the sign-off configuration
+       does.
+     - the frozen check on the ECO's layout
+     - answered in the plan: the stage keeps the top's layers, and the frozen
+       check holds TopVia1 to TopMetal2
+   * - E2-6
+     - low
+     - ``load_slew60526`` (``sg13g2_buf_4`` at 1372.8, 1557.4 um) keeps its
+       input on d0 and drives ``net60527``, which has neither load nor wire,
+       so the router warns of a net with guides and no wire. The buffer
+       switches with every change of d0, serves no function and cannot be
+       observed in test. The sign-off's structure check accepts it. It lies
+       between ``spare_arbiter_c6r0`` (x 1722 um) and the registers
+       (x 1072 um), where the longest new net, ``eco2_guard_slots_1``
+       (732 um), gives the change's largest slew, 1.84 ns after 2.16 ns in a
+       NAND2, and where ``net64185`` grew from 35 to 1,148 um, so that its
+       ``sg13g2_inv_1`` drives 0.26 pF of its 0.30 pF limit.
+     - Reuse the buffer as a repeater on ``eco2_guard_slots_1`` or on the
+       branch of ``net64185`` to ``spare_arbiter_c6r0``, with its pins in
+       ``eco/eco2.tcl``. Otherwise state in the plan that it stays as a dead
+       cell.
+     - ``eco_paths.rpt``, and the sign-off's structure and electrical checks
+     - fixed: the buffer repeats ~g4 to the far NAND2s
+   * - E2-7
+     - low
+     - Now that a used spare keeps its name, the stage cannot tell it from
+       an unused one. Its test that the spare exists only catches a missing
+       name. A spare listed twice, or a later change that starts from ECO 2's
+       database and lists one of its spares, moves the spare's pins off
+       their design nets without an error.
+     - Before wiring a spare, require every input on a tie net of its own
+       cluster and its output open, and stop otherwise.
+     - the stage run on ECO 2's own ``final.odb`` with ``eco/eco2.tcl``,
+       which must stop
+     - fixed: the stage stops on a listed spare with an input off its tie, seen
+       in ``tests/eco_stage_checks.sh``
+   * - E2-8
+     - low
+     - The records do not follow the new naming rule. The status of SP5
+       still says that the floorplan check counts ``eco_spare_`` cells, which
+       it no longer does. The plan says that the checks read the list of
+       used spares, but ``scripts/scan_shift.py`` still sets apart every
+       flop named ``spare_*_c*r*_`` and would fail on the first used spare
+       flop (SP9). The inventory after ECO 2 that the plan places in the
+       integration notes is not there.
+     - Update the status of SP5, give ``scripts/scan_shift.py`` the option
+       ``--used-spares``, and add the inventory.
+     - the floorplan and scan shift checks on the ECO's layout
+     - fixed: SP5's status, ``--used-spares`` in the scan shift check, and the
+       inventory in ``doc/integration.rst``
+   * - E2-9
+     - low
+     - Some figures and descriptions of the plan differ from the layouts.
+       Taking one gate from ``spare_tracking_c2r0`` leaves cells at most
+       239.9 um from that kind, not 243 um. Four clusters at the east end
+       (``spare_buffers_c10r0``, ``spare_frames_c10r1``,
+       ``spare_bist_c11r0`` and ``spare_buffers_c11r1``, 159 to 172 um) can
+       also give up any gate, and ``spare_ingest_c0r1`` also a NOR2 or an
+       inverter. ``data_slots[4]`` and ``guard_slots[2]`` have no inverter
+       after their AOI cell, contrary to the plan's description of the cone.
+     - Correct the figures, and describe the inverted storage of the two
+       bits that reset to 1.
+     - the floorplan check's reach figure
+     - fixed in the plan
+   * - E2-10
+     - low
+     - The specification's new sentence says that every register stores the
+       value that an out-of-range field is taken as. The RTL stores
+       ``sync_symbols`` and ``loss_symbols`` as written, so a 0 stays 0,
+       although the loop then acts as with 1. No status word reads a
+       register back, so the sentence cannot be verified either.
+     - Limit the sentence to ``symbol`` and to the fields that the RTL
+       clamps when written, or state that a 0 in the sync or loss symbols
+       acts as 1.
+     - a reading of the interface specification against ``ppmd_registers``
+     - fixed in the interface specification
+
+Not checked by the review: the whole sign-off of ECO 2. Of its checks only
+``frozen``, ``structure`` and ``electrical`` were run, each alone, so DRC,
+LVS, the sign-off's own routing and antenna checks, slack with its derates,
+clocks, power and IR drop were not seen on the trial. No bench or netlist
+simulation ran, since the run ``symbol_range`` does not exist, and neither the
+scan shift simulation nor the four-state check ran on the ECO's netlist. The
+new nets of 0.4 to 1.15 mm on the smallest drivers were not analysed for
+crosstalk, which neither the stage nor the sign-off times. Test coverage of
+the logic that the change leaves redundant (the second AND of
+``guard_slots[4]``'s AOI cell and the dead buffer) was not assessed. The
+timing figures above come from the stage's own extraction, not from the
+sign-off's.

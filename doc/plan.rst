@@ -1419,10 +1419,15 @@ enable from ``scan_en``. It stitches the flop into a chain of the same
 clock, between two chain neighbours, and updates the chain lengths in
 ``doc/integration.rst`` and the layout's scan chain list. A cluster can sit
 among flops of two domains (``spare_ingest_c0r0`` lies among ``ev_clk`` and
-``clk`` flops), so the domain is chosen per flop. The change renames every
-spare that it wires in from ``spare_...`` to ``eco_spare_...``. The checks
-then count it as used in its cluster and apply the design's own rules to
-it: scan chains, the clock gates' test enable and the ties of what is left.
+``clk`` flops), so the domain is chosen per flop. A spare that a change
+wires in keeps its name, because the sign-off's comparison with the
+released layout counts a renamed cell as one removed and one added. The
+change's settings file lists the spares that it uses (``eco_spares`` in
+``eco/eco2.tcl``), and the checks read that list
+(``--used-spares``). They then count each listed spare as used in its
+cluster, require its inputs on design nets and its output on a load, apply
+the design's own rules to it (scan chains, the clock gates' test enable)
+and keep the ties and open outputs of the rest.
 
 Area
 ~~~~
@@ -1442,6 +1447,211 @@ counts the clusters and their cells against this plan, and checks that
 every spare input is held by a tie, every spare output is open and no spare
 shares a net with the design. It fails on a layout without spares. What the
 sign-off checks make of the spares is given in the release record of 1.3.
+
+ECO 2
+-----
+
+ECO 2 takes the ``symbol`` setting into its range as the interface
+specification (Settings outside their ranges) gives it: an M below 2 is
+taken as 2 and above 16 as 16, and a G of 0 as 1 and above 15 as 15. It is
+a metal-only change on the routed top of release 1.3.2. Only Metal1 to
+TopMetal2 and their vias change, and the partition does not change. The RTL
+change is ``eco/rtl.patch`` and the layout change is ``eco/eco2.tcl``, which
+the stage ``eco/metal_eco.tcl`` applies (``make eco2-ppmd_chip``).
+
+Changed registers
+~~~~~~~~~~~~~~~~~
+
+Only the write of ``data_slots[3:0]`` and ``guard_slots[4:0]`` in
+``ppmd_registers`` changes. ``data_slots[4]`` keeps its input, because bit 4
+of the clamped M equals bit 4 of the written M. The settings clock is gated
+by the write strobe, so each register bit has the same cone in the released
+netlist: an ``sg13g2_a22oi_1`` and an inverter give D = H & Q | E & B1,
+where H is the hold select (not a write of ``symbol``), E its inverse and B1
+the written bit. ``data_slots[4]`` and ``guard_slots[2]`` reset to 1, so
+they store their bit inverted, with no inverter after the AOI cell, and the
+same pins serve. The change uses H and E as they stand and changes only the
+B1 and E pins of these cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register bit
+     - Value written
+     - Change at the register's AOI cell
+   * - ``data_slots[3]``, ``[2]``
+     - bit & ~d4
+     - E pin to W = ~(H | d4), one NOR2 for bits 0 to 3
+   * - ``data_slots[1]``
+     - (d1 | ~(d2 | d3)) & ~d4
+     - E pin to W, B1 pin to an O21AI of d2, d3 and ~d1
+   * - ``data_slots[0]``
+     - d0 & (d1 | d2 | d3) & ~d4
+     - E pin to W, B1 pin to an A21OI of ~d1, ~d2 & ~d3 and ~d0
+   * - ``guard_slots[3]`` to ``[1]``
+     - bit | g4
+     - B1 pin to an OR of the bit and g4
+   * - ``guard_slots[0]``
+     - g0 | g4 | ~(g1 | g2 | g3)
+     - B1 pin to an O21AI of g1, g2 | g3 and ~(g0 | g4)
+   * - ``guard_slots[4]``
+     - 0
+     - B1 pin to H, so that a write loads H & E = 0
+
+Here d and g are the bits of M and G as written. The inverted data bits
+~d0 to ~d3 and the inverted bits ~g1, ~g2 and ~g4 exist in the released
+netlist, as the inputs of its buffers and of other registers' logic, so the
+change takes them from there. ``guard_slots[4]`` keeps its flop, which stays
+0 from reset, as the synthesis of the patched RTL keeps it.
+
+Spares
+~~~~~~
+
+Eleven gates build the change. Each cluster holds one gate of each kind, and
+the clusters of the top lie 205 um apart in a row and 233 um between the
+rows. A used gate therefore leaves the cells round its cluster without an
+unused spare of that kind nearer than the next cluster. Taking the gates
+from ``spare_tracking_c3r0``, 53 um from the registers, would leave logic
+cells up to 237 um from an unused spare of the used kinds (232 to 237 um for
+NOR2, A21OI, O21AI, inverter, MUX2 and NAND2), and ``spare_spine_c4r0`` or
+``spare_tracking_c2r0`` up to 268 and 240 um. Near the registers only
+``spare_bist_c5r0`` and ``spare_arbiter_c6r0`` to the east and
+``spare_tracking_c1r0``, ``spare_ingest_c1r1`` and (for NAND2, NOR2 and the
+inverter) ``spare_ingest_c0r1`` to the west can each give up a gate and keep
+every cell within 200 um, and each kind can be taken from at most one
+cluster on each side. The four clusters at the east end of the band can give
+up any gate too, but lie 1.5 to 1.7 mm from the registers. The M logic is therefore built
+in ``spare_bist_c5r0``, next to the inverted data bits, and the G logic in
+``spare_tracking_c1r0``, with one NAND2 each from ``spare_arbiter_c6r0`` and
+``spare_ingest_c0r1``. A MUX2 serves as an AND (S and A0 on one input) or an
+OR (S and A1 on one input).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Output net
+     - To its load
+   * - ``spare_bist_c5r0_nor2_1_0``
+     - W = ~(H | d4)
+     - ``eco2_data_slots_write``
+     - 472 to 520 um
+   * - ``spare_bist_c5r0_o21ai_1_0``
+     - d1 | ~(d2 | d3)
+     - ``eco2_data_slots_1``
+     - 517 um
+   * - ``spare_bist_c5r0_mux2_1_0``
+     - ~d2 & ~d3
+     - ``eco2_data_slots_high_clear``
+     - 14 um
+   * - ``spare_bist_c5r0_a21oi_1_0``
+     - d0 & (d1 | d2 | d3)
+     - ``eco2_data_slots_0``
+     - 476 um
+   * - ``spare_arbiter_c6r0_nand2_1_0``
+     - g1 | g4
+     - ``eco2_guard_slots_1``
+     - 713 um
+   * - ``spare_tracking_c1r0_mux2_1_0``
+     - g2 | g4
+     - ``eco2_guard_slots_2``
+     - 394 um
+   * - ``spare_tracking_c1r0_inv_1_0``
+     - ~g3
+     - ``eco2_guard_3_low``
+     - 1 and 360 um
+   * - ``spare_tracking_c1r0_nand2_1_0``
+     - g3 | g4
+     - ``eco2_guard_slots_3``
+     - 417 um
+   * - ``spare_tracking_c1r0_nor2_1_0``
+     - ~(g0 | g4)
+     - ``eco2_guard_0_4_clear``
+     - 9 um
+   * - ``spare_ingest_c0r1_nand2_1_0``
+     - g2 | g3
+     - ``eco2_guard_2_3_set``
+     - 373 um
+   * - ``spare_tracking_c1r0_o21ai_1_0``
+     - guard bit 0
+     - ``eco2_guard_slots_0``
+     - 415 um
+
+The distances are the Manhattan ones from the spare to its loads. After the
+change the farthest logic cell of the top lies 195.9 um from an unused
+spare of its farthest kind (O21AI), against 162.8 um in release 1.3.2. Every
+input of a used gate joins a design net, and none stays on a tie, so the
+tie nets keep only unused spares. Each input takes the copy of its signal
+with room under the kit's fanout limit of 8: the hold select from its buffer
+``u_core.u_registers._0593_`` and g4 from the flop itself for the MUX2 and
+from its buffer for the NOR2.
+
+Nets
+~~~~
+
+The change cuts the B1 pins of the AOI cells of ``data_slots[1:0]`` and
+``guard_slots[4:0]`` and the E pins of ``data_slots[3:0]`` from their nets
+and joins them to the new nets (``eco2_...``) or, for ``guard_slots[4]``,
+to the hold select. Bit 0 of M then reaches its register only through the
+A21OI, so the released buffer that drove it, ``load_slew60526``
+(``sg13g2_buf_4``), is free. The change takes it to repeat ~g4 from its
+``sg13g2_inv_1`` to the two far NAND2s, which would otherwise load that
+inverter with 1.1 mm of wire. Twelve nets are new.
+
+The stage takes the wires of every net that gains or loses a pin (42 nets,
+the spares' tie nets among them) and routes them again with the global
+route held open for the change and the detailed router. The detailed router
+may also rewire neighbouring nets to clear its own violations, so the
+record counts every net whose wiring changed. The stage stops before the
+change if a listed spare has an input off its tie, which means that a change
+uses it already, and after routing if a cell was added, removed, moved or
+resized, if the router left a violation or an open net, or if an antenna
+violation is left, since a metal-only change can add no diode. It routes on
+the top's own layers, Metal2 to TopMetal1. The sign-off configuration holds
+TopVia1 to TopMetal2 as released, so a route that took TopMetal1 would fail
+it.
+
+Wire and delay
+~~~~~~~~~~~~~~
+
+The twelve new nets are 10 to 1,166 um long, 5.5 mm together, and the
+change adds 9.9 mm to the top's 2,186 mm of signal wire. The longest new
+net is the repeated ~g4, which the ``sg13g2_buf_4`` drives to both far
+NAND2s. At the slow corner the NOR2 that drives W to four registers 500 um
+away takes 1.7 ns at a slew of 1.7 ns, under the kit's limit of 2.5 ns. The
+ECO's paths run from the spine head's address and data registers to the
+settings, with a setup slack of at least 0.46 ns at the slow corner against
+the top's worst of 0.207 ns elsewhere, and a hold slack of at least 0.40 ns
+at the fast corner. These figures are from the layout of this plan in the
+stage's own timing (``reports/eco_paths.rpt``), and the record gives the
+sign-off's. No hold cell is needed, so no delay spare is used.
+
+Naming and records
+~~~~~~~~~~~~~~~~~~
+
+Each used spare keeps its name, and ``eco/eco2.tcl`` lists it, as the
+Spare cells section gives. The floorplan check reads that list, counts each
+listed spare as used in its cluster, and measures the reach over the unused
+spares only. The record
+of the change, ``runs/ppmd_chip_eco2.rst``, lists the used spares and the
+spares left by kind, and ``doc/integration.rst`` the inventory after ECO 2.
+No spare flop or clock gate is used, so design review SP9 stays open.
+
+Fill
+~~~~
+
+The fill cells of release 1.3.2 stay in place, since the stage starts from
+its filled, routed database and moves no cell. The GDS is merged by the
+release's own script. The fill script keeps new Activ and GatPoly fill
+clear of every cell instance of the top, and the DEF's vias are instances
+there, so a changed via would move that fill. For the ECO it therefore
+carries the Activ and GatPoly fill over from the released GDS unchanged
+(``front_end``) and fills only the metal layers again. Metal fill keeps
+clear of each layer's own shapes, tile by tile, so it differs where the
+wiring changed. A geometric XOR of the two GDS files shows this
+(``make xor-ppmd_chip_eco2``): every layer below Metal1 must be equal, and
+the changed shapes are counted on each metal and via layer.
 
 Power workloads
 ---------------
