@@ -44,7 +44,7 @@ make applies it with patch -p1 to a copy of tb/.
     * - ``bist``
       - BIST pass, then fifteen runs with one faulty SRAM each. For each
         engine a random SRAM gets a cell stuck at 0, then one stuck at 1
-@@ -331,19 +341,51 @@
+@@ -331,19 +341,55 @@
         and are taken while that dwell's report is being sent. Each must give
         a status frame for idle and one for acquiring, and the next dwells
         must start from cleared histograms.
@@ -64,6 +64,9 @@ make applies it with patch -p1 to a copy of tb/.
 +       or 3) marked by vetoed events, one a period. The event in the slot
 +       before the model's loss must find the design still tracking, and the
 +       next one must lose lock, with the status frame and loss count compared.
++       That last event is moved by less than a bin onto the bin grid of the
++       pulses, because the next acquisition folds from it. The next lock's
++       pulses then fall in the middle of a bin, as after a start.
 +       Every other setting is written while the lock before it tracks,
 +       alternately in its sync periods and after them, and that lock's
 +       boundary and symbols must keep the setting that it took. The others are
@@ -98,11 +101,12 @@ make applies it with patch -p1 to a copy of tb/.
 +LLR limit in ``forwarding`` and the link-error limit in ``intake`` take
 +1.32 ms and 0.66 ms of that. ``make regress`` runs every run at seeds 1 to 128 or 256.
 +It passed on the bench as it stood before ECO 2 (``runs/regress.rst``), and
-+this bench has been run at seeds 1 to 4 only.
++this bench has been run at seeds 1 to 4, and ``symbol_range`` and
++``parameters`` at seeds 1 to 128 on the RTL of ECO 2.
  
  Probe runs
  ----------
-@@ -723,10 +765,6 @@
+@@ -723,10 +769,6 @@
     * - Status frames beyond seven
       - Every status frame that waits counts towards the seven, whatever its
         cause, and a merged request gives no frame of its own.
@@ -113,7 +117,7 @@ make applies it with patch -p1 to a copy of tb/.
     * - First period after the hand-over
       - The photon of the hand-over is not counted, so with loss symbols of 1
         the first period needs a photon of its own. The runs write loss
-@@ -805,9 +843,11 @@
+@@ -805,9 +847,11 @@
    from the report start (239 cycles) was found on this design, and a design
    whose pause ends at another offset is not tested there.
  - The dwell number's saturation at 0xFFFF is not reached.
@@ -431,7 +435,7 @@ make applies it with patch -p1 to a copy of tb/.
      write_register(REG_TRACK, 32'h1000_F4E2);
      data_slots = 2;
      symbol_slots = 3;
-@@ -2149,3 +2138,166 @@
+@@ -2149,3 +2138,174 @@
      write_register(REG_CONTROL, 32'h2);
      wait_outputs(20);
    endtask
@@ -563,6 +567,7 @@ make applies it with patch -p1 to a copy of tb/.
 +  task automatic lose_lock_in_model_slot();
 +    longint loss_slot;
 +    longint unsigned ticks;
++    longint unsigned loss_time;
 +    int losses;
 +    int statuses;
 +    losses = model.losses;
@@ -581,7 +586,14 @@ make applies it with patch -p1 to a copy of tb/.
 +    if (model.losses != losses || model.slot != loss_slot - 1)
 +      mismatch($sformatf("bench: lock lost in slot %0d, before slot %0d", model.slot, loss_slot));
 +    if (status_seen != statuses) mismatch($sformatf("status frame before the loss of lock in slot %0d", loss_slot));
-+    send_event_at(tag_time + SLOT_TICKS, 7'h01);
++
++    // Put the loss on the bin grid of the pulses
++    // Acquisition folds from the event that loses lock, at phase 0. Moved by less than a bin onto the
++    // transmitter's bin grid, it lets the next lock's pulses fall in the middle of a bin, and never
++    // on the edge of the pulse window where they would not count.
++    loss_time = tag_time + SLOT_TICKS;
++    loss_time += (symbol_start - loss_time) % (SLOT_TICKS / 128);
++    send_event_at(loss_time, 7'h01);
 +    if (model.losses != losses + 1)
 +      mismatch($sformatf("bench: no loss of lock in slot %0d, with %0d loss symbols", loss_slot,
 +                         model.loss_symbols()));

@@ -329,3 +329,91 @@ The run cannot see the value that ``symbol`` stores, because no register is
 read at the pads. A design that stored a setting as written and took it
 into its ranges only at each lock would give the same outputs. The run also
 loses each lock only through empty periods, never through a time break.
+
+Seed 54 of ``symbol_range``
+---------------------------
+
+The seed regression of the patched bench on the patched RTL
+(``make regress-eco2``, 2,304 runs) passed every run but ``symbol_range`` at
+seed 54. Its mismatch lines were::
+
+   MISMATCH at 996552 ns: bench: lock with symbol setting 0f10, boundary known 0, 0 erasures
+   MISMATCH at 999572 ns: bench: no loss of lock in slot 95, with 3 loss symbols
+   MISMATCH at 1023552 ns: bench: lock with symbol setting 0f10, boundary known 0, 0 erasures
+   MISMATCH at 1034052 ns: bench: 37 locks and 37 losses of lock for 36 settings
+
+Each is a check of the bench's own scenario, and no output of the chip
+differed from the model. Lock 35 of 36 has the setting ``d1e7d091``
+(M = 17 and G = 16, taken as M = 16 and G = 15). The chip and the model
+locked on hypothesis 0 and lost lock together at slot 94, after three empty
+periods, long before the 18 sync periods had ended and the boundary could be
+placed. The model's trace (``+verbose +verbose_tracking``) shows every pulse
+at phase ``00000000`` against a pulse centre of ``04000000``::
+
+   model: track delta 30720 slot 30 phase 00000000 centre 04000000 error -67108864 photon 0 rate 00400000
+   model: 980322 ns: lock lost at slot 94, 3 periods ended, empty from period 0
+
+After a loss of lock, acquisition folds from the event that lost lock, at
+phase 0 (Interface specification, Tracking). The bench places that event
+about half a slot into the loop's slot, which is close to where the loop has
+settled on the pulses. At seed 54 the pulses of the next lock came a whole
+number of slots after it, so hypothesis 0, which has the true rate, folded
+all of them onto the lower edge of bin 0. The peak windows that start at
+bins 125 to 0 tie, and the lowest start bin wins, so the centre is bin 2.
+The error is then exactly -W x 2^24, while a photon needs \|*e*\| < W x 2^24,
+and not one pulse counted. The chip and the model follow the specification
+here. The fault is in the stimulus, which keeps each pulse in the middle of
+a bin only while the fold phase starts on the transmitter's slot grid, as it
+does after a start.
+
+``lose_lock_in_model_slot`` now moves the event that loses lock by 0 to 7
+ticks, less than one bin of 8 ticks, onto the bin grid of the pulses. It
+stays about half a slot from the loop's slot edges, so it still falls in
+the model's loss slot. The pulses of the next lock then fold to the middle
+of a bin, and stay inside the pulse window wherever the peak window starts
+among the bins that hold them. At seed 54 lock 35 now tracks with its pulses
+at phase ``ff000000`` against a centre of ``fc000000``, and places its
+boundary at 18. No comparison was changed, and ``tb/README.rst`` (Runs)
+says how the event is placed.
+
+The regression below ran on a copy of ``tb/`` with the present patch, built
+once for the patched RTL and once for the released RTL, four jobs at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - RTL
+     - Seeds
+     - Result
+     - Wall time a run
+   * - ``symbol_range``
+     - ECO 2
+     - 1 to 128
+     - 128 of 128 pass
+     - 1.6 to 3.6 s
+   * - ``parameters``
+     - ECO 2
+     - 1 to 128
+     - 128 of 128 pass
+     - 2.5 to 4.6 s
+   * - The other eleven runs
+     - ECO 2
+     - 1 to 4
+     - 44 of 44 pass
+     - 0.3 to 7.0 s
+   * - ``parameters``
+     - Release 1.3.2
+     - 1
+     - fails, first at 370943 ns with ``unexpected status frame``
+     - about 1 s
+
+The regression's lines were::
+
+   regress: 256 runs, 256 passed, 0 failed, 177 s of runs with 4 jobs, 1007 s in all
+   regress: 44 runs, 44 passed, 0 failed, 15 s of runs with 4 jobs, 15 s in all
+
+The full ``make regress-eco2`` was not repeated with the present patch, and
+the other eleven runs were not run beyond seed 4. Neither the sign-off
+command, nor a netlist simulation, nor the project's simulator was run with
+it.
