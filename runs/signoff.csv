@@ -59,3 +59,23 @@ ppmd_chip-eco1,setup_slack_ns,0.088042
 ppmd_chip-eco1,synth_cells,22849
 ppmd_chip-eco1,timed_endpoints,65095
 ppmd_chip-eco1,wire_length_um,2.14382e+06
+ppmd_chip-eco2,bench_event_interval_cycles,8
+ppmd_chip-eco2,bench_idle_end_ns,176802
+ppmd_chip-eco2,bench_idle_start_ns,109752
+ppmd_chip-eco2,bench_virus_end_ns,115102
+ppmd_chip-eco2,bench_virus_start_ns,15351.9
+ppmd_chip-eco2,bench_workload_end_ns,197622
+ppmd_chip-eco2,bench_workload_start_ns,13471.9
+ppmd_chip-eco2,cell_area_um2,600477
+ppmd_chip-eco2,core_area_um2,6.14881e+06
+ppmd_chip-eco2,die_area_um2,1.06662e+07
+ppmd_chip-eco2,excepted_endpoints,21159
+ppmd_chip-eco2,exceptions,8
+ppmd_chip-eco2,hold_slack_ns,0.081168
+ppmd_chip-eco2,max_delays_ns,6.45
+ppmd_chip-eco2,period_ns,6.45
+ppmd_chip-eco2,power_mw,172.314
+ppmd_chip-eco2,setup_slack_ns,0.206962
+ppmd_chip-eco2,synth_cells,23684
+ppmd_chip-eco2,timed_endpoints,64311
+ppmd_chip-eco2,wire_length_um,2.19586e+06
