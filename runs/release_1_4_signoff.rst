@@ -36,6 +36,9 @@ Runs
    * - ``make ci``, clean clone, beside the sign-off
      - 47ce70b
      - passed in 19 minutes
+   * - ``make regress-eco2``
+     - eb77cf2
+     - 2,304 of 2,304 passed
    * - ``--release``, ``ppmd_chip-eco2``, after ``make eco2-sources``
      - eb77cf2
      - started after the records of this commit; see the README's status
