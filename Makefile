@@ -126,7 +126,6 @@ FORCE:
 # Layout hand-off targets
 include flow/layout.mk
 include flow/ppmd_chip/layout.mk
-include eco/eco2.mk
 
 # Flow gate: slack, macros, supplies, routing and router DRC of a stage
 gate_stage_hyp_partition = final
@@ -170,17 +169,12 @@ ci-early: ci-flow
 		signoff run signoff/$$level.toml --early build/$$level/place.def --out $(CI_OUT)/$${level}_early || exit 1; \
 	done
 
-# ECO 2 is built on the routed top and proved against the patched RTL
 ci-checks: ci-flow
 	python3 scripts/check_floorplan.py --level hyp_partition --def build/hyp_partition/final.def
 	python3 scripts/check_floorplan.py --level ppmd_chip --def build/ppmd_chip/place.def
 	$(MAKE) gate-hyp_partition gate-ppmd_chip
 	$(MAKE) equiv-hyp_partition
 	$(MAKE) equiv-ppmd_chip
-	$(MAKE) eco2-ppmd_chip gate-ppmd_chip_eco2 equiv-ppmd_chip_eco2
-	python3 scripts/check_floorplan.py --level ppmd_chip --def $(ECO2_CHIP)/final.def --used-spares eco/eco2.tcl
-	bash tests/check_floorplan_used_spares.sh $(ECO2_CHIP)/final.def eco/eco2.tcl
-	bash tests/eco_stage_checks.sh $(ECO2_CHIP) eco/eco2.tcl
 	bash tests/gds_xor_moved_cell.sh build/hyp_partition/final.gds hyp_partition
 
 # Flat timing and the clock tree across the hierarchy, at the slow and fast corners
@@ -299,27 +293,25 @@ gatesim-seeds:
 		--seeds $(GATESIM_SEEDS) --simulator $(GATESIM) --out $(GATESIM_OUT) \
 		--jobs $(GATESIM_JOBS) --timeout $(GATESIM_TIMEOUT)
 
-# Full sign-off: every level from the netlist to GDS, ECO 2 on the routed
-# top, the command at each level and on the ECO, and the project's own
-# checks. Every step runs, and the target fails at the end if any of them
-# failed. The top's run of the command reads the partition's, so the
-# partition's runs beside the builds of the top and the ECO, and the top's
-# beside the ECO's, $(THREADS) threads each.
+# Full sign-off: every level from the netlist to GDS, the command at each
+# level and the project's own checks. Every step runs, and the target fails
+# at the end if any of them failed. The top's run of the command reads the
+# partition's, so the partition's runs beside the build of the top, and the
+# project's checks read the top's, $(THREADS) threads each.
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv from this run, and
 # --release to apply the release bars.
 SIGNOFF_FLAGS ?=
-signoff_runs = hyp_partition ppmd_chip ppmd_chip-eco2
+signoff_runs = hyp_partition ppmd_chip
 signoff_steps = \
 	"$(MAKE) handoff-hyp_partition check-hyp_partition" \
 	"$(MAKE) -k -j 2 --output-sync=target signoff-run-hyp_partition signoff-builds" \
-	"$(MAKE) -k -j 2 --output-sync=target signoff-run-ppmd_chip signoff-run-ppmd_chip-eco2" \
-	"$(MAKE) -k -j 2 --output-sync=target signoff-checks checks-ppmd_chip_eco2"
+	"$(MAKE) signoff-run-ppmd_chip" \
+	"$(MAKE) signoff-checks"
 
-# Layouts of the top and of ECO 2, with the ECO's proofs and hand-off
+# Layout of the top with its hand-off
 .PHONY: signoff-builds
 signoff-builds:
 	$(MAKE) handoff-ppmd_chip
-	$(MAKE) eco2-ppmd_chip gate-ppmd_chip_eco2 gds-ppmd_chip_eco2 xor-ppmd_chip_eco2 equiv-ppmd_chip_eco2 handoff-ppmd_chip_eco2
 
 # One run of the command, into its own folder
 .PHONY: $(addprefix signoff-run-,$(signoff_runs))

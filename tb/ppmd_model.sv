@@ -423,7 +423,7 @@ package ppmd_model;
         REG_K0: k0_reg = data[23:0];
         REG_ACCEPT: accept_reg = data[23:0];
         REG_REJECT: reject_reg = data[23:0];
-        REG_SYMBOL: symbol_reg = data[12:0];
+        REG_SYMBOL: symbol_reg = symbol_in_range(data);
         REG_TRACK: tracking_reg = data;
         REG_FRAME: frame_reg = data[9:0];
         REG_REPORT: report_reg = data[0];
@@ -677,7 +677,6 @@ package ppmd_model;
       if (verbose && (slot < 60 || verbose_tracking))
         $display("model: track delta %0d slot %0d phase %08h centre %08h error %0d photon %0d rate %08h", delta, slot,
                  track_phase, track_centre, error, photon, track_rate);
-      if (!symbol_supported()) return;
       decide_symbols(slot);
       if (arb_state != ARB_TRACKING) return;
 
@@ -745,9 +744,20 @@ package ppmd_model;
     endfunction
 
     // Settings outside their ranges
-    // M, G and the sync symbols are taken at each lock, the loss symbols as they stand. A symbol
-    // setting outside its ranges leaves symbols and losses unspecified, so the model then decides
-    // neither.
+    // Each field of the symbol setting is taken into its range on its own when it is written.
+    function bit [12:0] symbol_in_range(bit [31:0] data);
+      bit [4:0] data_slots;
+      bit [4:0] guard_slots;
+      data_slots = data[4:0];
+      guard_slots = data[12:8];
+      if (data_slots < 2) data_slots = 2;
+      if (data_slots > 16) data_slots = 16;
+      if (guard_slots == 0) guard_slots = 1;
+      if (guard_slots > 15) guard_slots = 15;
+      return {guard_slots, 3'd0, data_slots};
+    endfunction
+
+    // M, G and the sync symbols are taken at each lock, the loss symbols as they stand
     function void take_lock_settings();
       lock_symbol = symbol_reg;
       lock_sync = tracking_reg[23:16];
@@ -759,11 +769,6 @@ package ppmd_model;
 
     function longint loss_symbols();
       return (tracking_reg[31:24] == 0) ? 1 : tracking_reg[31:24];
-    endfunction
-
-    function bit symbol_supported();
-      return slots_data() >= 2 && slots_data() <= 16 && slots_guard() >= 1 && slots_guard() <= 15 &&
-             symbol_period() <= 31;
     endfunction
 
     // Decide every symbol whose data slots are over

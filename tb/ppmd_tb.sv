@@ -353,13 +353,7 @@ module ppmd_tb;
   endtask
 
   // Frames that the model does not predict whole
-  bit symbols_unspecified = 0;
-  bit statuses_unspecified = 0;
   bit frame_drops_allowed = 0;
-  int unspecified_statuses = 0;
-  int unspecified_state_changes = 0;
-  bit [1:0] unspecified_state;
-  int unspecified_symbol_frames = 0;
   int dropped_frame_numbers = 0;
   int symbol_frame_counts[$];
   int partial_frames[4];
@@ -404,12 +398,6 @@ module ppmd_tb;
       stream_status_times.push_back(frame_start_time);
       stream_status_drops.push_back(words[0][ST_REPORT_DROPPED]);
       stream_status_states.push_back(words[0][31:30]);
-      return;
-    end
-    if (statuses_unspecified) begin
-      unspecified_statuses++;
-      if (words[0][31:30] != unspecified_state) unspecified_state_changes++;
-      unspecified_state = words[0][31:30];
       return;
     end
     if (model.statuses.size() == 0) begin
@@ -473,7 +461,6 @@ module ppmd_tb;
     int count;
     int number;
     int left;
-    bit skip;
     bit [7:0] symbols[$];
     count = words[0][15:0];
     number = words[0][31:16];
@@ -484,8 +471,7 @@ module ppmd_tb;
       return;
     end
     for (int i = 0; i < count; i++) symbols.push_back(words[1 + i / 4][31 - 8 * (i % 4) -: 8]);
-    note_symbol_frame(number, count, skip);
-    if (skip) return;
+    note_symbol_frame(number, count);
     if (count == model.effective_frame()) full_frames_seen++;
 
     // Skip what is left of an earlier lock when this frame starts a new one
@@ -934,19 +920,12 @@ module ppmd_tb;
   endtask
 
   // Symbol frames that the model does not predict whole
-  // While symbols are unspecified, a frame is checked only for its format. While frames may be
-  // dropped, a frame number that is skipped stands for a frame that found both buffers full, so
-  // its symbols are skipped in the model's log and the frame counts as seen.
-  task automatic note_symbol_frame(int number, int count, output bit skip);
+  // While frames may be dropped, a frame number that is skipped stands for a frame that found both
+  // buffers full, so its symbols are skipped in the model's log and the frame counts as seen.
+  task automatic note_symbol_frame(int number, int count);
     int unsigned gap;
-    skip = 0;
     symbol_frame_counts.push_back(count);
     if (model.verbose) $display("%0t ns: symbol frame %0d of %0d symbols", $realtime, number, count);
-    if (symbols_unspecified) begin
-      unspecified_symbol_frames++;
-      skip = 1;
-      return;
-    end
     if (count < model.effective_frame()) partial_frames[count % 4]++;
     if (!frame_drops_allowed || symbol_episode < 0 || number == 16'(frame_offset)) return;
     gap = 16'(number - frame_offset);
@@ -974,6 +953,56 @@ module ppmd_tb;
     end
   endfunction
 
+  // Start again from reset within a run
+  // A new model and the bench's start values, then the same reset as at the start of every run, so
+  // the next test finds the chip, the model and the bench as a run of its own finds them. The
+  // monitor's frame counts and the random generator carry on.
+  task automatic restart_run();
+    bit verbose;
+    bit verbose_tracking;
+    verbose = model.verbose;
+    verbose_tracking = model.verbose_tracking;
+    model = new();
+    model.verbose = verbose;
+    model.verbose_tracking = verbose_tracking;
+
+    // Clear the link and checking state
+    link_idle_cycles = 100;
+    link_to_model = 1;
+    tag_time = 0;
+    frame_drops_allowed = 0;
+    dropped_frame_numbers = 0;
+    symbol_frame_counts.delete();
+    partial_frames = '{default: 0};
+    report_drops_allowed = 0;
+    dropped_reports = 0;
+    stream_status_times.delete();
+    stream_status_drops.delete();
+    stream_status_states.delete();
+    symbol_pointer = 0;
+    symbol_episode = -1;
+    frame_offset = 0;
+    full_frames_seen = 0;
+
+    // Take the stimulus start values
+    pause_cycles = 1900;
+    dwell_size = 48;
+    pause_after_dwell = 1;
+    grid_origin = 0;
+    symbol_start = 0;
+    symbol_slots = 20;
+    data_slots = 16;
+    symbols_sent = 0;
+    signal_percent = 100;
+    noise_percent = 50;
+    cyclic_values = 0;
+    veto_all = 0;
+    stop_at_dwell_end = 0;
+    guard_photon_last = 0;
+    watch_stopped_clocks = 0;
+    reset_all();
+  endtask
+
   `include "ppmd_tb_tests.svh"
 
   // Run selection
@@ -999,10 +1028,11 @@ module ppmd_tb;
       "overflow": test_overflow();
       "intake": test_intake();
       "decisions": test_decisions();
-      "parameters": test_parameters();
+      "parameters": test_parameters_and_symbol_range();
       "bist": test_bist();
       "frames": test_frames();
       "restarts": test_restarts();
+      "symbol_range": test_symbol_range();
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
     wait_outputs(200);

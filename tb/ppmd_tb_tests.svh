@@ -1731,45 +1731,31 @@
   endtask
 
   // A symbol setting outside its ranges
-  // Symbols and losses of lock are then unspecified, but requests and the stop are still served.
-  // A request before the first tracking event is compared in full. Then a valid setting is
-  // written, which waits for the next lock, and symbols are sent. Every frame from then until the
-  // stop is only checked for its format, and the loss count that the design gives is adopted.
-  task automatic track_unsupported(bit [31:0] setting, bit [31:0] next_setting);
+  // Each field is taken into its range, so the lock is compared like any other. A request before
+  // the first tracking event, the symbols after the sync periods and a request after them are
+  // compared. The setting written while it tracks waits for the next lock.
+  task automatic track_clamped(bit [31:0] setting, bit [31:0] next_setting);
+    bit [12:0] taken;
     write_register(REG_SYMBOL, setting);
-    data_slots = 16;
-    symbol_slots = 20;
+    taken = model.symbol_reg;
+    data_slots = taken[4:0];
+    symbol_slots = taken[4:0] + taken[12:8];
     quick_lock();
-    if (model.symbol_supported())
-      mismatch($sformatf("bench: symbol setting %04h is within its ranges", model.lock_symbol));
     request_status();
     wait_outputs(20);
     expect_status_field("state", 0, 31, 30, ARB_TRACKING);
     write_register(REG_SYMBOL, next_setting);
-    symbols_unspecified = 1;
-    statuses_unspecified = 1;
-    unspecified_statuses = 0;
-    unspecified_state_changes = 0;
-    unspecified_state = ARB_TRACKING;
+    cyclic_values = 1;
+    send_symbols(TRACKING_SETTING[23:16], 8);
+    cyclic_values = 0;
     send_symbols(12, 8);
     request_status();
+    wait_outputs(20);
+    if (model.lock_symbol != taken || !model.boundary_known)
+      mismatch($sformatf("bench: lock with symbol setting %04h, written as %08h", model.lock_symbol, setting));
+    $display("%0t ns: symbol setting %08h taken as M %0d and G %0d, boundary %0d", $realtime, setting,
+             model.slots_data(), model.slots_guard(), model.boundary);
     write_register(REG_CONTROL, 32'h2);
-    for (int i = 0; i < 100 && !(unspecified_state == ARB_IDLE && !frame_in_progress); i++) #200;
-    link_idle(100);
-    $display("%0t ns: symbol setting %04h: %0d status frames, %0d symbol frames, %0d losses", $realtime,
-             model.lock_symbol, unspecified_statuses, unspecified_symbol_frames, last_status[3][15:0]);
-    symbols_unspecified = 0;
-    statuses_unspecified = 0;
-
-    // Every status frame is the request's or shows a change of state, and the last one the stop
-    if (unspecified_statuses - unspecified_state_changes != 1)
-      mismatch($sformatf("%0d status frames with %0d changes of state for one request with symbol setting %04h",
-                         unspecified_statuses, unspecified_state_changes, model.lock_symbol));
-    expect_status_field("state after the stop", 0, 31, 30, ARB_IDLE);
-    model.statuses.delete();
-    model.losses = last_status[3][15:0];
-    model.sticky[ST_LOST_LOCK] = last_status[0][ST_LOST_LOCK];
-    request_status();
     wait_outputs(20);
   endtask
 
@@ -1780,6 +1766,7 @@
     int frames;
     int losses;
     longint loss_slot;
+    bit [31:0] below_range;
     configure(32, 4, 1, 0, 16, NO_REJECT);
     write_register(REG_VERIFY_DWELLS, 32'hFFFF_FFF1);
     write_register(REG_TRACK, TRACKING_SETTING | 32'h0000_E0E0);
@@ -1788,8 +1775,8 @@
     noise_percent = 50;
     cyclic_values = 0;
 
-    // M = 17 and M + G = 32, then M = 16 and G = 15 from the next lock
-    track_unsupported(32'hFFFF_EFF1, 32'h5A5A_EFF0);
+    // M = 17 and M + G = 32, taken as M = 16 and G = 15, then M = 16 and G = 15 from the next lock
+    track_clamped(32'hFFFF_EFF1, 32'h5A5A_EFF0);
     data_slots = 16;
     symbol_slots = 31;
     quick_lock();
@@ -1803,16 +1790,18 @@
       mismatch($sformatf("bench: lock with M %0d and G %0d", model.slots_data(), model.slots_guard()));
 
     // M below 2 and G = 0, written while tracking, so the lock keeps M = 16 and G = 15
-    write_register(REG_SYMBOL, 32'h0000_E0E0 | random_below(2));
+    below_range = 32'h0000_E0E0 | random_below(2);
+    write_register(REG_SYMBOL, below_range);
     send_symbols(8, 8);
     write_register(REG_CONTROL, 32'h2);
     wait_outputs(20);
 
-    // Then M = 2 and G = 1, with sync symbols of 0, taken as 1. The lock's last event is a
-    // pulse, and photons a few ticks and one slot after it fill the first two positions of the
-    // one sync period. The next pulse falls in the last data slot of the next symbol, after the
-    // sync period, so the boundary falls at position 0.
-    track_unsupported(model.symbol_reg, 32'h0000_0102);
+    // That setting is taken as M = 2 and G = 1 at the next lock. Then M = 2 and G = 1, with sync
+    // symbols of 0, taken as 1. The lock's last event is a pulse, and photons a few ticks and one
+    // slot after it fill the first two positions of the one sync period. The next pulse falls in
+    // the last data slot of the next symbol, after the sync period, so the boundary falls at
+    // position 0.
+    track_clamped(below_range, 32'h0000_0102);
     write_register(REG_TRACK, 32'h1000_F4E2);
     data_slots = 2;
     symbol_slots = 3;
@@ -2148,4 +2137,175 @@
     expect_status_field("dropped events", 1, 31, 16, dropped + MARKER_TRIES * (1 + MARKER_FOLLOWERS));
     write_register(REG_CONTROL, 32'h2);
     wait_outputs(20);
+  endtask
+
+  // Symbol settings taken into their ranges
+  // Every M of the list is written with G = 4, and every pair of an M and a G of the lists, each
+  // with bits that no register lists set at random and in an order drawn from the seed. Each
+  // setting is followed by a lock. Every other one is written while the lock before it tracks,
+  // alternately in its sync periods and after them, and must wait for the next lock.
+  // Dwells of 16 events without noise lock hypothesis 0 in two dwells, and reports are off, so
+  // each lock takes about 30 us.
+  localparam int RANGE_DATA_SLOTS[6] = '{0, 1, 2, 16, 17, 31};
+  localparam int RANGE_GUARD_SLOTS[5] = '{0, 1, 15, 16, 31};
+  localparam int RANGE_SYNC_SYMBOLS = 18;
+  localparam int RANGE_DATA_SYMBOLS = 12;
+
+  function automatic bit [31:0] range_setting(int data, int guard);
+    bit [31:0] value;
+    value = random32() & 32'hFFFF_E0E0;
+    value[4:0] = 5'(data);
+    value[12:8] = 5'(guard);
+    return value;
+  endfunction
+
+  task automatic test_symbol_range();
+    bit [31:0] settings[$];
+    int changed_in_tracking;
+    seeds_around_true_rate();
+    seed_rate[0] = TRUE_RATE;
+    write_seeds();
+    configure(16, 4, 1, 0, 12, NO_REJECT);
+    write_register(REG_VERIFY_DWELLS, 1);
+    write_register(REG_REPORT, 0);
+    write_register(REG_FRAME, 4);
+    write_register(REG_TRACK, {8'(2 + random_below(2)), 8'(RANGE_SYNC_SYMBOLS), TRACKING_SETTING[15:0]});
+
+    // List the settings and shuffle them
+    foreach (RANGE_DATA_SLOTS[m]) begin
+      settings.push_back(range_setting(RANGE_DATA_SLOTS[m], 4));
+      foreach (RANGE_GUARD_SLOTS[g]) settings.push_back(range_setting(RANGE_DATA_SLOTS[m], RANGE_GUARD_SLOTS[g]));
+    end
+    for (int i = settings.size() - 1; i > 0; i--) begin
+      int j;
+      bit [31:0] kept;
+      j = random_below(i + 1);
+      kept = settings[i];
+      settings[i] = settings[j];
+      settings[j] = kept;
+    end
+
+    // One lock for each setting
+    noise_percent = 0;
+    write_register(REG_SYMBOL, settings[0]);
+    start_acquisition();
+    changed_in_tracking = 0;
+    foreach (settings[i]) begin
+      bit last;
+      bit in_tracking;
+      bit [12:0] taken;
+      last = i == settings.size() - 1;
+      in_tracking = i % 2 == 0;
+      taken = model.symbol_reg;
+      $display("%0t ns: lock %0d of %0d with symbol setting %08h", $realtime, i + 1, settings.size(), settings[i]);
+      range_lock(last ? 32'h0 : settings[i + 1], !last && in_tracking, i % 4 == 0);
+      if (!last && in_tracking && model.symbol_reg != taken) changed_in_tracking++;
+      if (!last && !in_tracking) write_register(REG_SYMBOL, settings[i + 1]);
+    end
+    write_register(REG_CONTROL, 32'h2);
+    wait_outputs(20);
+    if (model.locks != settings.size() || model.losses != settings.size())
+      mismatch($sformatf("bench: %0d locks and %0d losses of lock for %0d settings", model.locks, model.losses,
+                         settings.size()));
+    if (changed_in_tracking == 0) mismatch("bench: no write while tracking changed the setting");
+    $display("%0t ns: %0d settings, %0d changed while tracking, %0d symbols decided, %0d erasures", $realtime,
+             settings.size(), changed_in_tracking, model.symbol_log.size(), model.erasures);
+  endtask
+
+  // Lock with the symbol setting as written, then compare its boundary, symbols and loss
+  // The sync periods put one pulse a period in every data slot in turn, without noise, so the guard
+  // positions alone stay empty. Each data symbol has noise, and an erasure keeps its pulse in a
+  // guard slot, so that no period is empty before the loss.
+  task automatic range_lock(bit [31:0] next_setting, bit write_in_tracking, bit write_in_sync);
+    bit [12:0] taken;
+    int erasures;
+    int symbols;
+    int forced;
+    taken = model.symbol_reg;
+    data_slots = taken[4:0];
+    symbol_slots = taken[4:0] + taken[12:8];
+    pause_after_dwell = 0;
+    acquire_until_lock(6);
+    pause_after_dwell = 1;
+    wait_outputs(60);
+    cyclic_values = 1;
+    send_symbols(RANGE_SYNC_SYMBOLS / 2, 8);
+    if (write_in_tracking && write_in_sync) write_register(REG_SYMBOL, next_setting);
+    send_symbols(RANGE_SYNC_SYMBOLS - RANGE_SYNC_SYMBOLS / 2, 8);
+    cyclic_values = 0;
+    if (write_in_tracking && !write_in_sync) write_register(REG_SYMBOL, next_setting);
+
+    // Data symbols
+    // The last one is a pulse alone, so that the design has decided every symbol that the model has
+    // when the status request follows.
+    erasures = model.erasures;
+    symbols = model.symbol_log.size();
+    forced = random_below(RANGE_DATA_SYMBOLS - 1);
+    for (int i = 0; i < RANGE_DATA_SYMBOLS; i++) begin
+      bit erased;
+      bit last;
+      last = i == RANGE_DATA_SYMBOLS - 1;
+      erased = i == forced || (!last && random_below(100) < 15);
+      noise_percent = (i == forced || last) ? 0 : 30;
+      send_symbol(erased ? data_slots + random_below(symbol_slots - data_slots) : random_below(data_slots), 1, 8);
+    end
+    noise_percent = 0;
+    request_status();
+    wait_outputs(20);
+    if (model.lock_symbol != taken || !model.boundary_known || model.erasures == erasures)
+      mismatch($sformatf("bench: lock with symbol setting %04h, boundary known %0d, %0d erasures", model.lock_symbol,
+                         model.boundary_known, model.erasures - erasures));
+    $display("%0t ns: M %0d and G %0d, boundary %0d, %0d symbols with %0d erasures", $realtime, model.slots_data(),
+             model.slots_guard(), model.boundary, model.symbol_log.size() - symbols, model.erasures - erasures);
+    lose_lock_in_model_slot();
+  endtask
+
+  // Lose lock in the slot that the model gives
+  // Vetoed events at a loop phase of half a slot step the slot count exactly, one a period. The
+  // design must still track after the event in the slot before the loss, and lose lock at the next.
+  task automatic lose_lock_in_model_slot();
+    longint loss_slot;
+    longint unsigned ticks;
+    longint unsigned loss_time;
+    int losses;
+    int statuses;
+    losses = model.losses;
+    ticks = 32'(32'h8000_0000 - model.track_phase) / model.track_rate;
+    send_event_at(tag_time + ticks + 1, 7'h01);
+    loss_slot = model.slot + 1;
+    while (model.periods_ended(loss_slot) - model.empty_from < model.loss_symbols()) loss_slot++;
+    while (model.slot < loss_slot - 1) begin
+      longint step;
+      step = loss_slot - 1 - model.slot;
+      if (step > model.symbol_period()) step = model.symbol_period();
+      send_event_at(tag_time + step * SLOT_TICKS, 7'h01);
+    end
+    statuses = status_seen;
+    link_idle(300);
+    if (model.losses != losses || model.slot != loss_slot - 1)
+      mismatch($sformatf("bench: lock lost in slot %0d, before slot %0d", model.slot, loss_slot));
+    if (status_seen != statuses) mismatch($sformatf("status frame before the loss of lock in slot %0d", loss_slot));
+
+    // Put the loss on the bin grid of the pulses
+    // Acquisition folds from the event that loses lock, at phase 0. Moved by less than a bin onto the
+    // transmitter's bin grid, it lets the next lock's pulses fall in the middle of a bin, and never
+    // on the edge of the pulse window where they would not count.
+    loss_time = tag_time + SLOT_TICKS;
+    loss_time += (symbol_start - loss_time) % (SLOT_TICKS / 128);
+    send_event_at(loss_time, 7'h01);
+    if (model.losses != losses + 1)
+      mismatch($sformatf("bench: no loss of lock in slot %0d, with %0d loss symbols", loss_slot,
+                         model.loss_symbols()));
+    wait_outputs(20);
+    while (symbol_start <= tag_time) symbol_start += symbol_slots * SLOT_TICKS;
+  endtask
+
+  // Scorer parameters, then the symbol range cases from reset
+  // A sign-off bench holds at most twelve runs, so parameters also runs what symbol_range runs alone.
+  task automatic test_parameters_and_symbol_range();
+    test_parameters();
+    wait_outputs(200);
+    $display("%0t ns: reset of the chip and the model for the symbol range cases", $realtime);
+    restart_run();
+    test_symbol_range();
   endtask
