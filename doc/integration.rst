@@ -910,10 +910,16 @@ formats of the interface specification:
   packet. The receiver treats the word after such a gap as the possible
   start of a packet and uses it to regain framing.
 - After a core reset, a link reset or a BIST run, leave at least 16 idle
-  cycles before the next word. Intake resumes only at the first word after
-  such a gap, and words before it are dropped.
+  cycles before the next word. Idle cycles during a core reset or a memory
+  test count toward the 16; those during a link reset do not.
+- Send at most one word every 3 ``clk`` cycles. At 100 MHz, words may
+  follow back to back only while ``clk`` is at least 150 MHz. A word that is
+  lost on a faster link is counted as a link error, and a lost payload word
+  makes the next word a payload word.
 - Between dwell ends the core takes one event every 8 core cycles (51.6 ns,
-  19.4 million a second). After each dwell's last event it takes none for
+  19.4 million a second). While tracking it takes an event about every 8
+  cycles, and about one cycle more for each symbol period that the event's
+  time advance ends. After each dwell's last event it takes none for
   the dwell-end pause P. Keep the mean rate over each dwell of N events below
   N / (8N + P) of the clock rate.
 - Keep the events that wait in the FIFO below 240 at all times. In practice,
@@ -922,9 +928,9 @@ formats of the interface specification:
 
 The pause depends on the window W and on the seeds replaced at the dwell end.
 The testbench's ``workload`` run measures 1,377 cycles at W = 8 with no
-replacement. Each replaced seed adds about 2 cycles, so the worst case, with
-all 64 hypotheses replaced, is about 132 cycles longer (an estimate from the
-seed load after a start). At 155 MHz:
+replacement. Replacing seeds adds about 66 cycles plus one for each replaced
+seed, so the worst case, with all 64 hypotheses replaced, is about 133
+cycles longer. At 155 MHz:
 
 .. list-table::
    :header-rows: 1
@@ -936,21 +942,22 @@ seed load after a start). At 155 MHz:
      - Mean rate limit at N = 1,024
    * - 1
      - 1,321
-     - 1,453
+     - 1,454
      - 9.4 us
      - 16.5 million a second
    * - 8
      - 1,377
-     - 1,509
+     - 1,510
      - 9.7 us
      - 16.4 million a second
    * - 16
      - 1,441
-     - 1,573
-     - 10.1 us
+     - 1,574
+     - 10.2 us
      - 16.3 million a second
 
-The link itself carries up to 50 million words a second, so short bursts
+The link itself carries up to 50 million words a second, or one word every 3
+``clk`` cycles, if that is fewer, so short bursts
 above the mean rate are absorbed as long as the FIFO limit holds. Events and
 configuration take effect in link order, so a configuration write always
 applies between the events that surround it.
@@ -979,10 +986,18 @@ the next event boundary.
 Tracking gains
 ~~~~~~~~~~~~~~
 
-Do not rely on the reset value of ``tracking``. Every testbench run that
-tracks writes 0x1010_1402 first, which is KP 2, KI 20, 16 sync symbols and
-16 loss symbols, for slots of 1,024 ticks and symbols of 20 slots. No run
-tracks with the reset value 0x1040_0C04 (KP 4, KI 12).
+Do not rely on the reset value of ``tracking``. For slots of 1,024 ticks and
+symbols of 20 slots (M 16, G 4), write 0x1022_1402, which is KP 2, KI 20,
+34 sync symbols (2M + 2) and 16 loss symbols. During the sync symbols, send
+a preamble that cycles through the 16 values, so that every data slot gets
+photons and the boundary is placed exactly (Interface specification,
+Tracking).
+
+Every testbench run that tracks writes 0x1010_1402 first, the same gains
+with 16 sync symbols. Its model places the boundary by the same rule as the
+chip, so the bench's checks hold whatever the boundary, but the setting is
+shorter than 2M + 2 at M = 16. No run tracks with the reset value
+0x1040_0C04 (KP 4, KI 12).
 
 The loop's phase error is a fraction of a slot, and its rate is a fraction of
 a slot per tick. A rate correction therefore moves the phase in proportion
@@ -1005,8 +1020,9 @@ Check every frame's last byte, which is the XOR of all earlier bytes of the
 frame. While ``report`` is 1, a dwell report follows each dwell during
 acquisition and gives every hypothesis's state, peak and LLR.
 
-A start or stop waits while a status frame is owed, so that every frame
-reports the state that it was sent for. Behind a long frame this can delay
+A start in the idle state, a stop in any other state and a time-break
+marker read while tracking wait while a status frame is owed, so that every
+frame reports the state that it was sent for. Behind a long frame this can delay
 the command by about 2,060 cycles (a symbol frame of 1,020 symbols), and
 the words after it wait in the event FIFO.
 
@@ -1025,7 +1041,8 @@ the idle state.
 4. Wait for about 2,600 ``clk`` cycles (17 us at 155 MHz).
 5. Load BIST_STATUS (1001) and shift out its 5 bits. Repeat until busy
    (bit 2) reads 0. The run passed when done (bit 0) is 1 and fail (bit 1)
-   is 0. If refused (bit 3) is 1, the chip was not idle and nothing ran.
+   is 0. If refused is 1 and done is 0, the chip was not idle and nothing
+   ran.
 6. Leave the link idle for at least 16 cycles, then write all 128 seeds
    again before the next start, because the run leaves the SRAMs'
    contents undefined.

@@ -6,8 +6,11 @@ event into 64 slot-rate hypotheses, scores them at each dwell end, locks onto
 the verified hypothesis, tracks slot timing and sends decided symbols on an
 8-bit output link. This document gives everything that is seen at the pads
 and at the partition ports, so that you can verify the design from it alone.
-Sizes are those of the delivered configuration (``LANES`` = 4, 64
-hypotheses). All counts wrap or saturate only where stated.
+``LANES`` in ``ppmd_pkg`` sets the lanes of each partition, 2 to 5, and the
+chip has H = 16 x ``LANES`` hypotheses. Sizes are given for any ``LANES``
+where they depend on it, and figures are those of the delivered
+configuration (``LANES`` = 4, H = 64). All counts wrap or saturate only where
+stated.
 
 Pads
 ----
@@ -178,7 +181,8 @@ Bit 31 of a word selects its kind.
      - Register address of the first payload word
 
 A configuration packet is a header followed by ``length`` payload words, 16
-words at most. Payload word *i* is written to register ``address`` + *i*.
+words at most. Payload word *i* is written to register ``address`` + *i*,
+modulo 2^16.
 Payload words may take any value, bit 31 included. A header of another type
 or with a length of 0 is invalid: it is dropped, counted as a dropped packet,
 and the receiver regains framing at the next word sync.
@@ -208,6 +212,7 @@ order, so configuration takes effect in order with events.
   stored in place of that event, and the gap register is cleared.
 - Every intake stop and every link reset stores a time-break marker before
   the next stored word. A marker waits for a free entry if the FIFO is full.
+  Every time-break marker clears the gap register.
 
 A time-break marker is a header word of type 1 (``0x9000_0000``). It is never
 valid on the link.
@@ -262,7 +267,7 @@ status frames on the output link. Writes to unlisted addresses are ignored.
      - ``k0``
      - 23:0
      - 0
-     - LLR cost per dwell
+     - LLR cost per dwell, unsigned
    * - 0x0106
      - ``accept``
      - 23:0
@@ -297,7 +302,7 @@ status frames on the output link. Writes to unlisted addresses are ignored.
      - ``report``
      - 0
      - 1
-     - Send a dwell report after every dwell while acquiring
+     - Send a dwell report after every dwell while acquiring or verifying
 
 A write to ``dwell_events`` or ``verify_dwells`` takes effect from the next
 dwell, so the dwell in progress keeps its length and count.
@@ -341,12 +346,13 @@ A start (``control`` bit 0) in the idle state begins acquisition:
 1. Every partition clock is enabled and every partition is restarted, which
    clears every histogram, LLR, fold phase and pipeline stage.
 2. The scorer parameters are written to every partition.
-3. Seed *i* (0 to 63) is loaded into hypothesis *i*, with fold phase 0 and
-   LLR 0. The next unused seed is 64.
+3. Seed *i* (0 to H - 1) is loaded into hypothesis *i*, with fold phase 0
+   and LLR 0. The next unused seed is H. Replacements use the seeds from H
+   up to 127, so all 128 seeds are used at any ``LANES``.
 4. Events are broadcast from the FIFO, one every 8 clock cycles at most.
 
-Hypothesis *h* lives in partition *h* / 16, lane (*h* mod 16) / 4, local
-slot *h* mod 4. A start in any other state is ignored. A stop (``control``
+Hypothesis *h* lives in partition *h* / (4 x ``LANES``), lane
+(*h* mod (4 x ``LANES``)) / 4, local slot *h* mod 4. A start in any other state is ignored. A stop (``control``
 bit 1) returns to idle from any state at the next event boundary, and
 stops the partition clocks.
 
@@ -372,17 +378,18 @@ hypothesis:
    Its start bin is the peak bin, and on a tie the lowest start bin wins.
 2. Unless the dwell is corrupt, LLR = LLR + ``k1`` x peak sum - ``k0``,
    saturated to the signed 24-bit range.
-3. The state is accept when LLR >= A, reject when LLR <= B, and continue
-   otherwise. In a corrupt dwell the LLR is unchanged and the state is
+3. The state is accept when LLR >= A, reject when LLR <= B, accept when
+   both hold, and continue otherwise. In a corrupt dwell the LLR is unchanged and the state is
    skipped.
 4. The slot rate steps: *r* = *r* + rate step.
 5. The histograms are cleared.
 
 The dwell-end pause lasts from the broadcast of the last event until the
 next dwell may start. It is 2 x ``LANES`` x (127 + W) + 297 cycles of
-draining, scoring, clearing and result handling, plus up to about 132 cycles
-of seed replacement. At W = 8 it is 1,377 cycles with no replacement and
-about 1,510 cycles with 64. Events
+draining, scoring, clearing and result handling. A dwell end that replaces
+seeds adds about 66 cycles plus one for each replaced seed. At W = 8 the
+pause is 1,377 cycles with no replacement and about 1,510 cycles with 64.
+Events
 keep arriving in the FIFO during the pause. The sustained event rate
 between dwell ends is one event every 8 clock cycles, so the mean rate over
 a whole dwell of N events must stay below N / (8N + pause) of the clock
@@ -408,7 +415,8 @@ Decisions at the dwell end
    * - acquiring or verifying
      - A reject finds no unused seed
      - Seed exhaustion: the sticky bit ``exhausted`` is set and the state
-       becomes idle.
+       becomes idle. This holds in the dwell of a first accept too. In the
+       dwell that locks, the lock wins and ``exhausted`` is not set.
    * - verifying
      - The candidate accepts
      - The verification count increments. When it reaches
@@ -457,10 +465,18 @@ on, each symbol's value is the data slot with the most photons, the lowest
 slot on a tie. A symbol with no photon in its data slots is an erasure. A
 symbol is decided when its period, guard slots included, ends.
 
+A data slot that gets no photon in the sync periods ties with the guard
+run, and the lowest start wins, so the boundary is then placed one slot
+early and every symbol decodes as its value + 1. The time-tagger must
+therefore send, in the sync periods, a preamble that cycles through the M
+values, and the sync symbols must be at least 2M + 2.
+
 Loss of lock is declared after ``loss symbols`` consecutive symbol periods
 without a photon in the window, counted from the hand-over with the sync
 periods included, or when a time-break marker is read while
-tracking. Acquisition then restarts as after a start, with seeds 0 to 63.
+tracking. Acquisition then restarts as after a start, with seeds 0 to
+H - 1. The event whose time advance completes the loss count is taken by
+the loop and is not broadcast to the new acquisition.
 
 Until the boundary is placed, the periods of this count follow the slot
 count from the hand-over. The slots between the last sync period and the
@@ -493,10 +509,10 @@ before a waiting buffer frame.
      - Eight words, below
    * - 0xA3
      - Dwell report
-     - Word 0: dwell number (bits 31:16), state (bits 3:2), corrupt (bit
-       0). Then two words for each hypothesis in index order:
-       {state[1:0], peak bin[6:0], 0000000, peak sum[15:0]} and
-       {00000000, LLR[23:0]}. 129 words.
+     - Word 0: dwell number (bits 31:16), the state in which the dwell ran
+       (bits 3:2), corrupt (bit 0). Then two words for each hypothesis in
+       index order: {state[1:0], peak bin[6:0], 0000000, peak sum[15:0]}
+       and {00000000, LLR[23:0]}. 1 + 2H words (129 at H = 64).
 
 Score states in reports are 0 continue, 1 accept, 2 reject and 3 skipped.
 Arbiter states are 0 idle, 1 acquiring, 2 verifying and 3 tracking.
@@ -562,7 +578,8 @@ rises, whatever TMS is, and follows TMS from the third.
      - 32 bits, 0x0A5D0001 (selected after reset)
    * - BIST_CONTROL
      - 1000
-     - 2 bits: bit 0 start, bit 1 inject a failure
+     - 2 bits: bit 0 start, bit 1 inject a failure. Capture-DR loads 0 into
+       bit 0 and the inject setting into bit 1.
    * - BIST_STATUS
      - 1001
      - 5 bits as status word 7 (done, fail, busy, refused, ``seeds_invalid``)
@@ -571,13 +588,16 @@ rises, whatever TMS is, and follows TMS from the third.
      - 1 bit
 
 An Update-DR of BIST_CONTROL with bit 0 set requests a run. The request is
-accepted only in the idle state; otherwise it sets ``refused`` and nothing
-else happens. An accepted run clears done, fail and refused, halts event
+accepted only in the idle state. Otherwise it sets ``refused`` and nothing
+else happens, and a request during a run leaves the run going, so
+``refused`` can stand beside ``done``. An accepted run clears done, fail and refused, halts event
 intake (an intake stop), enables every partition clock and runs March C- on
 all 20 SRAMs at once. The inject bit makes every engine invert one expected
 value, so the run must report a failure. After the run, done is set, fail
 tells the result, the FIFO and buffers are empty, ``seeds_invalid`` is set
-and intake resumes. A run takes about 2,600 clock cycles. Done and fail
+and intake resumes. A frame that is being sent on the output link when the
+run is accepted is sent whole. Buffer frames that wait are dropped, and
+status frames that are owed are sent. A run takes about 2,600 clock cycles. Done and fail
 are held in the ``clk`` domain, so ``trst_n`` neither stops a run nor loses
 its result.
 
@@ -586,7 +606,7 @@ Intake stops
 
 An intake stop is a core reset, a link reset or a BIST run. During it, the
 words that arrive are dropped, a packet in progress is dropped whole, and
-then a time-break marker is stored. Intake resumes at the first word that
+then a time-break marker is stored. Stops that overlap store one marker. Intake resumes at the first word that
 follows a word sync, so packet framing is always regained.
 
 Resets
@@ -617,7 +637,9 @@ clock edges in reset, and it closes once the spine is quiet after release.
      - The core empties the read side, drops a packet in progress, stores a
        time-break marker and resumes at the first word sync after the link
        leaves reset. While acquiring, the dwell is marked corrupt. While
-       tracking, lock is lost.
+       tracking, lock is lost. The words of the last few ``ev_clk`` cycles
+       before the reset, still in the link FIFO, are lost with the read
+       side, and a packet lost whole there is not counted as dropped.
    * - ``trst_n``
      - The TAP: Test-Logic-Reset, IDCODE selected, ``tdo`` not driven.
      - Nothing else. A BIST run goes on and its result stays readable.
@@ -653,9 +675,12 @@ Requests that meet
    * - A status request while a frame is being sent
      - The status frame follows that frame. Up to seven status frames can
        wait, and further requests while seven wait are merged.
-   * - A start or stop while a status frame waits
-     - The command waits until that frame starts, so each frame reports the
-       state that it was sent for. Later words wait in the FIFO.
+   * - A start in the idle state, a stop in any other state, or a
+       time-break marker read while tracking, while a status frame waits
+     - The command or marker waits until that frame starts, so each frame
+       reports the state that it was sent for. Later words wait in the FIFO.
+   * - A status request in the same ``control`` write as a start or stop
+     - The command acts first, so the frame shows the new state.
    * - Start and stop in one ``control`` write
      - The stop is taken and the start is ignored.
 
