@@ -2,8 +2,12 @@ Engineering changes on a released layout
 ========================================
 
 This folder holds the changes made to a released layout after its sign-off.
-The default build (``make``) builds the layouts of release 1.3.2 from
-``rtl/``, and ``make signoff`` builds ECO 2 on the top of that release.
+Release 1.5 is a new layout run with ECO 2's change in ``rtl/``, so make no
+longer builds any ECO, and the scripts and patches here are kept as the
+record of release 1.4. They run at commit 8010f20 (release 1.4's records),
+where ``make signoff`` builds release 1.3.2 and then ECO 2 on its top. Check
+that commit out in a clean clone beside the repository's lock to rebuild
+them.
 
 ECO 2
 -----
