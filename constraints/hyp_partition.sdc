@@ -21,11 +21,11 @@ set_timing_derate -late 1.05 -net_delay
 # SRAM disable are timed only in the state that the mode uses.
 set_case_analysis $test_mode_value [get_ports test_mode]
 
-# Hold scan_en high while shifting. In capture it stays free and is timed as
-# an input, because it falls at speed just before the capture pulses.
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-} elseif {$mode ne "capture"} {
+# Hold scan_en low in every mode but shift. Capture is launch on capture:
+# scan_en falls one shift period ahead of the two capture pulses and rises
+# again one shift period after them, so it is timed only in the shift mode,
+# as an input at the shift clock.
+if {$mode ne "shift"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 

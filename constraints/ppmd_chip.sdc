@@ -66,11 +66,13 @@ set_timing_derate -late 1.05 -net_delay
 # bypass and the SRAM disable are timed only in the state that the mode uses.
 set_case_analysis $test_mode_value [get_ports test_mode]
 
-# Hold scan_en high while shifting and low in the other modes. Capture is
-# launch on capture, as in the mode table: scan_en falls in a slow cycle
-# before the two capture pulses and stays low through them, so it has no
-# at-speed path.
-set_case_analysis $shift [get_ports scan_en]
+# Hold scan_en low in every mode but shift. Capture is launch on capture:
+# scan_en falls one shift period ahead of the two capture pulses and rises
+# again one shift period after them, so it is timed only in the shift mode,
+# as a test input at the shift clock.
+if {!$shift} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Event link
 # The limits hold ev_* to 4.5 ns of the 10 ns ev_clk period at the pad. The
@@ -117,6 +119,18 @@ set_input_delay -clock tck -max [expr {$test_share * $jtag_period}] [get_ports {
 set_input_delay -clock tck -min 0.0 [get_ports {scan_in[9]}]
 set_output_delay -clock tck -max [expr {$test_share * $jtag_period}] [get_ports {scan_out[9]}]
 set_output_delay -clock tck -min 0.0 [get_ports {scan_out[9]}]
+
+# Chains 8 and 9 also take scan_en
+if {$shift} {
+    # Bound scan_en to the ev_clk and tck flops by the same shift period, in
+    # place of the crossing bound below, because its input delay is on clk.
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_en] -to [get_clocks {ev_clk tck}]
+
+    # Give its early edge against ev_clk and tck too, so that those flops keep
+    # a hold check, which the crossing's hold exception would otherwise drop.
+    set_input_delay -clock ev_clk -min 0.0 -add_delay [get_ports scan_en]
+    set_input_delay -clock tck -min 0.0 -add_delay [get_ports scan_en]
+}
 
 # The tester strobes the scan outputs only while the chains shift, so in the
 # other modes they carry nothing that is read at speed.

@@ -6,6 +6,7 @@
 set mode capture
 source constraints/hyp_partition.sdc
 unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
 
 # Keep data edges under 0.6 ns at the slow corner
 # The libraries allow 2.5 ns. Weak cells on long wires then kept 1 to 1.6 ns
