@@ -32,7 +32,7 @@ if {[info exists ::env(NETLIST)]} {
   set netlist $::env(NETLIST)
 }
 set sdc_files [list flow/hyp_partition/layout.sdc constraints/hyp_partition_drive.sdc]
-set view_sdc constraints/hyp_partition_func.sdc
+set view_sdc flow/hyp_partition/view.sdc
 if {[info exists ::env(SDC)]} {
   set sdc_files [list $::env(SDC)]
 }
