@@ -1068,10 +1068,21 @@ lengths are those of the routed netlist in ``runs/scan_shift.rst``, which
 was made before the freeze, so take the final figures from the scan report
 of the delivered layout. A load of the longest chain takes about 106 us.
 
-Capture with ``scan_en`` at 0 at the functional periods. In ``test_mode`` the
-reset synchronizers are bypassed, so each reset pad acts directly on its
-flops, and the SRAMs are disabled. The SRAMs are covered by the self-test,
-not by scan.
+Capture is launch on capture, with two pulses at the functional periods and
+``scan_en`` at 0. Change ``scan_en`` only in slow cycles: lower it after the
+last shift pulse and give the first capture pulse one shift period (40 ns)
+or more after that pulse, then raise it after the second capture pulse and
+give the first shift pulse of the unload one shift period or more after
+that. Drive ``scan_en``, like the other test inputs, between the rising edge
+of ``clk`` at the pads and 16 ns (40% of the shift period) after it. It then
+settles at every test-enable pin within the remaining 24 ns. The top's
+layout misses the early side of that window: ``scan_en`` reaches the flops
+nearest its pad up to 1.01 ns before their ``clk`` edge (listed in
+``signoff/pending``), so change it no earlier than 2 ns after the edge.
+
+In ``test_mode`` the reset synchronizers are bypassed, so each reset pad acts
+directly on its flops, and the SRAMs are disabled. The SRAMs are covered by
+the self-test, not by scan.
 
 ECO provision
 -------------

@@ -397,19 +397,31 @@ given in the interface specification.
      - mission operation
    * - ``shift``
      - 1
-     - 1
+     - timed as an input
      - 40 ns on every clock
      - scan load and unload at 25 MHz
    * - ``capture``
      - 1
      - 0
      - functional
-     - at-speed scan capture
+     - at-speed scan capture, launch on capture
    * - ``bist``
      - 0
      - 0
      - functional
      - memory BIST through the SRAMs' BIST ports
+
+Capture is launch on capture, and ``scan_en`` changes only in slow cycles.
+It falls after the last shift pulse, and the first of the two capture pulses
+follows that pulse by one shift period or more. It rises after the second
+capture pulse, and the first shift pulse of the unload follows by one shift
+period or more. The capture mode therefore holds it at 0. The shift mode
+times it as an input from its pad to every test-enable pin, which are the
+``SCE`` pins of the scan flops and clock gates, at the top through the
+partitions' timing views. The tester takes up to 40% of the 40 ns period
+(16 ns) after the rising edge of ``clk`` at the pads, as for the other test
+inputs, so ``scan_en`` has 24 ns to settle at every pin. The partition
+counts 55% of the period outside, as for its other ports.
 
 Clock tree
 ~~~~~~~~~~
@@ -551,9 +563,12 @@ because the kit has no closer one. The layouts measured:
 The first three rows are early layouts. In them the functional hold miss was
 the output link's clock divider, which the scan stitch placed in front of
 ``out_valid``, so one net drove both the flop's scan input and, through the
-clock multiplexer, its clock. The capture misses came from ``scan_en``, which
-the capture mode times as an at-speed input while the flow repaired only the
-functional mode. Both were closed before release 1.0.
+clock multiplexer, its clock. It was closed before release 1.0. The capture
+misses came from ``scan_en``, which the capture mode of those layouts timed
+as an input that falls at speed just before the capture pulses. Under
+launch on capture it changes only in slow cycles, so the capture mode holds it at 0
+and the shift mode bounds it to the shift period, as described under Clocks,
+resets and modes.
 
 SRAM read
 ~~~~~~~~~
