@@ -149,8 +149,10 @@ tester to change ``scan_en`` no earlier than 2 ns after the edge.
 
 Not run: the whole sign-off of either level, and a layout of either level
 with the new constraints. The partition's layout constraints are unchanged
-in effect, but the stages stamp the constraint files, so the partition will
-be laid out again. The views of a new layout will carry the ``scan_en``
+in effect (written out by the timer on the final layout they are identical
+before and after, and both leave ``scan_en`` and ``test_mode`` free), but
+the stages stamp the constraint files, so the partition will be laid out
+again. The views of a new layout will carry the ``scan_en``
 arcs. Sign-off's figures ``exceptions`` and ``max_delays_ns`` differ from
 ``runs/signoff.csv`` (partition 4 against 5, top 9 against 8 and 46.45
 against 6.45 ns), which takes them at the next whole run.
