@@ -67,9 +67,9 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis $test_mode_value [get_ports test_mode]
 
 # Hold scan_en low in every mode but shift. Capture is launch on capture:
-# scan_en falls one shift period ahead of the two capture pulses and rises
-# again one shift period after them, so it is timed only in the shift mode,
-# as a test input at the shift clock.
+# scan_en changes only after the last shift pulse and after the second
+# capture pulse, and the next pulse follows by one shift period or more, so
+# it is timed only in the shift mode, as an input at the shift clock.
 if {!$shift} {
     set_case_analysis 0 [get_ports scan_en]
 }
