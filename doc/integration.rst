@@ -668,8 +668,9 @@ The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
      - one per mode, written by the timer on the final layout
      - one per mode, written by the timer on the final layout
 
-The Liberty views hold the functional mode only. To time another mode, read
-the netlist and SPEF with that mode's SDC. The SDC files hold the
+The Liberty views hold the functional mode, with ``scan_en`` free, so they
+also carry its setup and hold arcs into the partition's test-enable pins.
+To time another mode, read the netlist and SPEF with that mode's SDC. The SDC files hold the
 constraints as the timer resolved them on the final layout, with propagated
 clocks.
 
@@ -751,9 +752,9 @@ Every input is driven by an ``sg13g2_buf_4`` and every output loaded with
 adds its own drivers. ``clk_en`` is not registered inside. It reaches the
 root clock gate at ``clk`` and is timed there as a clock-gating check with
 0.1 ns of setup and 0.05 ns of hold margin, so drive it from a register on
-the ungated clock beside the partition's pins. In ``capture`` mode
-``scan_en`` is timed as an input, because it falls at speed just before the
-capture pulses.
+the ungated clock beside the partition's pins. ``scan_en`` is held at 0
+in every mode but ``shift``, where it is timed as an input at the shift
+clock, because under launch on capture it changes only in slow cycles.
 
 Partition clock latency
 ~~~~~~~~~~~~~~~~~~~~~~~

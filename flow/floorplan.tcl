@@ -14,6 +14,7 @@ set_wire_estimates
 source flow/$level/floorplan.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 source flow/scan_swap.tcl
+source flow/scan_delay.tcl
 source flow/$level/pdn.tcl
 stage_hook floorplan
 

@@ -66,6 +66,9 @@ set scan_strip_height 30.0
 set sync_first_stage {*stage1*}
 set scan_enable_pin u_pad_scan_en/p2c
 
+# Three of the kit's longest delay cells after the scan_en pad (flow/scan_delay.tcl)
+set scan_enable_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+
 # Placement
 # Every port ends on its own pad, which buffers it.
 # The top's cells are kept to the band, whose free rows they fill to 64% at
