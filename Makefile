@@ -242,6 +242,19 @@ $(addprefix scan-,$(LEVELS)): scan-%:
 scan-tests:
 	sh tests/scan/run.sh
 
+# scan_en bound to every test-enable pin in the shift mode, at the slow and
+# fast corners, on the final layout of a level
+.PHONY: $(addprefix scan-enable-,$(LEVELS))
+$(addprefix scan-enable-,$(LEVELS)): scan-enable-%:
+	@failed=0; \
+	for corner in $(HIER_CORNERS); do \
+		echo "scan-enable: $* shift $$corner"; \
+		LEVEL=$* MODE=shift CORNER=$$corner $(PNR) -log build/$*/scan_enable_$$corner.log \
+			scripts/scan_enable_timing.tcl > /dev/null || failed=1; \
+		grep -h "^scan_en \|^Other paths\|^PASS\|^FAIL" build/$*/scan_enable_$$corner.log; \
+	done; \
+	exit $$failed
+
 # Digests of the final DEF and GDS of every level; give
 # LAYOUT_REFERENCE=FILE to compare them with a release's
 LAYOUT_REFERENCE ?=
@@ -326,6 +339,7 @@ signoff_checks = \
 	"$(MAKE) flat-ppmd_chip" \
 	"$(MAKE) clock-ppmd_chip" \
 	"$(MAKE) scan-hyp_partition scan-ppmd_chip" \
+	"$(MAKE) scan-enable-hyp_partition scan-enable-ppmd_chip" \
 	"$(MAKE) power-ppmd_chip" \
 	"$(MAKE) four-state" \
 	"$(MAKE) probes" \
