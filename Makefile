@@ -312,8 +312,10 @@ gatesim-seeds:
 # partition's, so the partition's runs beside the build of the top, and the
 # project's checks read the top's, $(THREADS) threads each.
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv from this run, and
-# --release to apply the release bars.
+# --release to apply the release bars. SIGNOFF_JOBS sets the command's own
+# jobs, apart from the tools' THREADS.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 signoff_runs = hyp_partition ppmd_chip
 signoff_steps = \
 	"$(MAKE) handoff-hyp_partition check-hyp_partition" \
@@ -330,7 +332,7 @@ signoff-builds:
 .PHONY: $(addprefix signoff-run-,$(signoff_runs))
 $(addprefix signoff-run-,$(signoff_runs)): signoff-run-%:
 	@mkdir -p build/signoff
-	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
 		status=$$?; tail -3 build/signoff/$*.log; exit $$status
 
 # The project's own checks on the released layouts
