@@ -4,8 +4,9 @@ module ppmd_bist_control (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        bist_request_toggle_async,
+  input  logic        bist_request_async,
   input  logic        bist_inject_async,
+  output logic        bist_request_taken,
   input  logic        arbiter_idle,
   output logic        bist_active,
   output logic        bist_finished,
@@ -36,7 +37,7 @@ module ppmd_bist_control (
   logic [2:0]     wait_count;
   logic           request;
   logic           inject;
-  logic           request_last;
+  logic [2:0]     request_settle;
   logic           request_seen;
   logic           accept;
   logic           engine_start;
@@ -53,19 +54,25 @@ module ppmd_bist_control (
   ) u_request_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .async_in({bist_inject_async, bist_request_toggle_async}),
+    .async_in({bist_inject_async, bist_request_async}),
     .sync_out({inject, request})
   );
 
+  // Take a rising request level once
+  // The TAP holds a request high until it sees it taken, also across a core
+  // reset. The level found in the first three cycles after reset is taken
+  // without a run, so only a later Update-DR requests one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_last <= 1'b0;
+      request_settle <= '0;
+      bist_request_taken <= 1'b0;
     end else begin
-      request_last <= request;
+      request_settle <= {request_settle[1:0], 1'b1};
+      bist_request_taken <= request;
     end
   end
 
-  assign request_seen = request && !request_last;
+  assign request_seen = request && !bist_request_taken && request_settle[2];
   assign accept = request_seen && state == IDLE && arbiter_idle;
 
   // Run sequence

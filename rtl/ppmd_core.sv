@@ -52,7 +52,8 @@ module ppmd_core
   logic        bist_active_delayed;
   logic        bist_finished;
   logic        sram_blocked;
-  logic        bist_request_toggle;
+  logic        bist_request;
+  logic        bist_request_taken;
   logic        bist_inject;
   logic [4:0]  bist_status;
   logic [4:0]  bist_status_full;
@@ -674,8 +675,9 @@ module ppmd_core
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .bist_request_toggle_async(bist_request_toggle),
+    .bist_request_async(bist_request),
     .bist_inject_async(bist_inject),
+    .bist_request_taken(bist_request_taken),
     .arbiter_idle(state == STATE_IDLE && spine_quiet),
     .bist_active(bist_active),
     .bist_finished(bist_finished),
@@ -704,8 +706,9 @@ module ppmd_core
     .tdi(tdi),
     .tdo(tdo),
     .tdo_enable(tdo_enable),
-    .bist_request_toggle(bist_request_toggle),
+    .bist_request(bist_request),
     .bist_inject(bist_inject),
+    .bist_request_taken_async(bist_request_taken),
     .bist_status_async(bist_status_full)
   );
 

@@ -10,8 +10,9 @@ module ppmd_jtag_tap
   input  logic       tdi,
   output logic       tdo,
   output logic       tdo_enable,
-  output logic       bist_request_toggle,
+  output logic       bist_request,
   output logic       bist_inject,
+  input  logic       bist_request_taken_async,
   input  logic [4:0] bist_status_async
 );
 
@@ -44,7 +45,7 @@ module ppmd_jtag_tap
   logic [31:0] data_shift;
   logic [31:0] data_shift_next;
   logic [4:0]  bist_status;
-  logic        request_pending;
+  logic        request_taken;
 
   // Reset release
   ppmd_reset_sync u_reset_sync (
@@ -153,10 +154,17 @@ module ppmd_jtag_tap
   end
 
   // Memory test request
-  // The request rises one tck after the inject bit is updated and falls one
-  // tck later. A pulse is sent instead of a toggle so that trst_n, which
-  // clears the register, can never look like a request in the core domain.
-  always_ff @(posedge tck or negedge reset_n) begin
+  // Update-DR acts on the falling edge of tck, as the standard asks, so a
+  // request needs no later tck edge. The request stays high until the core
+  // domain has taken it, and trst_n only lowers it, which never requests.
+  ppmd_sync u_request_taken_sync (
+    .clk(tck),
+    .rst_n(reset_n),
+    .async_in(bist_request_taken_async),
+    .sync_out(request_taken)
+  );
+
+  always_ff @(negedge tck or negedge reset_n) begin
     if (!reset_n) begin
       bist_inject <= 1'b0;
     end else if (state == UPDATE_DR && instruction == IR_BIST_CONTROL) begin
@@ -164,18 +172,17 @@ module ppmd_jtag_tap
     end
   end
 
-  always_ff @(posedge tck or negedge reset_n) begin
+  always_ff @(negedge tck or negedge reset_n) begin
     if (!reset_n) begin
-      request_pending <= 1'b0;
-      bist_request_toggle <= 1'b0;
-    end else begin
-      request_pending <= state == UPDATE_DR && instruction == IR_BIST_CONTROL && data_shift[0];
-      bist_request_toggle <= request_pending;
+      bist_request <= 1'b0;
+    end else if (state == UPDATE_DR && instruction == IR_BIST_CONTROL && data_shift[0]) begin
+      bist_request <= 1'b1;
+    end else if (request_taken) begin
+      bist_request <= 1'b0;
     end
   end
 
   // Test data output
-  // This is the design's only falling-edge register, as the standard asks.
   always_ff @(negedge tck or negedge reset_n) begin
     if (!reset_n) begin
       tdo <= 1'b0;
