@@ -699,6 +699,7 @@ module ppmd_core
   // synchronizer. A second one here would hold it in reset for two more TCK
   // cycles.
   ppmd_jtag_tap u_jtag_tap (
+    .clk(clk),
     .tck(tck),
     .trst_n(trst_n),
     .test_mode(test_mode),

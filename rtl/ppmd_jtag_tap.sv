@@ -3,6 +3,7 @@
 module ppmd_jtag_tap
   import ppmd_pkg::*;
 (
+  input  logic       clk,
   input  logic       tck,
   input  logic       trst_n,
   input  logic       test_mode,
@@ -46,6 +47,12 @@ module ppmd_jtag_tap
   logic [31:0] data_shift_next;
   logic [4:0]  bist_status;
   logic        request_taken;
+  logic        clk_reset_n;
+  logic [4:0]  status_held;
+  logic        status_toggle;
+  logic        status_taken_clk;
+  logic        status_toggle_tck;
+  logic        status_taken;
 
   // Reset release
   ppmd_reset_sync u_reset_sync (
@@ -55,15 +62,53 @@ module ppmd_jtag_tap
     .rst_n(reset_n)
   );
 
-  // Status from the core clock domain
-  ppmd_sync #(
-    .WIDTH(5)
-  ) u_status_sync (
+  // TAP reset in the core clock domain
+  ppmd_reset_sync u_clk_reset_sync (
+    .clk(clk),
+    .raw_rst_n(trst_n),
+    .test_mode(test_mode),
+    .rst_n(clk_reset_n)
+  );
+
+  // Hold the status word in clk
+  // The held copy changes only after tck has taken the last one, so tck
+  // always loads a word that is still and was taken whole in one clk cycle.
+  // It resets with the TAP, because a core reset could change it while tck
+  // loads it.
+  ppmd_sync u_status_taken_sync (
+    .clk(clk),
+    .rst_n(clk_reset_n),
+    .async_in(status_taken),
+    .sync_out(status_taken_clk)
+  );
+
+  always_ff @(posedge clk or negedge clk_reset_n) begin
+    if (!clk_reset_n) begin
+      status_held <= '0;
+      status_toggle <= 1'b0;
+    end else if (status_taken_clk == status_toggle) begin
+      status_held <= bist_status_async;
+      status_toggle <= !status_toggle;
+    end
+  end
+
+  // Load the held word on tck
+  ppmd_sync u_status_toggle_sync (
     .clk(tck),
     .rst_n(reset_n),
-    .async_in(bist_status_async),
-    .sync_out(bist_status)
+    .async_in(status_toggle),
+    .sync_out(status_toggle_tck)
   );
+
+  always_ff @(posedge tck or negedge reset_n) begin
+    if (!reset_n) begin
+      status_taken <= 1'b0;
+      bist_status <= '0;
+    end else if (status_toggle_tck != status_taken) begin
+      status_taken <= status_toggle_tck;
+      bist_status <= status_held;
+    end
+  end
 
   // Controller state
   always_comb begin
