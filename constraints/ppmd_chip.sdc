@@ -127,6 +127,9 @@ if {!$shift} {
 # Resets
 # Bound the three raw resets, which are asynchronous to every clock. Each is
 # released through a synchronizer, so it keeps a latency bound and no hold check.
+# The bound also keeps the link FIFO's reset level for the other domain, which
+# the raw reset clears, within one core period of the pointers that the same
+# reset clears, so the level reaches each reader no later than they do.
 # Synthesis does not cut the reset bypasses by the case analysis, so it would
 # find the bound on the clear of every register and infer no clock gate behind
 # it. It times each raw reset from its own clock instead.
@@ -142,8 +145,10 @@ set_false_path -hold -from [get_ports {rst_n ev_rst_n trst_n}]
 
 # Clock-domain crossings
 # Bound every path between clk and ev_clk or tck to one core period. Each such
-# path ends on a ppmd_sync first stage or a Gray-pointer FIFO, where only the
-# latency matters, so hold is not checked.
+# path ends on a ppmd_sync first stage, or on held data (a link FIFO entry or
+# the TAP's copy of the BIST status) that is loaded only after a synchronized
+# pointer or toggle has passed it. Only the latency matters, so hold is not
+# checked.
 set crossing_bound 6.45
 foreach {launch capture} {clk ev_clk ev_clk clk clk tck tck clk} {
     # Bound this crossing, as above, and drop its hold check

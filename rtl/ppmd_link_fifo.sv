@@ -29,8 +29,12 @@ module ppmd_link_fifo (
   localparam int PTR_W = 4;
 
   logic [32:0]      entries [DEPTH];
+  logic             read_side_released;
   logic             read_side_ready;
+  logic             write_side_released;
   logic             write_side_ready;
+  logic             write_side_blocked;
+  logic             write_side_cleared;
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] write_gray;
   logic [PTR_W-1:0] write_ptr_next;
@@ -42,14 +46,25 @@ module ppmd_link_fifo (
   logic [PTR_W-1:0] write_gray_synced;
   logic [PTR_W-1:0] write_gray_delay [2];
   logic [3:0]       errors_gray_synced;
+  logic [3:0]       errors_gray_delay [2];
 
   // Take each raw reset into the other domain as a level
-  // These chains have no test bypass, because the level is read as data and
-  // drives no reset pin.
+  // The raw reset clears the first chain at once, so a pulse of any width is
+  // kept. Logic reads the level as data, so the second chain moves it only
+  // on an edge of the reading clock. It leads every pointer and count that
+  // the reset clears, which reach their readers two stages later. These
+  // chains have no test bypass, because the level drives no reset pin.
   ppmd_sync u_read_reset_in_ev (
     .clk(ev_clk),
     .rst_n(raw_rst_n),
     .async_in(1'b1),
+    .sync_out(read_side_released)
+  );
+
+  ppmd_sync u_read_reset_level (
+    .clk(ev_clk),
+    .rst_n(ev_rst_n),
+    .async_in(read_side_released),
     .sync_out(read_side_ready)
   );
 
@@ -57,11 +72,37 @@ module ppmd_link_fifo (
     .clk(clk),
     .rst_n(raw_ev_rst_n),
     .async_in(1'b1),
+    .sync_out(write_side_released)
+  );
+
+  ppmd_sync u_write_reset_level (
+    .clk(clk),
+    .rst_n(rst_n),
+    .async_in(write_side_released),
     .sync_out(write_side_ready)
   );
 
   assign write_blocked = !read_side_ready;
-  assign link_reset = !write_side_ready;
+
+  // Hold the read side until the write side has blocked after a core reset
+  // The write side clears its pointer only when it sees the core reset,
+  // which can be after a short core reset has ended here.
+  ppmd_sync u_write_blocked_in_clk (
+    .clk(clk),
+    .rst_n(rst_n),
+    .async_in(write_blocked),
+    .sync_out(write_side_blocked)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_side_cleared <= 1'b0;
+    end else if (write_side_blocked) begin
+      write_side_cleared <= 1'b1;
+    end
+  end
+
+  assign link_reset = !write_side_ready || write_side_blocked || !write_side_cleared;
 
   // Read pointer into ev_clk, two stages behind the reset level
   ppmd_sync #(.WIDTH(PTR_W)) u_read_gray_sync (
@@ -105,8 +146,8 @@ module ppmd_link_fifo (
 
   // Clock each entry only when it is written
   // Synthesis infers no clock gate in this domain, so each entry has its own
-  // gate. An entry is read only after a push has written it, so its value
-  // in reset is never seen.
+  // gate. An entry has no reset, because the read side may be taking it when
+  // a link reset begins. It is read only after a push has written it.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        entry_clk;
     logic [32:0] entry;
@@ -118,12 +159,8 @@ module ppmd_link_fifo (
       .gated_clk(entry_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge ev_rst_n) begin
-      if (!ev_rst_n) begin
-        entry <= '0;
-      end else begin
-        entry <= write_word;
-      end
+    always_ff @(posedge entry_clk) begin
+      entry <= write_word;
     end
 
     assign entries[i] = entry;
@@ -169,7 +206,7 @@ module ppmd_link_fifo (
     end
   end
 
-  // Link error count into clk
+  // Link error count into clk, two stages behind the reset level
   ppmd_sync #(.WIDTH(4)) u_errors_sync (
     .clk(clk),
     .rst_n(rst_n),
@@ -177,8 +214,21 @@ module ppmd_link_fifo (
     .sync_out(errors_gray_synced)
   );
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      errors_gray_delay[0] <= '0;
+      errors_gray_delay[1] <= '0;
+    end else if (link_reset) begin
+      errors_gray_delay[0] <= '0;
+      errors_gray_delay[1] <= '0;
+    end else begin
+      errors_gray_delay[0] <= errors_gray_synced;
+      errors_gray_delay[1] <= errors_gray_delay[0];
+    end
+  end
+
   for (genvar i = 0; i < 4; i++) begin : g_errors_binary
-    assign read_errors[i] = ^errors_gray_synced[3:i];
+    assign read_errors[i] = ^errors_gray_delay[1][3:i];
   end
 
 endmodule
