@@ -30,7 +30,6 @@ module ppmd_link_fifo (
 
   logic [32:0]      entries [DEPTH];
   logic             read_side_released;
-  logic             read_side_ready;
   logic             write_side_released;
   logic             write_side_ready;
   logic             write_side_blocked;
@@ -54,6 +53,8 @@ module ppmd_link_fifo (
   // on an edge of the reading clock. It leads every pointer and count that
   // the reset clears, which reach their readers two stages later. These
   // chains have no test bypass, because the level drives no reset pin.
+  // The second chain in ev_clk has no reset, so that it shows the core's
+  // state in the first cycle after a link reset.
   ppmd_sync u_read_reset_in_ev (
     .clk(ev_clk),
     .rst_n(raw_rst_n),
@@ -61,11 +62,13 @@ module ppmd_link_fifo (
     .sync_out(read_side_released)
   );
 
-  ppmd_sync u_read_reset_level (
+  ppmd_sync #(
+    .RESET(1'b0)
+  ) u_read_reset_level (
     .clk(ev_clk),
-    .rst_n(ev_rst_n),
-    .async_in(read_side_released),
-    .sync_out(read_side_ready)
+    .rst_n(1'b1),
+    .async_in(!read_side_released),
+    .sync_out(write_blocked)
   );
 
   ppmd_sync u_write_reset_in_clk (
@@ -81,8 +84,6 @@ module ppmd_link_fifo (
     .async_in(write_side_released),
     .sync_out(write_side_ready)
   );
-
-  assign write_blocked = !read_side_ready;
 
   // Hold the read side until the write side has blocked after a core reset
   // The write side clears its pointer only when it sees the core reset,
