@@ -587,8 +587,12 @@ rises, whatever TMS is, and follows TMS from the third.
      - 1111 and every other code
      - 1 bit
 
-An Update-DR of BIST_CONTROL with bit 0 set requests a run. The request is
-accepted only in the idle state. Otherwise it sets ``refused`` and nothing
+An Update-DR of BIST_CONTROL with bit 0 set requests a run. The register is
+updated on the falling edge of ``tck`` in Update-DR, so the request needs no
+later ``tck`` edge, and busy or ``refused`` is set two to three ``clk``
+cycles after that edge. A core reset never starts a run: after ``rst_n`` no
+run is busy, and none starts until a new Update-DR requests one. The request
+is accepted only in the idle state. Otherwise it sets ``refused`` and nothing
 else happens, and a request during a run leaves the run going, so
 ``refused`` can stand beside ``done``. An accepted run clears done, fail and refused, halts event
 intake (an intake stop), enables every partition clock and runs March C- on
@@ -599,7 +603,10 @@ and intake resumes. A frame that is being sent on the output link when the
 run is accepted is sent whole. Buffer frames that wait are dropped, and
 status frames that are owed are sent. A run takes about 2,600 clock cycles. Done and fail
 are held in the ``clk`` domain, so ``trst_n`` neither stops a run nor loses
-its result.
+its result. BIST_STATUS captures a copy of status word 7 that crosses into
+``tck`` whole, so a capture that shows busy 0 also shows the run's done and
+fail. While ``tck`` runs, the copy follows the core within about eight
+``tck`` cycles.
 
 Intake stops
 ------------
@@ -615,8 +622,12 @@ Resets
 Each reset is asserted asynchronously and released synchronously in its own
 domain. No port accepts a transfer while the logic behind it is in reset.
 ``rst_n`` and ``ev_rst_n`` also reach the other clock domain of the link FIFO
-as a level, through a plain two-stage synchronizer that the raw reset clears,
-and that level blocks the other side's pointers. Every partition's root
+as a level. The raw reset clears a first two-stage synchronizer at once, so
+a pulse of any width is kept, and a second one on the reading clock gives
+the level that blocks the other side. That level changes only on an edge of
+the reading clock, two or three edges after the raw reset falls, and always
+ahead of the pointers that the reset clears. After a core reset the link
+side takes words again about four ``ev_clk`` cycles after the release. Every partition's root
 clock gate is open while the core reset is asserted, so the partitions see
 clock edges in reset, and it closes once the spine is quiet after release.
 

@@ -57,7 +57,7 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives every
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ev_rst_n", "trst_n"]
-reason = "each raw reset is released through ppmd_reset_sync in its own domain, and rst_n and ev_rst_n also reach the other domain through a plain two-stage chain in the link FIFO"
+reason = "each raw reset is released through ppmd_reset_sync in its own domain; rst_n and ev_rst_n also reach the other domain of the link FIFO through a chain that the raw reset clears, read through a second chain on the reading clock, and trst_n also reaches u_core.u_jtag_tap.u_clk_reset_sync in clk"
 
 # Link FIFO pointers, Gray-coded so that one bit changes per beat
 [[crossing]]
@@ -86,19 +86,44 @@ from = ["u_core.u_link_rx.error_count_gray"]
 to = ["u_core.u_link_fifo.u_errors_sync.stage1"]
 reason = "Gray-coded count of link errors, ev_clk into clk through ppmd_sync, read only as a status count"
 
-# Memory test start
+# Memory test request, a four-phase handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_jtag_tap.bist_request_toggle", "u_core.u_jtag_tap.bist_inject"]
+from = ["u_core.u_jtag_tap.bist_request", "u_core.u_jtag_tap.bist_inject"]
 to = ["u_core.u_bist_control.u_request_sync.stage1"]
-reason = "start request as a toggle from tck into clk; the inject bit is updated one tck before the toggle and holds while the toggle is synchronized"
+reason = "request level from tck into clk, held until the core returns it as taken; the inject bit is updated on the same falling tck edge and holds while the request is synchronized"
 
-# Memory test status
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_bist_control.done", "u_core.u_bist_control.fail", "u_core.u_bist_control.bist_active", "u_core.u_bist_control.refused", "u_core.u_seed_table.seeds_invalid"]
-to = ["u_core.u_jtag_tap.u_status_sync.stage1"]
-reason = "sticky status bits in clk, each a register, read by the TAP through ppmd_sync in tck; trst_n does not clear them"
+from = ["u_core.u_bist_control.bist_request_taken"]
+to = ["u_core.u_jtag_tap.u_request_taken_sync.stage1"]
+reason = "the core's taken level back into tck, where it lowers the request"
+
+# Memory test status, one held word passed with a toggle
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_jtag_tap.status_toggle"]
+to = ["u_core.u_jtag_tap.u_status_toggle_sync.stage1"]
+reason = "toggle from clk into tck that marks a new held status word"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_jtag_tap.status_held"]
+to = ["u_core.u_jtag_tap.bist_status"]
+reason = "the five status bits are copied whole in one clk cycle, tck loads the copy only after the toggle has passed u_status_toggle_sync, and the copy changes only after tck has returned the toggle as taken"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_jtag_tap.status_taken"]
+to = ["u_core.u_jtag_tap.u_status_taken_sync.stage1"]
+reason = "tck's taken toggle back into clk, which lets the held word change"
+
+# Link FIFO: the write side blocked after a core reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_fifo.write_blocked"]
+to = ["u_core.u_link_fifo.u_write_blocked_in_clk.stage1"]
+reason = "level from ev_clk into clk that tells the read side the write side has seen the core reset, so the read side stays in link reset until the write side has cleared its pointer"
 
 # Pad views for each corner
 [[corner]]
