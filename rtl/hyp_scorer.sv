@@ -84,6 +84,9 @@ module hyp_scorer
   logic [1:0][BIN_W-1:0] hold_bin;
 
   logic [HYPS_PER_PARTITION-1:0][23:0] llr;
+  logic [2**(LANE_W+2)-1:0][23:0] llr_padded;
+  logic [2**LANE_W-1:0][31:0] read_padded;
+  logic [2**LANE_W-1:0][31:0] report_padded;
   logic [23:0]        llr_old;
   logic [23:0]        weighted_peak;
   logic signed [25:0] llr_sum;
@@ -178,12 +181,19 @@ module hyp_scorer
     end
   end
 
+  // Pad the lane and hypothesis arrays to a power of two
+  // With LANES not a power of two, a lane or hypothesis index can name an
+  // entry past the end, which simulation reads as x. The padding reads 0.
+  assign read_padded = (32 * 2**LANE_W)'(read_words);
+  assign report_padded = (32 * 2**LANE_W)'(report_words);
+  assign llr_padded = (24 * 2**(LANE_W+2))'(llr);
+
   // Register the read data
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample <= '0;
     end else if (read_tag[READ_DELAY-1].valid) begin
-      sample <= read_words[read_lane[READ_DELAY-1]];
+      sample <= read_padded[read_lane[READ_DELAY-1]];
     end
   end
 
@@ -312,7 +322,7 @@ module hyp_scorer
       llr_old <= '0;
     end else if (result_active & (result_step == 3'd0)) begin
       weighted_peak <= 24'(k1) * 24'(hold_sum[result_odd]);
-      llr_old <= llr[result_hypothesis];
+      llr_old <= llr_padded[result_hypothesis];
     end
   end
 
@@ -402,7 +412,7 @@ module hyp_scorer
     if (!rst_n) begin
       scr_data <= '0;
     end else if (result_active & (result_step >= 3'd3)) begin
-      scr_data <= report_words[result_lane];
+      scr_data <= report_padded[result_lane];
     end
   end
 

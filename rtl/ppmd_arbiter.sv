@@ -79,12 +79,12 @@ module ppmd_arbiter
   localparam logic [1:0] STATE_ACQUIRE = 2'd1;
   localparam logic [1:0] STATE_VERIFY = 2'd2;
   localparam logic [1:0] STATE_TRACK = 2'd3;
-  localparam int RECORD_W = 4 + 2 + BIN_W + 16 + 24;
+  localparam int RECORD_W = LOCAL_INDEX_W + 2 + BIN_W + 16 + 24;
   localparam int QUEUE_DEPTH = 2;
 
   // State and verification
   logic [1:0]  state_next;
-  logic [5:0]  candidate;
+  logic [HYP_W-1:0] candidate;
   logic [3:0]  verify_count;
   logic        start_refused;
   logic        exhausted;
@@ -103,7 +103,7 @@ module ppmd_arbiter
 
   // Best accepting hypothesis (or the candidate) of each partition
   logic        best_valid [PARTITIONS];
-  logic [5:0]  best_hyp [PARTITIONS];
+  logic [HYP_W-1:0] best_hyp [PARTITIONS];
   logic [23:0] best_llr [PARTITIONS];
   logic [1:0]  best_state [PARTITIONS];
   logic [BIN_W-1:0] best_peak_bin [PARTITIONS];
@@ -123,7 +123,7 @@ module ppmd_arbiter
   logic [1:0]  pair_winner [2];
   logic        pair_valid [2];
   logic [23:0] pair_llr [2];
-  logic [5:0]  pair_hyp [2];
+  logic [HYP_W-1:0] pair_hyp [2];
   logic        pair_takes [2];
   logic [1:0]  winner;
   logic        any_accept;
@@ -155,8 +155,8 @@ module ppmd_arbiter
   logic [1:0]          record_partition;
 
   // Return true when result a beats result b
-  function automatic logic beats(input logic a_valid, input logic [23:0] a_llr, input logic [5:0] a_hyp,
-                                 input logic b_valid, input logic [23:0] b_llr, input logic [5:0] b_hyp);
+  function automatic logic beats(input logic a_valid, input logic [23:0] a_llr, input logic [HYP_W-1:0] a_hyp,
+                                 input logic b_valid, input logic [23:0] b_llr, input logic [HYP_W-1:0] b_hyp);
     logic greater;
     greater = $signed(a_llr) > $signed(b_llr);
     return a_valid && (!b_valid || greater || (a_llr == b_llr && a_hyp < b_hyp));
@@ -183,9 +183,11 @@ module ppmd_arbiter
 
   // Track each partition's best result as the beats arrive
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
-    logic [5:0] hyp_global;
+    logic [LOCAL_INDEX_W-1:0] hyp_local;
+    logic [HYP_W-1:0] hyp_global;
 
-    assign hyp_global = {2'(p), result_hyp[p][3:0]};
+    assign hyp_local = result_hyp[p][LOCAL_INDEX_W-1:0];
+    assign hyp_global = HYP_W'(p * HYPS_PER_PARTITION) + HYP_W'(hyp_local);
     assign takes_best[p] = result_valid[p] && result_beat[p] == BEAT_SCORE && collecting
                            && ((dwell_state == STATE_ACQUIRE && result_state[p] == SCORE_ACCEPT
                                 && beats(1'b1, result_llr[p], hyp_global, best_valid[p], best_llr[p], best_hyp[p]))
@@ -212,7 +214,7 @@ module ppmd_arbiter
     always_ff @(posedge results_clk or negedge rst_n) begin
       if (!rst_n) begin
         best_phase[p] <= '0;
-      end else if (result_valid[p] && result_beat[p] == BEAT_PHASE && best_valid[p] && result_hyp[p][3:0] == best_hyp[p][3:0]) begin
+      end else if (result_valid[p] && result_beat[p] == BEAT_PHASE && best_valid[p] && hyp_local == LOCAL_INDEX_W'(hypothesis_local(best_hyp[p]))) begin
         best_phase[p] <= result_data[p];
       end
     end
@@ -220,7 +222,7 @@ module ppmd_arbiter
     always_ff @(posedge results_clk or negedge rst_n) begin
       if (!rst_n) begin
         best_rate[p] <= '0;
-      end else if (result_valid[p] && result_beat[p] == BEAT_RATE && best_valid[p] && result_hyp[p][3:0] == best_hyp[p][3:0]) begin
+      end else if (result_valid[p] && result_beat[p] == BEAT_RATE && best_valid[p] && hyp_local == LOCAL_INDEX_W'(hypothesis_local(best_hyp[p]))) begin
         best_rate[p] <= result_data[p];
       end
     end
@@ -232,7 +234,7 @@ module ppmd_arbiter
           replace_mask[p * HYPS_PER_PARTITION + h] <= 1'b0;
         end else if (dwell_end) begin
           replace_mask[p * HYPS_PER_PARTITION + h] <= 1'b0;
-        end else if (collecting && result_valid[p] && result_beat[p] == BEAT_SCORE && result_state[p] == SCORE_REJECT && result_hyp[p][3:0] == 4'(h)) begin
+        end else if (collecting && result_valid[p] && result_beat[p] == BEAT_SCORE && result_state[p] == SCORE_REJECT && hyp_local == LOCAL_INDEX_W'(h)) begin
           replace_mask[p * HYPS_PER_PARTITION + h] <= 1'b1;
         end
       end
@@ -259,7 +261,7 @@ module ppmd_arbiter
       if (!rst_n) begin
         queue[p][0] <= '0;
       end else if (queue_push[p] && !queue_slot[p]) begin
-        queue[p][0] <= {result_hyp[p][3:0], result_state[p], result_peak_bin[p], result_peak_sum[p], result_llr[p]};
+        queue[p][0] <= {hyp_local, result_state[p], result_peak_bin[p], result_peak_sum[p], result_llr[p]};
       end else if (queue_pop[p]) begin
         queue[p][0] <= queue[p][1];
       end
@@ -269,7 +271,7 @@ module ppmd_arbiter
       if (!rst_n) begin
         queue[p][1] <= '0;
       end else if (queue_push[p] && queue_slot[p]) begin
-        queue[p][1] <= {result_hyp[p][3:0], result_state[p], result_peak_bin[p], result_peak_sum[p], result_llr[p]};
+        queue[p][1] <= {hyp_local, result_state[p], result_peak_bin[p], result_peak_sum[p], result_llr[p]};
       end
     end
   end
@@ -369,8 +371,8 @@ module ppmd_arbiter
   end
 
   // Decide at the dwell end
-  assign candidate_partition = candidate[5:4];
-  assign seeds_left = 9'(2 * HYPS) - 9'(next_seed);
+  assign candidate_partition = hypothesis_partition(candidate);
+  assign seeds_left = 9'(SEEDS) - 9'(next_seed);
   assign out_of_seeds = 9'(reject_count) > seeds_left;
   assign candidate_accepts = best_valid[candidate_partition] && best_state[candidate_partition] == SCORE_ACCEPT;
   assign verified = verify_count + 4'd1 >= verify_dwells;
@@ -561,7 +563,7 @@ module ppmd_arbiter
 
   assign head_partition = writer_second ? writer_partition : record_partition;
   assign head_record = queue[head_partition][0];
-  assign head_address = {1'b0, head_partition, head_record[RECORD_W-1 -: 4], 1'b0};
+  assign head_address = 8'(2 * (head_partition * HYPS_PER_PARTITION + head_record[RECORD_W-1 -: LOCAL_INDEX_W]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -599,7 +601,7 @@ module ppmd_arbiter
   end
 
   // Status words
-  assign status_words[0] = {state, 6'd0, 2'd0, candidate, 4'd0, verify_count,
+  assign status_words[0] = {state, 6'd0, 8'(candidate), 4'd0, verify_count,
                             time_break_seen, lost_lock, frame_dropped, report_dropped, exhausted, start_refused, events_dropped, packet_dropped};
   assign status_words[1] = {dropped_events, dropped_packets};
   assign status_words[2] = {time_breaks, link_errors};

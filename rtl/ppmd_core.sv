@@ -137,7 +137,7 @@ module ppmd_core
   logic        seeds_invalid;
   logic [7:0]  next_seed;
   logic        seed_cfg_valid;
-  logic [5:0]  seed_cfg_hyp;
+  logic [HYP_W-1:0] seed_cfg_hyp;
   logic [2:0]  seed_cfg_kind;
   logic [31:0] seed_cfg_data;
   logic [3:0]  clk_en;

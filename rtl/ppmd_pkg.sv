@@ -9,8 +9,25 @@ package ppmd_pkg;
   localparam int HYPS_PER_PARTITION = LANES * HYPS_PER_LANE;
   localparam int HYPS = PARTITIONS * HYPS_PER_PARTITION;
   localparam int HYP_INDEX_W = 5;
+  localparam int LOCAL_INDEX_W = $clog2(HYPS_PER_PARTITION);
+  localparam int HYP_W = $clog2(HYPS);
+  localparam int SEEDS = 128;
   localparam int BINS = 128;
   localparam int BIN_W = 7;
+
+  // Split a hypothesis number into partition and local index
+  function automatic logic [1:0] hypothesis_partition(input logic [HYP_W-1:0] hypothesis);
+    hypothesis_partition = 2'd0;
+    for (int p = 1; p < PARTITIONS; p++) begin
+      if (hypothesis >= HYP_W'(p * HYPS_PER_PARTITION)) begin
+        hypothesis_partition = 2'(p);
+      end
+    end
+  endfunction
+
+  function automatic logic [HYP_INDEX_W-1:0] hypothesis_local(input logic [HYP_W-1:0] hypothesis);
+    return HYP_INDEX_W'(hypothesis - HYP_W'(hypothesis_partition(hypothesis) * HYPS_PER_PARTITION));
+  endfunction
 
   // Event word fields
   localparam int DELTA_W = 24;

@@ -24,7 +24,7 @@ module ppmd_seed_table
 
   // Partition writes
   output logic        cfg_valid,
-  output logic [5:0]  cfg_hyp,
+  output logic [HYP_W-1:0] cfg_hyp,
   output logic [2:0]  cfg_kind,
   output logic [31:0] cfg_data,
 
@@ -37,23 +37,24 @@ module ppmd_seed_table
   output logic [31:0] sram_read_data
 );
 
-  localparam int SEEDS = 2 * HYPS;
-
   logic       walking;
   logic       load_all;
   logic       finishing;
-  logic [5:0] hyp;
+  logic [HYP_W-1:0] hyp;
   logic       half;
   logic       selected;
   logic       read_go;
   logic       read_valid [2];
-  logic [5:0] read_hyp [2];
+  logic [HYP_W-1:0] read_hyp [2];
   logic       read_half [2];
   logic       sram_enable;
   logic [7:0] sram_address;
+  logic [2**HYP_W-1:0] replace_padded;
 
   // Walk the hypotheses, two reads for each one that takes a seed
-  assign selected = (load_all || replace_mask[hyp]) && next_seed != 8'(SEEDS);
+  // The mask is padded to a power of two, so no index reads past its end.
+  assign replace_padded = (2**HYP_W)'(replace_mask);
+  assign selected = (load_all || replace_padded[hyp]) && next_seed != 8'(SEEDS);
   assign read_go = walking && selected && !write && !sram_blocked;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -81,11 +82,11 @@ module ppmd_seed_table
         half <= 1'b1;
       end else begin
         half <= 1'b0;
-        hyp <= hyp + 6'd1;
+        hyp <= hyp + 1'b1;
         if (read_go) begin
           next_seed <= next_seed + 8'd1;
         end
-        if (hyp == 6'(HYPS - 1)) begin
+        if (hyp == HYP_W'(HYPS - 1)) begin
           walking <= 1'b0;
         end
       end

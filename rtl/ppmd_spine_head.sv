@@ -44,7 +44,7 @@ module ppmd_spine_head
   output logic                seed_replace,
   input  logic                seed_done,
   input  logic                seed_cfg_valid,
-  input  logic [5:0]          seed_cfg_hyp,
+  input  logic [HYP_W-1:0]    seed_cfg_hyp,
   input  logic [2:0]          seed_cfg_kind,
   input  logic [31:0]         seed_cfg_data,
 
@@ -452,7 +452,7 @@ module ppmd_spine_head
     end else if (stage == STAGE_PARAMS) begin
       cfg_valid <= 4'b1111;
     end else if (seed_cfg_valid) begin
-      cfg_valid <= 4'b0001 << seed_cfg_hyp[5:4];
+      cfg_valid <= 4'b0001 << hypothesis_partition(seed_cfg_hyp);
     end else begin
       cfg_valid <= '0;
     end
@@ -473,7 +473,7 @@ module ppmd_spine_head
       cfg_addr <= {CFG_KIND_SCORER, 2'b00, param_index};
       cfg_data <= param_data;
     end else begin
-      cfg_addr <= {seed_cfg_kind, 1'b0, seed_cfg_hyp[3:0]};
+      cfg_addr <= {seed_cfg_kind, hypothesis_local(seed_cfg_hyp)};
       cfg_data <= seed_cfg_data;
     end
   end

@@ -51,7 +51,7 @@ module ppmd_symbol_buffers
   localparam logic [1:0] BUFFER_FILL = 2'd1;
   localparam logic [1:0] BUFFER_FULL = 2'd2;
   localparam logic [1:0] BUFFER_SEND = 2'd3;
-  localparam logic [8:0] REPORT_WORDS = 9'd129;
+  localparam logic [8:0] REPORT_WORDS = 9'(1 + 2 * HYPS);
 
   logic [1:0]  status [2];
   logic        holds_report [2];
