@@ -36,6 +36,15 @@ equiv_command = THREADS=$(THREADS) $(EQUIV_SCRIPT) --top $1 --netlist $2 --hints
 	--files "$5" --clocks "$6" --blackboxes "$7" --libs "$(EQUIV_LIBS)" \
 	--pad-libs "$(equiv_pad_libs_$1)" --golden-x $(equiv_golden_x_$1)
 
+# Equivalence with a base commit: one netlist of the working tree is proved
+# against the base commit's RTL and against its own
+BASE_EQUIV_SCRIPT = tools/base_equiv.sh
+
+# base_equiv_command(level, base commit, out, clocks, blackboxes)
+base_equiv_command = THREADS=$(THREADS) $(BASE_EQUIV_SCRIPT) --level $1 --base $2 --out $3 \
+	--clocks "$4" --blackboxes "$5" --libs "$(EQUIV_LIBS)" \
+	--pad-libs "$(equiv_pad_libs_$1)" --golden-x $(equiv_golden_x_$1)
+
 # RTL lint with the team's rules
 # The kit's cell models stop the lint (the clock gate's ihp_latch primitive
 # gives SV-018) and its pad models have inout ports, which the rules refuse.
