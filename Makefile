@@ -102,6 +102,16 @@ build/eq_%/proved: build/eq_%/inputs.sha
 .PHONY: $(addprefix equiv-,$(LEVELS))
 $(addprefix equiv-,$(LEVELS)): equiv-%: build/eq_%/proved
 
+# Equivalence with a base commit
+# EQUIV_BASE names the commit whose RTL a change must keep, such as the
+# commit before a change that is meant to leave the logic as it was.
+EQUIV_BASE ?=
+
+.PHONY: $(addprefix equiv-base-,$(LEVELS))
+$(addprefix equiv-base-,$(LEVELS)): equiv-base-%:
+	$(if $(EQUIV_BASE),,$(error give EQUIV_BASE, the commit to compare with))
+	$(call base_equiv_command,$*,$(EQUIV_BASE),build/eq_base_$*,$(equiv_clocks_$*),$(synth_blackboxes_$*))
+
 # Checks
 # Each level's lint reads its whole file list, so the chip's lint reads the
 # partition's RTL too. Both levels run, and the target fails at the end if
