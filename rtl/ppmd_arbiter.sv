@@ -596,7 +596,7 @@ module ppmd_arbiter
       report_data <= {8'd0, head_record[23:0]};
     end else begin
       report_address <= head_address + 8'd1;
-      report_data <= {head_record[RECORD_W-5 -: 2], head_record[RECORD_W-7 -: BIN_W], 7'd0, head_record[39:24]};
+      report_data <= {head_record[RECORD_W-LOCAL_INDEX_W-1 -: 2], head_record[RECORD_W-LOCAL_INDEX_W-3 -: BIN_W], 7'd0, head_record[39:24]};
     end
   end
 
