@@ -24,8 +24,8 @@ Equivalence at LANES = 4
 RTL of the level and proves that netlist against the RTL of commit 1936a6f
 and against the working tree's own RTL. Both proofs must end in exit 0. The
 top is proved with the partitions as boxes compared at their pins, so the
-partition is proved on its own as well. Runs on commit 77ccbcf, four
-threads.
+partition is proved on its own as well. The partition ran on commit
+77ccbcf and the top on commit 701a152, four threads.
 
 .. list-table::
    :header-rows: 1
@@ -45,17 +45,17 @@ threads.
    * - ``ppmd_chip``
      - 1936a6f
      - equivalent (exit 0)
-     - 19 s
+     - 14 s
    * - ``ppmd_chip``
      - working tree
      - equivalent (exit 0)
-     - 18 s
+     - 17 s
    * - ``ppmd_chip``
      - 8010f20 (``ppmd_registers.sv`` differs)
      - undecided (exit 2), so the target fails
      - 274 s
 
-Each whole target took about a minute, with 12 to 18 s of synthesis. The
+Each whole target took under a minute, with 10 to 12 s of synthesis. The
 pass lines read::
 
   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
@@ -153,15 +153,60 @@ That simulation is not part of the testbench and is not kept.
 Testbench
 ---------
 
-The existing bench passes at ``LANES`` = 4 on the new RTL, with
-``make regress REGRESS_TESTS=workload,decisions,parameters,frames,restarts,resets,bist,idle
+The bench of 1936a6f passes at ``LANES`` = 4 on the RTL of commit a6876cd,
+with ``make regress REGRESS_TESTS=workload,decisions,parameters,frames,restarts,resets,bist,idle
 REGRESS_SEEDS=1 REGRESS_JOBS=4``: 8 runs, 8 passed. Building the bench took
-1,403 s and the runs 10 s.
+1,403 s and the runs 10 s. The later change to the arbiter is covered at
+``LANES`` = 4 by the proofs above.
+
+The bench that takes ``LANES`` as a parameter (commit 1b22657 of the
+testbench branch, ``scripts/bench_lanes.sh``, every run at seed 1, compiled
+without optimization) was run on a copy of this RTL with ``LANES`` changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - RTL
+     - Runs passed
+     - First failure
+   * - 2
+     - a6876cd
+     - 2 of 14
+     - ``dwell 1 hypothesis 0 score: got 3d000008, expected 1e800008``
+   * - 2
+     - 701a152
+     - 13 of 14
+     - ``overflow``: ``bench: 256 entries filled 5120 ns after the dwell
+       closed``
+   * - 4
+     - 701a152
+     - 14 of 14
+     -
+   * - 5
+     - 701a152
+     - 14 of 14
+     -
+   * - 2, run ``lanes`` alone
+     - 1936a6f
+     - 0 of 1
+     - ``dwell report with 129 words``
+
+The first run found a fault that lint and the seed walk had missed. The
+arbiter read each report record's state and peak bin at offsets that assumed
+a 4-bit local index, so at ``LANES`` = 2 (a 3-bit index) both fields came one
+bit too high. Commit 701a152 takes the offsets from the index width.
+
+The ``overflow`` miss at ``LANES`` = 2 is in the bench's timing, not the
+RTL. The run must fill all 256 FIFO entries within the dwell-end pause less
+200 cycles, and it sends about 256 words after the dwell closes. At
+``LANES`` = 2 and W = 3 the pause is 817 cycles, and 256 words take at least
+768 cycles at one word every 3 cycles, so the fill (794 cycles) cannot meet
+the 617-cycle bound.
 
 Not run
 -------
 
-The testbench was not run at ``LANES`` = 2 or 5, because the bench that
-takes ``LANES`` as a parameter had no commit yet, and the bench of 1936a6f
-models 64 hypotheses. No synthesis or layout was run at ``LANES`` other than
-4, so their cell counts and timing are not measured.
+The whole bench was not run at ``LANES`` = 3, and no run took more than
+one seed. No synthesis or layout was run at ``LANES`` other than 4, so their
+cell counts and timing are not measured.
