@@ -179,6 +179,10 @@ without optimization) was run on a copy of this RTL with ``LANES`` changed.
      - 13 of 14
      - ``overflow``: ``bench: 256 entries filled 5120 ns after the dwell
        closed``
+   * - 3
+     - 701a152
+     - 14 of 14
+     -
    * - 4
      - 701a152
      - 14 of 14
@@ -207,6 +211,5 @@ the 617-cycle bound.
 Not run
 -------
 
-The whole bench was not run at ``LANES`` = 3, and no run took more than
-one seed. No synthesis or layout was run at ``LANES`` other than 4, so their
+No run of the bench took more than one seed. No synthesis or layout was run at ``LANES`` other than 4, so their
 cell counts and timing are not measured.
