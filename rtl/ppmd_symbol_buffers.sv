@@ -87,6 +87,9 @@ module ppmd_symbol_buffers
   logic        symbol_write_buffer;
   logic [7:0]  symbol_address;
   logic [31:0] symbol_data;
+  logic [31:0] last_symbols;
+  logic [1:0]  last_count;
+  logic [31:0] aligned_word;
   logic        full_now [2];
 
   // SRAM ports
@@ -153,7 +156,20 @@ module ppmd_symbol_buffers
     end
   end
 
-  // Write whole words, a partial word at a flush, then word 0
+  // Left-align a partial last word
+  assign last_symbols = flush ? {8'd0, pack} : {pack, symbol_byte};
+  assign last_count = flush ? symbol_count[1:0] : count_next[1:0];
+
+  always_comb begin
+    unique case (last_count)
+      2'd1:    aligned_word = {last_symbols[7:0], 24'd0};
+      2'd2:    aligned_word = {last_symbols[15:0], 16'd0};
+      2'd3:    aligned_word = {last_symbols[23:0], 8'd0};
+      default: aligned_word = last_symbols;
+    endcase
+  end
+
+  // Write whole words, a partial word at a close or flush, then word 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_write <= 1'b0;
@@ -176,12 +192,12 @@ module ppmd_symbol_buffers
       symbol_data <= {current_number, 6'd0, header_count};
     end else if (flush) begin
       symbol_address <= 8'd1 + 8'(symbol_count[9:2]);
-      symbol_data <= symbol_count[1:0] == 2'd1 ? {pack[7:0], 24'd0} : symbol_count[1:0] == 2'd2 ? {pack[15:0], 16'd0} : {pack, 8'd0};
+      symbol_data <= aligned_word;
       header_count <= symbol_count;
     end else if (tracking && symbol_valid) begin
       symbol_write_buffer <= new_frame ? symbol_take_buffer : symbol_buffer;
       symbol_address <= 8'd1 + 8'(symbol_count[9:2]);
-      symbol_data <= {pack, symbol_byte};
+      symbol_data <= aligned_word;
       header_count <= count_next;
     end
   end
