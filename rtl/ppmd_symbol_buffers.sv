@@ -58,6 +58,7 @@ module ppmd_symbol_buffers
   logic [8:0]  words [2];
   logic        first_full;
   logic        send_choice;
+  logic        taken_choice;
   logic        send_buffer;
   logic        read_buffer;
   logic        free [2];
@@ -225,7 +226,7 @@ module ppmd_symbol_buffers
       end else if (full_now[b]) begin
         status[b] <= BUFFER_FULL;
         words[b] <= holds_report[b] ? REPORT_WORDS : 9'd1 + 9'((header_count + 10'd3) >> 2);
-      end else if (frame_taken && send_choice == 1'(b)) begin
+      end else if (frame_taken && taken_choice == 1'(b)) begin
         status[b] <= BUFFER_SEND;
       end else if (frame_done && send_buffer == 1'(b) && status[b] == BUFFER_SEND) begin
         status[b] <= BUFFER_FREE;
@@ -245,10 +246,10 @@ module ppmd_symbol_buffers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_full <= 1'b0;
-    end else if (full_now[0] && status[1] != BUFFER_FULL) begin
-      first_full <= 1'b0;
-    end else if (full_now[1] && status[0] != BUFFER_FULL) begin
-      first_full <= 1'b1;
+    end else if (full_now[0]) begin
+      first_full <= status[1] == BUFFER_FULL;
+    end else if (full_now[1]) begin
+      first_full <= status[0] != BUFFER_FULL;
     end
   end
 
@@ -257,16 +258,29 @@ module ppmd_symbol_buffers
   assign frame_type = holds_report[send_choice] ? FRAME_DWELL : FRAME_SYMBOLS;
   assign frame_words = {7'd0, words[send_choice]};
 
+  // Keep the builder's choice
+  // The builder takes the type and word count one cycle before frame_taken.
+  // The choice of that cycle is kept, so the frame that was started is the
+  // one marked and read, whatever the buffers do in between. A buffer is
+  // full from its header write on, so word 0 is read a cycle later at least.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_choice <= 1'b0;
+    end else begin
+      taken_choice <= send_choice;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       send_buffer <= 1'b0;
     end else if (frame_taken) begin
-      send_buffer <= send_choice;
+      send_buffer <= taken_choice;
     end
   end
 
   // The first read may come with frame_taken
-  assign read_buffer = frame_taken ? send_choice : send_buffer;
+  assign read_buffer = frame_taken ? taken_choice : send_buffer;
 
   // Sticky bits
   always_ff @(posedge clk or negedge rst_n) begin
