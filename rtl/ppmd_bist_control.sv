@@ -7,6 +7,7 @@ module ppmd_bist_control (
   input  logic        bist_request_toggle_async,
   input  logic        bist_inject_async,
   input  logic        arbiter_idle,
+  input  logic        frame_sending,
   output logic        bist_active,
   output logic        bist_finished,
   output logic        partition_bist_start,
@@ -87,9 +88,13 @@ module ppmd_bist_control (
             bist_active <= 1'b1;
           end
         end
+        // Wait for the buffer frame on the output link
+        // Its remaining words are still read from a symbol buffer, so the
+        // engine takes the SRAMs only when that frame has been read out.
         SETTLE: begin
-          wait_count <= wait_count - 3'd1;
-          if (wait_count == 3'd1) begin
+          if (wait_count != 3'd1) begin
+            wait_count <= wait_count - 3'd1;
+          end else if (!frame_sending) begin
             state <= RUN;
             wait_count <= DONE_BLANK_CYCLES;
             engine_start <= 1'b1;

@@ -197,6 +197,7 @@ module ppmd_core
   logic [15:0] frame_words;
   logic        frame_taken;
   logic        frame_done;
+  logic        frame_sending;
   logic        buffer_read;
   logic [7:0]  buffer_address;
   logic [31:0] buffer_read_data;
@@ -625,6 +626,7 @@ module ppmd_core
     .frame_type(frame_type),
     .frame_words(frame_words),
     .frame_taken(frame_taken),
+    .frame_sending(frame_sending),
     .frame_done(frame_done),
     .buffer_read(buffer_read),
     .buffer_address(buffer_address),
@@ -677,6 +679,7 @@ module ppmd_core
     .bist_request_toggle_async(bist_request_toggle),
     .bist_inject_async(bist_inject),
     .arbiter_idle(state == STATE_IDLE && spine_quiet),
+    .frame_sending(frame_sending),
     .bist_active(bist_active),
     .bist_finished(bist_finished),
     .partition_bist_start(partition_bist_start),

@@ -28,6 +28,7 @@ module ppmd_symbol_buffers
   output logic [7:0]  frame_type,
   output logic [15:0] frame_words,
   input  logic        frame_taken,
+  output logic        frame_sending,
   input  logic        frame_done,
   input  logic        buffer_read,
   input  logic [7:0]  buffer_address,
@@ -204,6 +205,9 @@ module ppmd_symbol_buffers
   end
 
   // Buffer states
+  // A memory test drops the frames that wait. The frame being sent keeps its
+  // buffer and its reads until its last word is read, and the test waits for
+  // that before it takes the SRAMs.
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     assign full_now[b] = (report_commit && report_buffer == 1'(b))
                          || (header_pending && symbol_write_buffer == 1'(b));
@@ -213,7 +217,7 @@ module ppmd_symbol_buffers
         status[b] <= BUFFER_FREE;
         holds_report[b] <= 1'b0;
         words[b] <= '0;
-      end else if (sram_blocked) begin
+      end else if (sram_blocked && status[b] != BUFFER_SEND && !(frame_taken && taken_choice == 1'(b))) begin
         status[b] <= BUFFER_FREE;
       end else if (report_take && report_take_buffer == 1'(b)) begin
         status[b] <= BUFFER_FILL;
@@ -254,7 +258,8 @@ module ppmd_symbol_buffers
   end
 
   assign send_choice = (status[0] == BUFFER_FULL && status[1] == BUFFER_FULL) ? first_full : status[1] == BUFFER_FULL;
-  assign frame_ready = status[0] == BUFFER_FULL || status[1] == BUFFER_FULL;
+  assign frame_ready = (status[0] == BUFFER_FULL || status[1] == BUFFER_FULL) && !sram_blocked;
+  assign frame_sending = status[0] == BUFFER_SEND || status[1] == BUFFER_SEND;
   assign frame_type = holds_report[send_choice] ? FRAME_DWELL : FRAME_SYMBOLS;
   assign frame_words = {7'd0, words[send_choice]};
 
@@ -316,7 +321,7 @@ module ppmd_symbol_buffers
       end
     end
 
-    assign sram_enable[b] = (sram_write[b] || reading) && !sram_blocked;
+    assign sram_enable[b] = (sram_write[b] && !sram_blocked) || reading;
 
     // Capture the macro output in the cycle after a read. The enable is a
     // register, so a clock gate takes it and no multiplexer follows the macro.
