@@ -28,6 +28,7 @@ module ppmd_symbol_buffers
   output logic [7:0]  frame_type,
   output logic [15:0] frame_words,
   input  logic        frame_taken,
+  output logic        frame_sending,
   input  logic        frame_done,
   input  logic        buffer_read,
   input  logic [7:0]  buffer_address,
@@ -58,6 +59,7 @@ module ppmd_symbol_buffers
   logic [8:0]  words [2];
   logic        first_full;
   logic        send_choice;
+  logic        taken_choice;
   logic        send_buffer;
   logic        read_buffer;
   logic        free [2];
@@ -87,6 +89,9 @@ module ppmd_symbol_buffers
   logic        symbol_write_buffer;
   logic [7:0]  symbol_address;
   logic [31:0] symbol_data;
+  logic [31:0] last_symbols;
+  logic [1:0]  last_count;
+  logic [31:0] aligned_word;
   logic        full_now [2];
 
   // SRAM ports
@@ -153,7 +158,20 @@ module ppmd_symbol_buffers
     end
   end
 
-  // Write whole words, a partial word at a flush, then word 0
+  // Left-align a partial last word
+  assign last_symbols = flush ? {8'd0, pack} : {pack, symbol_byte};
+  assign last_count = flush ? symbol_count[1:0] : count_next[1:0];
+
+  always_comb begin
+    unique case (last_count)
+      2'd1:    aligned_word = {last_symbols[7:0], 24'd0};
+      2'd2:    aligned_word = {last_symbols[15:0], 16'd0};
+      2'd3:    aligned_word = {last_symbols[23:0], 8'd0};
+      default: aligned_word = last_symbols;
+    endcase
+  end
+
+  // Write whole words, a partial word at a close or flush, then word 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_write <= 1'b0;
@@ -176,17 +194,20 @@ module ppmd_symbol_buffers
       symbol_data <= {current_number, 6'd0, header_count};
     end else if (flush) begin
       symbol_address <= 8'd1 + 8'(symbol_count[9:2]);
-      symbol_data <= symbol_count[1:0] == 2'd1 ? {pack[7:0], 24'd0} : symbol_count[1:0] == 2'd2 ? {pack[15:0], 16'd0} : {pack, 8'd0};
+      symbol_data <= aligned_word;
       header_count <= symbol_count;
     end else if (tracking && symbol_valid) begin
       symbol_write_buffer <= new_frame ? symbol_take_buffer : symbol_buffer;
       symbol_address <= 8'd1 + 8'(symbol_count[9:2]);
-      symbol_data <= {pack, symbol_byte};
+      symbol_data <= aligned_word;
       header_count <= count_next;
     end
   end
 
   // Buffer states
+  // A memory test drops the frames that wait. The frame being sent keeps its
+  // buffer and its reads until its last word is read, and the test waits for
+  // that before it takes the SRAMs.
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     assign full_now[b] = (report_commit && report_buffer == 1'(b))
                          || (header_pending && symbol_write_buffer == 1'(b));
@@ -196,7 +217,7 @@ module ppmd_symbol_buffers
         status[b] <= BUFFER_FREE;
         holds_report[b] <= 1'b0;
         words[b] <= '0;
-      end else if (sram_blocked) begin
+      end else if (sram_blocked && status[b] != BUFFER_SEND && !(frame_taken && taken_choice == 1'(b))) begin
         status[b] <= BUFFER_FREE;
       end else if (report_take && report_take_buffer == 1'(b)) begin
         status[b] <= BUFFER_FILL;
@@ -209,7 +230,7 @@ module ppmd_symbol_buffers
       end else if (full_now[b]) begin
         status[b] <= BUFFER_FULL;
         words[b] <= holds_report[b] ? REPORT_WORDS : 9'd1 + 9'((header_count + 10'd3) >> 2);
-      end else if (frame_taken && send_choice == 1'(b)) begin
+      end else if (frame_taken && taken_choice == 1'(b)) begin
         status[b] <= BUFFER_SEND;
       end else if (frame_done && send_buffer == 1'(b) && status[b] == BUFFER_SEND) begin
         status[b] <= BUFFER_FREE;
@@ -229,28 +250,42 @@ module ppmd_symbol_buffers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_full <= 1'b0;
-    end else if (full_now[0] && status[1] != BUFFER_FULL) begin
-      first_full <= 1'b0;
-    end else if (full_now[1] && status[0] != BUFFER_FULL) begin
-      first_full <= 1'b1;
+    end else if (full_now[0]) begin
+      first_full <= status[1] == BUFFER_FULL;
+    end else if (full_now[1]) begin
+      first_full <= status[0] != BUFFER_FULL;
     end
   end
 
   assign send_choice = (status[0] == BUFFER_FULL && status[1] == BUFFER_FULL) ? first_full : status[1] == BUFFER_FULL;
-  assign frame_ready = status[0] == BUFFER_FULL || status[1] == BUFFER_FULL;
+  assign frame_ready = (status[0] == BUFFER_FULL || status[1] == BUFFER_FULL) && !sram_blocked;
+  assign frame_sending = status[0] == BUFFER_SEND || status[1] == BUFFER_SEND;
   assign frame_type = holds_report[send_choice] ? FRAME_DWELL : FRAME_SYMBOLS;
   assign frame_words = {7'd0, words[send_choice]};
+
+  // Keep the builder's choice
+  // The builder takes the type and word count one cycle before frame_taken.
+  // The choice of that cycle is kept, so the frame that was started is the
+  // one marked and read, whatever the buffers do in between. A buffer is
+  // full from its header write on, so word 0 is read a cycle later at least.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_choice <= 1'b0;
+    end else begin
+      taken_choice <= send_choice;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       send_buffer <= 1'b0;
     end else if (frame_taken) begin
-      send_buffer <= send_choice;
+      send_buffer <= taken_choice;
     end
   end
 
   // The first read may come with frame_taken
-  assign read_buffer = frame_taken ? send_choice : send_buffer;
+  assign read_buffer = frame_taken ? taken_choice : send_buffer;
 
   // Sticky bits
   always_ff @(posedge clk or negedge rst_n) begin
@@ -286,7 +321,7 @@ module ppmd_symbol_buffers
       end
     end
 
-    assign sram_enable[b] = (sram_write[b] || reading) && !sram_blocked;
+    assign sram_enable[b] = (sram_write[b] && !sram_blocked) || reading;
 
     // Capture the macro output in the cycle after a read. The enable is a
     // register, so a clock gate takes it and no multiplexer follows the macro.
