@@ -128,6 +128,7 @@ package ppmd_model;
     int unsigned optional_frames;
     bit [7:0] symbol_log[$];
     int symbol_episode[$];
+    bit symbol_closes[$];
 
     // Symbol setting and sync symbols taken at the last lock
     bit [12:0] lock_symbol;
@@ -803,13 +804,15 @@ package ppmd_model;
       return value & ~3;
     endfunction
 
-    // Symbols are logged per lock so that the bench can match frames
+    // Symbols are logged per lock, each frame's last one marked, so that the bench can match frames
     function void emit_symbol(bit [7:0] value);
       symbols_decided++;
       symbol_log.push_back(value);
       symbol_episode.push_back(locks);
+      symbol_closes.push_back(0);
       frame_fill++;
       if (frame_fill >= effective_frame()) begin
+        symbol_closes[symbol_closes.size() - 1] = 1;
         frames_made++;
         frame_fill = 0;
       end

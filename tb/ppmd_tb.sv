@@ -82,13 +82,14 @@ module ppmd_tb;
 
   // Mismatch accounting
   int mismatches = 0;
+  int mismatch_limit = 40;
   bit finished = 0;
 
   task automatic mismatch(string text);
     if (finished) return;
     mismatches++;
     $display("MISMATCH at %0t ns: %s", $realtime, text);
-    if (mismatches >= 40) finish_run();
+    if (mismatches >= mismatch_limit) finish_run();
   endtask
 
   task automatic finish_run();
@@ -461,6 +462,8 @@ module ppmd_tb;
     int count;
     int number;
     int left;
+    int closing;
+    int wrong;
     bit [7:0] symbols[$];
     count = words[0][15:0];
     number = words[0][31:16];
@@ -472,7 +475,6 @@ module ppmd_tb;
     end
     for (int i = 0; i < count; i++) symbols.push_back(words[1 + i / 4][31 - 8 * (i % 4) -: 8]);
     note_symbol_frame(number, count);
-    if (count == model.effective_frame()) full_frames_seen++;
 
     // Skip what is left of an earlier lock when this frame starts a new one
     // The model decides a symbol when its data slots end, before the design
@@ -499,17 +501,36 @@ module ppmd_tb;
       mismatch($sformatf("symbol frame number %0d, expected %0d", number, 16'(frame_offset)));
     end
     frame_offset = number + 1;
+
+    // A frame that the frame length closed, of the model's count, or a partial frame at a stop or loss
+    closing = model_frame_count();
+    wrong = 0;
+    if (closing > 0 && count > closing)
+      mismatch($sformatf("symbol frame %0d has %0d symbols, the model closed it at %0d", number, count, closing));
+    if (count == closing) full_frames_seen++;
+    else partial_frames[count % 4]++;
     for (int i = 0; i < count; i++) begin
       if (symbol_pointer >= model.symbol_log.size() || model.symbol_episode[symbol_pointer] != symbol_episode) begin
         mismatch($sformatf("symbol frame %0d: symbol %0d was not decided by the model", number, i));
         return;
       end
-      if (symbols[i] != model.symbol_log[symbol_pointer])
-        mismatch($sformatf("symbol frame %0d: symbol %0d is %02h, expected %02h (symbol %0d of the lock)", number, i,
-                           symbols[i], model.symbol_log[symbol_pointer], symbol_pointer));
+      if (symbols[i] != model.symbol_log[symbol_pointer]) begin
+        wrong++;
+        if (wrong <= 4)
+          mismatch($sformatf("symbol frame %0d: symbol %0d is %02h, expected %02h (symbol %0d of the lock)", number, i,
+                             symbols[i], model.symbol_log[symbol_pointer], symbol_pointer));
+      end
       symbol_pointer++;
     end
+    if (wrong > 4) mismatch($sformatf("symbol frame %0d: %0d symbols differ in all", number, wrong));
   endtask
+
+  // Symbols in the model's frame from the symbol pointer on, 0 when the lock ended it
+  function automatic int model_frame_count();
+    for (int i = symbol_pointer; i < model.symbol_log.size() && model.symbol_episode[i] == symbol_episode; i++)
+      if (model.symbol_closes[i]) return i - symbol_pointer + 1;
+    return 0;
+  endfunction
 
   // Wait until every expected frame has been seen
   task automatic wait_outputs(int limit_us);
@@ -926,7 +947,6 @@ module ppmd_tb;
     int unsigned gap;
     symbol_frame_counts.push_back(count);
     if (model.verbose) $display("%0t ns: symbol frame %0d of %0d symbols", $realtime, number, count);
-    if (count < model.effective_frame()) partial_frames[count % 4]++;
     if (!frame_drops_allowed || symbol_episode < 0 || number == 16'(frame_offset)) return;
     gap = 16'(number - frame_offset);
     if (gap >= 16'h8000) begin
@@ -934,9 +954,12 @@ module ppmd_tb;
       return;
     end
     $display("%0t ns: symbol frames %0d to %0d dropped", $realtime, 16'(frame_offset), 16'(number - 1));
-    for (int i = 0; i < gap * model.effective_frame(); i++)
-      if (symbol_pointer < model.symbol_log.size() && model.symbol_episode[symbol_pointer] == symbol_episode)
+    for (int i = 0; i < gap; i++) begin
+      while (symbol_pointer < model.symbol_log.size() && model.symbol_episode[symbol_pointer] == symbol_episode) begin
         symbol_pointer++;
+        if (model.symbol_closes[symbol_pointer - 1]) break;
+      end
+    end
     full_frames_seen += gap;
     dropped_frame_numbers += gap;
     frame_offset = number;
@@ -1012,6 +1035,7 @@ module ppmd_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     probes_wanted = $test$plusargs("probes");
+    void'($value$plusargs("mismatch_limit=%d", mismatch_limit));
     random_state ^= 64'(seed) * 64'hD1B5_4A32_D192_ED03;
     if (random_state == 0) random_state = 1;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);

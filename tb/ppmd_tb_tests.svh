@@ -1104,6 +1104,7 @@
     wait_pause();
     request_status();
     wait_outputs(50);
+    memory_tests_over_frames();
   endtask
 
   // One faulty SRAM, which the engine that tests it must report
@@ -1680,6 +1681,11 @@
 
     // Dwell reports behind status frames
     reports_behind_status_frames();
+
+    // Frames shortened and frames faster than the link, from reset
+    wait_outputs(50);
+    restart_run();
+    frame_packing_and_order();
   endtask
 
   // Partial frames at the end of a lock
@@ -2308,4 +2314,237 @@
     $display("%0t ns: reset of the chip and the model for the symbol range cases", $realtime);
     restart_run();
     test_symbol_range();
+  endtask
+
+  // Symbol frames shortened below their symbols and decided faster than the link
+  // One lock with M 4 and G 2 and no noise, so every event is a pulse in a data slot and the design
+  // has decided every symbol that the model has when a frame length is written.
+  localparam bit [31:0] PACKING_SYMBOL = 32'h0000_0204;
+  localparam int SHORTENED_FILLS[6] = '{5, 9, 4, 6, 10, 7};
+
+  task automatic frame_packing_and_order();
+    seeds_around_true_rate();
+    seed_rate[0] = TRUE_RATE;
+    write_seeds();
+    configure(16, 4, 1, 0, 12, NO_REJECT);
+    write_register(REG_VERIFY_DWELLS, 1);
+    write_register(REG_REPORT, 0);
+    write_register(REG_TRACK, TRACKING_SETTING);
+    write_register(REG_FRAME, 40);
+    write_register(REG_SYMBOL, PACKING_SYMBOL);
+    data_slots = 4;
+    symbol_slots = 6;
+    noise_percent = 0;
+    quick_lock();
+    cyclic_values = 1;
+    send_symbols(TRACKING_SETTING[23:16], 8);
+    cyclic_values = 0;
+    foreach (SHORTENED_FILLS[i]) shorten_frame(SHORTENED_FILLS[i]);
+    write_register(REG_FRAME, 4);
+    write_register(REG_TRACK, {8'd255, TRACKING_SETTING[23:0]});
+    frames_faster_than_link(9);
+    frames_faster_than_link(20);
+    write_register(REG_CONTROL, 32'h2);
+    wait_outputs(20);
+    noise_percent = 50;
+  endtask
+
+  // Write a frame length at or below the symbols that the frame in progress holds
+  // The frame must close at its next symbol, with the last word left-aligned.
+  task automatic shorten_frame(int fill);
+    int length;
+    int frames;
+    int first;
+    bit found;
+    write_register(REG_FRAME, 40);
+    for (int i = 0; i < 100 && (model.frame_fill != fill || !in_data_slots()); i++) send_symbols(1, 8);
+    if (model.frame_fill != fill || !in_data_slots() || model.effective_frame() != 40)
+      mismatch($sformatf("bench: no frame of %0d symbols to shorten", fill));
+    length = fill & ~3;
+    frames = model.frames_made;
+    first = symbol_frame_counts.size();
+    write_register(REG_FRAME, length | random_below(4));
+    send_symbols(1, 8);
+    if (model.frames_made != frames + 1 || model.frame_fill != 0)
+      mismatch($sformatf("bench: the frame of %0d symbols did not close at the next symbol", fill));
+    send_symbols(2 * length, 8);
+    wait_outputs(20);
+    found = 0;
+    for (int i = first; i < symbol_frame_counts.size(); i++) found |= symbol_frame_counts[i] == fill + 1;
+    if (!found) mismatch($sformatf("no symbol frame of %0d symbols after the frame length %0d", fill + 1, length));
+    $display("%0t ns: frame of %0d symbols shortened to %0d", $realtime, fill, length);
+  endtask
+
+  // Events each some symbol periods after the last, on a pulse, with frames of four
+  // Each event decides more frames than the link sends in the time the loop takes it. Which frames
+  // find no free buffer depends on the link's timing, which the interface does not fix, so any drop
+  // pattern is accepted: every frame that comes must be the model's frame of its number, numbers
+  // must increase, and frame_dropped must be set when a number is missing.
+  task automatic frames_faster_than_link(int periods);
+    int first;
+    link_idle(200);
+    wait_outputs(20);
+    write_register(REG_CONTROL, 32'h8);
+    first = symbol_frame_counts.size();
+    frame_drops_allowed = 1;
+    dropped_frame_numbers = 0;
+    for (int i = 0; i < 40; i++) begin
+      symbol_start += longint'(periods - 1) * symbol_slots * SLOT_TICKS;
+      send_symbol(random_below(data_slots), 1, 0);
+    end
+
+    // Slow symbols after the stream show the last numbers that were dropped
+    send_symbols(12, 8);
+    wait_outputs(50);
+    frame_drops_allowed = 0;
+    $display("%0t ns: %0d of %0d symbol frames dropped with events %0d periods apart", $realtime,
+             dropped_frame_numbers, dropped_frame_numbers + symbol_frame_counts.size() - first, periods);
+    if (model.losses != 0) mismatch("bench: lock lost during the stream");
+    if (dropped_frame_numbers == 0) mismatch($sformatf("no symbol frame dropped with events %0d periods apart", periods));
+    model.sticky[ST_FRAME_DROPPED] = dropped_frame_numbers > 0;
+    request_status();
+    wait_outputs(20);
+    expect_status_field("frame_dropped", 0, ST_FRAME_DROPPED, ST_FRAME_DROPPED, 1);
+  endtask
+
+  // Memory tests requested while a frame is on the output link
+  // The frame on the link must be sent whole with its own words, the status frames owed must follow,
+  // and buffer frames that only wait are dropped by the run.
+  localparam int BIST_REPORT_CYCLES = 500;
+
+  task automatic memory_tests_over_frames();
+    write_register(REG_CONTROL, 32'h2);
+    wait_outputs(50);
+    bist_over_report();
+    bist_over_symbol_frame();
+    bist_after_status_frame();
+  endtask
+
+  // Update-DR of BIST_CONTROL with bit 0 set, returning at the update
+  // The instruction is loaded before, so that the update comes at a known time.
+  task automatic update_bist_control();
+    bit [31:0] unused;
+    tap_shift_dr(32'h1, 2, unused);
+  endtask
+
+  // The run is accepted while the frame on the link has more than this many bytes to go
+  task automatic expect_frame_on_link(bit [7:0] frame_type, int bytes_left, string when);
+    if (!(frame_in_progress && frame_bytes.size() > 0 && frame_bytes[0] == frame_type &&
+          frame_length - frame_bytes.size() > bytes_left))
+      mismatch($sformatf("bench: no frame %02h with %0d bytes to go on the link %s", frame_type, bytes_left, when));
+  endtask
+
+  // Status frames that wait for the frame on the link start after the run was accepted
+  function automatic void loosen_bist_words();
+    foreach (model.statuses[i]) model.statuses[i].mask[7] = 0;
+  endfunction
+
+  task automatic finish_memory_test();
+    void'(model.bist_request(0));
+    loosen_bist_words();
+    wait_bist(0);
+    wait_outputs(20);
+    link_idle(20);
+  endtask
+
+  // A dwell report on the link, with the state idle from a stop read at the end of the dwell-end pause
+  task automatic bist_over_report();
+    realtime type_byte;
+    int reports;
+    configure(20, 16, 1, 12, NO_ACCEPT, NO_REJECT);
+    write_register(REG_REPORT, 1);
+    start_acquisition();
+    reports = reports_seen;
+    pause_after_dwell = 0;
+    send_dwells(1);
+    pause_after_dwell = 1;
+    push_word({1'b1, HEADER_WRITE, 4'd1, 8'd0, REG_CONTROL});
+    push_word(32'h2);
+    link_flush();
+    tap_instruction(IR_BIST_CONTROL);
+    wait (frame_in_progress && frame_bytes.size() > 0 && frame_bytes[0] == FRAME_DWELL);
+    type_byte = frame_start_time;
+    while ($realtime < type_byte + (BIST_REPORT_CYCLES - 125) * period_ns) @(negedge tck);
+    update_bist_control();
+    $display("%0t ns: BIST requested %0.0f cycles after the type byte of a dwell report", $realtime,
+             ($realtime - type_byte) / period_ns);
+    expect_frame_on_link(FRAME_DWELL, 100, "at the BIST request");
+    finish_memory_test();
+    if (reports_seen != reports + 1) mismatch($sformatf("%0d dwell reports around a BIST run, expected 1",
+                                                        reports_seen - reports));
+    request_status();
+    wait_outputs(20);
+  endtask
+
+  // Lock with frames of 1,020 symbols, after a memory test
+  task automatic lock_for_long_frames();
+    seeds_around_true_rate();
+    seed_rate[0] = TRUE_RATE;
+    write_seeds();
+    configure(16, 4, 1, 0, 12, NO_REJECT);
+    write_register(REG_VERIFY_DWELLS, 1);
+    write_register(REG_REPORT, 0);
+    write_register(REG_TRACK, TRACKING_SETTING);
+    write_register(REG_FRAME, 1020);
+    noise_percent = 0;
+    quick_lock();
+    cyclic_values = 1;
+    send_symbols(TRACKING_SETTING[23:16], 8);
+    cyclic_values = 0;
+  endtask
+
+  // A full frame on the link and a partial frame waiting, with the status frame of the stop owed
+  task automatic bist_over_symbol_frame();
+    int frames;
+    int seen;
+    lock_for_long_frames();
+    frames = model.frames_made;
+    for (int i = 0; i < 1100 && model.frames_made == frames; i++) send_symbols(1, 8);
+    send_symbols(4, 8);
+    wait (frame_in_progress && frame_bytes.size() > 0 && frame_bytes[0] == FRAME_SYMBOLS);
+    seen = symbol_frames_seen;
+    write_register(REG_CONTROL, 32'h2);
+    tap_instruction(IR_BIST_CONTROL);
+    update_bist_control();
+    $display("%0t ns: BIST requested with %0d bytes of a symbol frame to go", $realtime,
+             frame_length - frame_bytes.size());
+    expect_frame_on_link(FRAME_SYMBOLS, 100, "at the BIST request");
+    finish_memory_test();
+    if (symbol_frames_seen != seen + 1)
+      mismatch($sformatf("%0d symbol frames after a BIST request during a frame, expected the frame alone",
+                         symbol_frames_seen - seen));
+
+    // The drop of the waiting frame may set frame_dropped
+    request_status();
+    model.statuses[model.statuses.size() - 1].mask[0] &= ~(32'h1 << ST_FRAME_DROPPED);
+    wait_outputs(20);
+    write_register(REG_CONTROL, 32'h8);
+  endtask
+
+  // The host sequence of the integration notes: stop, the idle status frame, then the request,
+  // which meets the partial frame that follows the status frame
+  task automatic bist_after_status_frame();
+    int fill;
+    int statuses;
+    int seen;
+    lock_for_long_frames();
+    send_symbols(600, 8);
+    fill = model.frame_fill;
+    statuses = status_seen;
+    seen = symbol_frames_seen;
+    write_register(REG_CONTROL, 32'h2);
+    wait (status_seen > statuses);
+    tap_reset();
+    tap_instruction(IR_BIST_CONTROL);
+    update_bist_control();
+    $display("%0t ns: BIST requested after the idle status frame with %0d bytes of a symbol frame to go",
+             $realtime, frame_length - frame_bytes.size());
+    expect_frame_on_link(FRAME_SYMBOLS, 100, "after the idle status frame");
+    finish_memory_test();
+    if (symbol_frames_seen != seen + 1 || symbol_frame_counts[symbol_frame_counts.size() - 1] != fill)
+      mismatch($sformatf("%0d symbol frames after the idle status frame, expected one of %0d symbols",
+                         symbol_frames_seen - seen, fill));
+    request_status();
+    wait_outputs(20);
+    noise_percent = 50;
   endtask
