@@ -111,7 +111,7 @@ frame on the output link is sent whole before the run takes the SRAMs"):
        the waiting partial frame not sent, each run passed (BIST status
        10001)
 
-Seed 2 gave the same figures within one status frame. The twelve seed-1
+Seed 2 gave the same figures. The twelve seed-1
 runs pass with that RTL and take 7.1 ms of simulated time together.
 
 Open points
