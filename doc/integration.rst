@@ -1039,7 +1039,8 @@ the idle state.
    IDCODE (0x0A5D0001) is then selected and can be read as a check.
 3. Load the instruction BIST_CONTROL (1000), shift in the value 1 (or 3 to
    inject a failure) and pass Update-DR. This requests the run.
-4. Wait for about 2,600 ``clk`` cycles (17 us at 155 MHz).
+4. Wait for about 2,600 ``clk`` cycles (17 us at 155 MHz), or about 4,650
+   if a buffer frame was being sent when the run was requested.
 5. Load BIST_STATUS (1001) and shift out its 5 bits. Repeat until busy
    (bit 2) reads 0. The run passed when done (bit 0) is 1 and fail (bit 1)
    is 0. If refused is 1 and done is 0, the chip was not idle and nothing

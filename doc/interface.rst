@@ -600,8 +600,11 @@ all 20 SRAMs at once. The inject bit makes every engine invert one expected
 value, so the run must report a failure. After the run, done is set, fail
 tells the result, the FIFO and buffers are empty, ``seeds_invalid`` is set
 and intake resumes. A frame that is being sent on the output link when the
-run is accepted is sent whole. Buffer frames that wait are dropped, and
-status frames that are owed are sent. A run takes about 2,600 clock cycles. Done and fail
+run is accepted is sent whole: the run stops intake and reads busy at once,
+but tests the SRAMs only after that frame's last word has been read. Buffer
+frames that wait are dropped, and status frames that are owed are sent. A
+run takes about 2,600 clock cycles, and up to about 2,050 more when it waits
+for a frame (1,020 symbols). Done and fail
 are held in the ``clk`` domain, so ``trst_n`` neither stops a run nor loses
 its result. BIST_STATUS captures a copy of status word 7 that crosses into
 ``tck`` whole, so a capture that shows busy 0 also shows the run's done and
