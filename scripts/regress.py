@@ -34,9 +34,10 @@ RUNS = {
 
 # Runs that an ECO's bench adds before a design file lists them
 # Each is taken only when the bench under test holds it, so a regression of
-# the released bench leaves it out.
+# the released bench leaves it out. lanes draws nothing from its seed.
 ECO_RUNS = {
     "symbol_range": (range(1, 129), 1.7),
+    "lanes": (range(1, 9), 0.2),
 }
 SEED_RANGES = RUNS | ECO_RUNS
 
@@ -246,6 +247,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--tests", default="", help="runs to take, by name")
     parser.add_argument("--seeds", default="", help="seeds for every run taken, such as 1-8,20")
+    parser.add_argument("--timeout-factor", type=float, default=TIMEOUT_FACTOR,
+                        help="stop a run at this many times its normal time, for a slower build")
     args = parser.parse_args()
     begun = time.monotonic()
     os.chdir(Path(__file__).resolve().parent.parent)
@@ -266,7 +269,7 @@ def main():
     for name in names:
         seeds, normal = SEED_RANGES[name]
         for seed in override or seeds:
-            jobs.append((name, seed, max(TIMEOUT_FACTOR * normal, TIMEOUT_FLOOR)))
+            jobs.append((name, seed, max(args.timeout_factor * normal, TIMEOUT_FLOOR)))
     if not jobs:
         fail("no runs chosen")
     for name in names:

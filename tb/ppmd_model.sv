@@ -26,7 +26,7 @@ package ppmd_model;
     int state_before;
     int state_after;
     bit corrupt;
-    bit [31:0] words[128];
+    bit [31:0] words[2 * HYPS];
     realtime closed;
   } dwell_report_t;
 
@@ -190,7 +190,7 @@ package ppmd_model;
         peak_sum[h] = 0;
         foreach (hist[h][b]) hist[h][b] = 0;
       end
-      next_seed = 64;
+      next_seed = HYPS;
       arb_state = ARB_IDLE;
       candidate = 0;
       verify_count = 0;

@@ -421,7 +421,7 @@ module ppmd_tb;
     int wrong;
     report_times.push_back($realtime);
     reports_seen++;
-    if (words.size() != 129) begin
+    if (words.size() != 1 + 2 * HYPS) begin
       mismatch($sformatf("dwell report with %0d words", words.size()));
       return;
     end
@@ -441,7 +441,7 @@ module ppmd_tb;
     if (words[0][0] != expected.corrupt)
       mismatch($sformatf("dwell %0d corrupt bit %0d, expected %0d", expected.number, words[0][0], expected.corrupt));
     wrong = 0;
-    for (int i = 0; i < 128; i++)
+    for (int i = 0; i < 2 * HYPS; i++)
       if (words[1 + i] != expected.words[i]) begin
         wrong++;
         if (wrong <= 4)
@@ -743,7 +743,10 @@ module ppmd_tb;
   localparam longint unsigned SLOT_TICKS = 1024;
   localparam bit [31:0] TRUE_RATE = 32'h0040_0000;
 
-  int unsigned pause_cycles = 1900;
+  // Longest dwell-end pause, at W = 16 with every hypothesis replaced, and a margin of 329 cycles
+  localparam int PAUSE_WAIT_CYCLES = 2 * LANES * (127 + 16) + 297 + 66 + HYPS + 329;
+
+  int unsigned pause_cycles = PAUSE_WAIT_CYCLES;
   int dwell_size = 48;
 
   task automatic configure(int dwells, int window, int k1, int k0, int accept, int reject);
@@ -985,7 +988,7 @@ module ppmd_tb;
     full_frames_seen = 0;
 
     // Take the stimulus start values
-    pause_cycles = 1900;
+    pause_cycles = PAUSE_WAIT_CYCLES;
     dwell_size = 48;
     pause_after_dwell = 1;
     grid_origin = 0;
@@ -1027,12 +1030,13 @@ module ppmd_tb;
       "forwarding": test_forwarding();
       "overflow": test_overflow();
       "intake": test_intake();
-      "decisions": test_decisions();
+      "decisions": test_decisions_and_lanes();
       "parameters": test_parameters_and_symbol_range();
       "bist": test_bist();
       "frames": test_frames();
       "restarts": test_restarts();
       "symbol_range": test_symbol_range();
+      "lanes": test_lanes();
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
     wait_outputs(200);

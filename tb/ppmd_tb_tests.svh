@@ -3,6 +3,14 @@
   localparam int NO_REJECT = 32'hFF_0000;
   localparam int NO_ACCEPT = 32'h7F_FFFF;
 
+  // Lane count
+  // Above 64 hypotheses the unused seeds cannot replace every hypothesis once, so a reject of
+  // all of them exhausts the seeds. The last partition's hypothesis 7 stands where 55 stands at
+  // four lanes, and the last lane of each partition where lane 3 stands.
+  localparam bit SEED_FOR_EVERY_REJECT = 2 * HYPS <= 128;
+  localparam int LAST_PARTITION_SEVEN = HYPS_PER_PARTITION * (PARTITIONS - 1) + 7;
+  localparam int LAST_LANE_FIRST = HYPS_PER_LANE * (LANES - 1);
+
   // Tracking gains for a slot of 1024 ticks: KP 2, KI 20, sync 16, loss 16
   localparam bit [31:0] TRACKING_SETTING = 32'h1010_1402;
 
@@ -132,7 +140,8 @@
   // LLR -3 must continue and -4 must reject, so any one bit of B that is wrong shows: a 1 read as
   // 0 lowers B below -4, a 0 read as 1 raises it to -3 or above. The rejected hypotheses are
   // replaced and score -1 in the last dwell. Every event is queued at once, so the first three
-  // dwells, which replace nothing, also give the pause at W = 16.
+  // dwells, which replace nothing, also give the pause at W = 16. Above 64 hypotheses the reject
+  // replaces the first 128 - H in order and then exhausts the seeds, so no dwell follows it.
   task automatic reject_at_threshold();
     int replacements;
     int first;
@@ -143,21 +152,23 @@
     first = report_times.size();
     for (int dwell = 1; dwell <= 3; dwell++) threshold_dwell(8, SCORE_CONTINUE, -dwell);
     threshold_dwell(8, SCORE_REJECT, -4);
-    if (model.replacements != replacements + HYPS)
+    if (model.replacements != replacements + (SEED_FOR_EVERY_REJECT ? HYPS : 128 - HYPS))
       mismatch($sformatf("bench: %0d replacements at the reject threshold", model.replacements - replacements));
-    threshold_dwell(8, SCORE_CONTINUE, -1);
+    if (SEED_FOR_EVERY_REJECT) threshold_dwell(8, SCORE_CONTINUE, -1);
     wait_outputs(60);
-    if (report_times.size() < first + 5) begin
+    if (report_times.size() < first + (SEED_FOR_EVERY_REJECT ? 5 : 4)) begin
       mismatch("workload: too few dwell reports at the reject threshold");
     end else begin
       spacing = (report_times[first + 2] - report_times[first]) / 2.0 / period_ns;
       check_pause(spacing, 8, 16);
-      $display("workload: dwell-end pause %0.1f cycles at W = 16 with %0d replacements",
-               (report_times[first + 4] - report_times[first + 3]) / period_ns - 8.0 * 7, HYPS);
+      if (SEED_FOR_EVERY_REJECT)
+        $display("workload: dwell-end pause %0.1f cycles at W = 16 with %0d replacements",
+                 (report_times[first + 4] - report_times[first + 3]) / period_ns - 8.0 * 7, HYPS);
     end
     write_register(REG_CONTROL, 32'h2);
     wait_outputs(20);
-    if (model.exhaustions != 0) mismatch("bench: seeds exhausted at the reject threshold");
+    if (model.exhaustions != (SEED_FOR_EVERY_REJECT ? 0 : 1))
+      mismatch($sformatf("bench: seeds exhausted %0d times at the reject threshold", model.exhaustions));
     $display("%0t ns: reject threshold -4: LLR -3 continues, -4 rejects and is replaced", $realtime);
   endtask
 
@@ -534,8 +545,15 @@
     pause_after_dwell = 1;
   endtask
 
+  // The first burst must end inside the pause at W = 16, so below three lanes, where that pause
+  // is shorter, fewer than 60 events are dropped. A link word takes 20 ns, and 8 words are kept
+  // as a margin.
   task automatic test_overflow();
     int breaks;
+    int dropped;
+    dropped = int'((2 * LANES * (127 + 16) + 297) * period_ns / 20.0) - (FIFO_DEPTH - FIFO_CONFIG_RESERVE) - 26 - 8;
+    if (dropped > 60) dropped = 60;
+    if (dropped < 1) mismatch($sformatf("bench: no room for dropped events in a pause at %0d lanes", LANES));
     seeds_around_true_rate();
     write_seeds();
     configure(48, 16, 1, 0, NO_ACCEPT, 32'h80_0000);
@@ -543,8 +561,8 @@
 
     // Fill the FIFO while the partitions score
     send_paced_dwell(1);
-    overflow_burst(24'h00_1234, 60, 1);
-    if (model.dropped_events != 60 || model.dropped_packets != 1)
+    overflow_burst(24'h00_1234, dropped, 1);
+    if (model.dropped_events != dropped || model.dropped_packets != 1)
       mismatch($sformatf("bench: model dropped %0d events and %0d packets", model.dropped_events, model.dropped_packets));
     wait_outputs(200);
 
@@ -554,7 +572,7 @@
     wait_pause();
     request_status();
     wait_outputs(50);
-    expect_status_field("dropped events", 1, 31, 16, 60);
+    expect_status_field("dropped events", 1, 31, 16, dropped);
     expect_status_field("dropped packets", 1, 15, 0, 1);
     if (model.corrupt_dwells != 1) mismatch($sformatf("bench: %0d corrupt dwells", model.corrupt_dwells));
 
@@ -709,14 +727,15 @@
   // Hypotheses 9 and 20 then score 48 - k0 and tie, and 5 drifts by about four bins over a dwell,
   // so it accepts with a lower LLR. Far seeds score at most about 12 and reject by the third dwell.
   // Replacement seeds drift by about nine bins a dwell, so they neither accept nor reject before
-  // the lock, and the seeds are never exhausted there.
+  // the lock, and the seeds are never exhausted there. Above 64 hypotheses the hypotheses from
+  // 128 - H on start with such seeds too, so that the far ones are no more than the unused seeds.
   task automatic test_decisions();
-    int moved_seeds[4] = '{5, 9, 20, 55};
+    int moved_seeds[4] = '{5, 9, 20, LAST_PARTITION_SEVEN};
     seeds_around_true_rate();
     seed_rate[9] = TRUE_RATE;
     seed_rate[20] = TRUE_RATE;
     seed_rate[5] = TRUE_RATE + 32'd150;
-    for (int s = 64; s < 128; s++) seed_rate[s] = TRUE_RATE + 32'(290 + s % 20);
+    for (int s = SEED_FOR_EVERY_REJECT ? HYPS : 128 - HYPS; s < 128; s++) seed_rate[s] = TRUE_RATE + 32'(290 + s % 20);
     write_seeds();
     configure(48, 4, 1, 24, 16, -40);
     write_register(REG_VERIFY_DWELLS, 2);
@@ -749,12 +768,12 @@
     send_symbols(80, 8);
     wait_outputs(50);
 
-    // Seeds for the next acquisition, written while tracking: the true rate moves to partition 3,
-    // and partition 1 then beats partition 0 with the smaller drift
+    // Seeds for the next acquisition, written while tracking: the true rate moves to the last
+    // partition, and hypothesis 20 then beats 5 with the smaller drift
     seed_rate[5] = TRUE_RATE + 32'd170;
     seed_rate[9] = TRUE_RATE + 32'd300000;
     seed_rate[20] = TRUE_RATE + 32'd150;
-    seed_rate[55] = TRUE_RATE;
+    seed_rate[LAST_PARTITION_SEVEN] = TRUE_RATE;
     foreach (moved_seeds[i]) write_register(16'(2 * moved_seeds[i]), seed_rate[moved_seeds[i]]);
 
     // Lose lock and acquire again, without noise
@@ -762,7 +781,8 @@
     lose_lock_by_gap();
     acquire_until_lock(15);
     if (model.locks != 2) mismatch("bench: no second lock");
-    if (model.candidate != 55) mismatch($sformatf("bench: hypothesis %0d locked, not 55", model.candidate));
+    if (model.candidate != LAST_PARTITION_SEVEN)
+      mismatch($sformatf("bench: hypothesis %0d locked, not %0d", model.candidate, LAST_PARTITION_SEVEN));
     wait_pause();
     noise_percent = 50;
     cyclic_values = 1;
@@ -783,27 +803,109 @@
     expect_status_field("exhausted", 0, ST_EXHAUSTED, ST_EXHAUSTED, 1);
     expect_status_field("state", 0, 31, 30, ARB_IDLE);
 
-    // Lock on a lane-3 hypothesis with an odd W
-    lock_on_lane_three();
+    // Lock on a last-lane hypothesis with an odd W
+    lock_on_last_lane();
 
-    // Lock on a lane-3 hypothesis of every other partition
-    lock_on_lane_three_elsewhere();
+    // Lock on a last-lane hypothesis of every other partition
+    lock_on_last_lane_elsewhere();
   endtask
 
-  // Lock on a lane-3 hypothesis of partition 0 with an odd W
+  // Hypothesis numbering at the lane count
+  // Seed i has rate (i + 1) << 25 and no step, so one event of delta 1 puts hypothesis h in bin
+  // h + 1, and every report entry shows the seed that its hypothesis holds. Two dwells of eight
+  // events of delta 16 follow, which give peak 1 exactly where h is even, so those alone reach
+  // LLR 3 and reject at B = 3 in the second. They take the seeds from H on in hypothesis order, and
+  // one more event of delta 1 shows them. B is written in the middle of a dwell, so it reaches the
+  // partitions at that dwell's end. Last, only hypothesis H - 1 gets rate 0, and a dwell of eight
+  // events of delta 1 piles it alone into one bin, so it must become the candidate.
+  task automatic test_lanes();
+    int reports;
+    $display("%0t ns: %0d lanes, %0d hypotheses", $realtime, LANES, HYPS);
+    reports = reports_seen;
+    for (int s = 0; s < 128; s++) begin
+      seed_rate[s] = (s + 1) << 25;
+      seed_step[s] = 0;
+    end
+    write_seeds();
+    write_register(REG_DWELL_EVENTS, 1);
+    write_register(REG_WINDOW, 1);
+    write_register(REG_REPORT, 1);
+    write_register(REG_CONTROL, 32'h1);
+    dwell_size = 1;
+    send_delta(1, 7'h00);
+    wait_outputs(50);
+    for (int h = 0; h < HYPS; h++)
+      if (model.peak_bin[h] != h + 1) mismatch($sformatf("bench: hypothesis %0d peaks at bin %0d", h, model.peak_bin[h]));
+
+    // Reject the even hypotheses
+    write_register(REG_DWELL_EVENTS, 8);
+    dwell_size = 8;
+    for (int dwell = 0; dwell < 2; dwell++)
+      for (int i = 0; i < 8; i++) begin
+        if (i == 4) write_register(REG_REJECT, dwell == 0 ? 3 : 32'h80_0000);
+        send_delta(16, 7'h00);
+      end
+    if (model.replacements != HYPS / 2 || model.next_seed != HYPS + HYPS / 2)
+      mismatch($sformatf("bench: %0d replacements, next seed %0d", model.replacements, model.next_seed));
+    write_register(REG_DWELL_EVENTS, 1);
+    dwell_size = 1;
+    send_delta(1, 7'h00);
+    wait_outputs(50);
+    for (int h = 0; h < HYPS; h += 2)
+      if (model.peak_bin[h] != HYPS + h / 2 + 1)
+        mismatch($sformatf("bench: hypothesis %0d peaks at bin %0d after its replacement", h, model.peak_bin[h]));
+    $display("%0t ns: %0d hypotheses replaced with seeds %0d to %0d", $realtime, model.replacements, HYPS,
+             model.next_seed - 1);
+
+    // The last hypothesis alone accepts
+    write_register(REG_CONTROL, 32'h2);
+    seed_rate[HYPS - 1] = 0;
+    write_register(16'(2 * (HYPS - 1)), 0);
+    configure(8, 1, 1, 0, 8, 32'h80_0000);
+    write_register(REG_CONTROL, 32'h1);
+    for (int i = 0; i < 8; i++) send_delta(1, 7'h00);
+    if (model.arb_state != ARB_VERIFYING || model.candidate != HYPS - 1)
+      mismatch($sformatf("bench: candidate %0d in state %0d", model.candidate, model.arb_state));
+    wait_outputs(50);
+    request_status();
+    wait_outputs(20);
+    expect_status_field("state", 0, 31, 30, ARB_VERIFYING);
+    expect_status_field("candidate", 0, 23, 16, HYPS - 1);
+    if (reports_seen != reports + 5)
+      mismatch($sformatf("%0d dwell reports in the lane numbering case, expected 5", reports_seen - reports));
+    write_register(REG_CONTROL, 32'h2);
+    wait_outputs(20);
+  endtask
+
+  // Acquisition decisions, then the hypothesis numbering from reset
+  task automatic test_decisions_and_lanes();
+    test_decisions();
+    wait_outputs(200);
+    $display("%0t ns: reset of the chip and the model for the lane numbering case", $realtime);
+    restart_run();
+    test_lanes();
+  endtask
+
+  // Lock on a last-lane hypothesis of partition 0 with an odd W
   // Only that seed keeps the true rate and noise is off, so it alone accepts. Every dwell closes on a
   // photon late in its slot, which sets bits 31:28 of the phase handed over, and a status frame
   // requested at once must show that phase and the rate. The peak window starts W - 1 bins below
   // the pulses, so with the centre in the middle of a bin the first pulse after the lock lies half a
   // bin inside the window edge. Two photons placed half a bin inside each edge follow.
-  task automatic lock_on_lane_three();
+  task automatic lock_on_last_lane();
     int target;
     int window;
     int offset;
-    int moved[3] = '{5, 20, 55};
-    target = 12 + random_below(4);
+    int moved[3] = '{5, 20, LAST_PARTITION_SEVEN};
+    target = LAST_LANE_FIRST + random_below(4);
     window = 5 + 2 * random_below(4);
     offset = 960 + random_below(64);
+
+    // Move the drifting seeds of hypotheses 128 - H to H - 1 far away, because at k0 = 0 they accept
+    if (!SEED_FOR_EVERY_REJECT) begin
+      for (int s = 128 - HYPS; s < HYPS; s++) seed_rate[s] = TRUE_RATE + 32'd300000;
+      write_seeds();
+    end
     foreach (moved[i]) seed_rate[moved[i]] = TRUE_RATE + 32'd300000;
     seed_rate[target] = TRUE_RATE;
     foreach (moved[i]) write_register(16'(2 * moved[i]), seed_rate[moved[i]]);
@@ -843,14 +945,14 @@
     wait_outputs(50);
   endtask
 
-  // Lock on a lane-3 hypothesis of partitions 1, 2 and 3
+  // Lock on a last-lane hypothesis of partitions 1, 2 and 3
   // A lane's fold phase is handed over only at a lock, and an error of a few units per event never
   // moves a pulse in the middle of a bin to another bin, so no dwell report shows it. Each lock
   // therefore requests a status frame right after the locking dwell's last event and compares the
   // phase handed over. The true rate has bits 21:0 clear, so every product of a delta and that rate
   // has its low bits clear, and an error in one of them adds up over every event since the seed
   // was loaded. The pauses are not waited out and reports are off, because only the phase matters.
-  task automatic lock_on_lane_three_elsewhere();
+  task automatic lock_on_last_lane_elsewhere();
     int previous;
     int target;
     int noise;
@@ -860,7 +962,7 @@
     write_register(REG_REPORT, 0);
     configure(16, 4, 1, 0, 16, NO_REJECT);
     for (int partition = 1; partition < PARTITIONS; partition++) begin
-      target = HYPS_PER_PARTITION * partition + 12 + random_below(4);
+      target = HYPS_PER_PARTITION * partition + LAST_LANE_FIRST + random_below(4);
 
       // Move the true rate from the last lock to the target
       seed_rate[previous] = TRUE_RATE + 32'd300000;
@@ -1038,9 +1140,11 @@
     write_register(REG_WINDOW, 20);
     send_dwells(2);
 
-    // The LLR saturates at the most negative value, which is also the reject threshold
+    // The LLR saturates at the most negative value, which is also the reject threshold. The cost
+    // applies from the second dwell, and every dwell after it rejects every hypothesis until the
+    // seeds run out.
     write_register(REG_K0, 32'hFF_FFFF);
-    send_dwells(4);
+    send_dwells(2 + 128 / HYPS);
     if (model.exhaustions == 0) mismatch("bench: the LLR did not reach the reject threshold");
     wait_pause();
     wait_outputs(50);
@@ -1186,7 +1290,8 @@
     wait_bist(0);
 
     // Every engine alone, with a cell stuck at each value and a coupled pair
-    if (srams != 20) mismatch($sformatf("bench: %0d SRAM models with faults found", srams));
+    if (srams != PARTITIONS * LANES + 4)
+      mismatch($sformatf("bench: %0d SRAM models with faults found, expected %0d", srams, PARTITIONS * LANES + 4));
     for (int engine = 0; engine <= 4; engine++) begin
       bist_with_fault(engine, FAULT_STUCK, 0);
       bist_with_fault(engine, FAULT_STUCK, 1);
@@ -1933,7 +2038,7 @@
 
   // Dwell reports faster than the output link sends them
   // Dwells of one event end one pause apart, 1,321 cycles at W = 1, and a report takes 1,040 cycles
-  // to send. Seven status requests taken at each pause end put about 520 more cycles ahead of the
+  // to send, at four lanes. Both grow by 256 cycles a lane. Seven status requests taken at each pause end put about 520 more cycles ahead of the
   // waiting reports, so the reports fall behind until one finds both buffers full. The first dwell
   // scores every LLR at B + 1 with B at its reset value, so a bit of B read as 1 where it is 0, or
   // bit 23 read as 0, makes every hypothesis reject there.
@@ -1949,12 +2054,15 @@
     configure(1, 1, 0, 32'h7F_FFFF, NO_ACCEPT, 32'h80_0000);
     write_register(REG_CONTROL, 32'h8);
     write_register(REG_CONTROL, 32'h1);
+    if (!SEED_FOR_EVERY_REJECT) write_register(REG_K0, 0);
     threshold_dwell(1, SCORE_CONTINUE, -8388607);
     started = $realtime;
 
     // Send each batch a little before the pause that it follows ends, so that the FIFO never runs
     // empty. A k0 of 0 reaches the partitions at the end of the second dwell, which rejects every
-    // hypothesis at the negative limit, so the later dwells continue at 0.
+    // hypothesis at the negative limit, so the later dwells continue at 0. Above 64 hypotheses that
+    // reject would exhaust the seeds, so k0 is written 0 before the first dwell's event instead. It
+    // reaches the partitions at that dwell's end, and the later dwells continue at B + 1.
     report_drops_allowed = 1;
     dropped_reports = 0;
     stream_status_times.delete();
@@ -1976,7 +2084,8 @@
       push_word({8'd0, delta});
       link_flush();
     end
-    if (model.total_dwells < STREAM_DWELLS + 1 || model.replacements < HYPS)
+    if (model.total_dwells < STREAM_DWELLS + 1 || model.replacements < (SEED_FOR_EVERY_REJECT ? HYPS : 0) ||
+        model.exhaustions != 0)
       mismatch("bench: the stream of one-event dwells did not take place");
 
     // Let every waiting frame out, then close one more dwell, whose report finds a free buffer and
