@@ -276,6 +276,20 @@ regress:
 	python3 scripts/regress.py --rtl $(REGRESS_RTL) --tb $(REGRESS_TB) --out $(REGRESS_OUT) \
 		--jobs $(REGRESS_JOBS) --tests "$(REGRESS_TESTS)" --seeds "$(REGRESS_SEEDS)"
 
+# Testbench at two and five lanes, outside CI
+# Each count runs on a copy of LANES_RTL with LANES changed in ppmd_pkg.sv.
+# LANES_TESTS and LANES_SEEDS choose the runs, LANES_LIST the counts.
+LANES_RTL ?= rtl
+LANES_LIST ?= 2 5
+LANES_TESTS ?=
+LANES_SEEDS ?= 1
+LANES_JOBS ?= 4
+
+.PHONY: bench-lanes
+bench-lanes:
+	LANES_LIST="$(LANES_LIST)" LANES_TESTS="$(LANES_TESTS)" LANES_SEEDS="$(LANES_SEEDS)" LANES_JOBS=$(LANES_JOBS) \
+		bash scripts/bench_lanes.sh $(LANES_RTL)
+
 # Chosen seeds on the routed netlists, outside CI
 # Every seed of the list runs on the top's final netlist with the partition's
 # bound in, from a zero start and from a random start. GATESIM_TOP and
