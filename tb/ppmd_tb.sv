@@ -421,10 +421,8 @@ module ppmd_tb;
     int wrong;
     report_times.push_back($realtime);
     reports_seen++;
-    if (words.size() != 1 + 2 * HYPS) begin
-      mismatch($sformatf("dwell report with %0d words", words.size()));
-      return;
-    end
+    if (words.size() != 1 + 2 * HYPS) mismatch($sformatf("dwell report with %0d words, expected %0d", words.size(),
+                                                         1 + 2 * HYPS));
     if (model.reports.size() == 0) begin
       mismatch($sformatf("unexpected dwell report %0d", words[0][31:16]));
       return;
@@ -441,7 +439,7 @@ module ppmd_tb;
     if (words[0][0] != expected.corrupt)
       mismatch($sformatf("dwell %0d corrupt bit %0d, expected %0d", expected.number, words[0][0], expected.corrupt));
     wrong = 0;
-    for (int i = 0; i < 2 * HYPS; i++)
+    for (int i = 0; i < 2 * HYPS && 1 + i < words.size(); i++)
       if (words[1 + i] != expected.words[i]) begin
         wrong++;
         if (wrong <= 4)
