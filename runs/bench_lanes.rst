@@ -1,0 +1,141 @@
+Testbench at two and five lanes
+===============================
+
+The requirements accept 2 to 5 lanes per partition, but the bench and its
+model were written for 64 hypotheses. The report length of 129 words, the
+next unused seed of 64, the wait of 1,900 cycles after a dwell, the 20 SRAM
+models and several hypotheses named by number (55, lane 3 as 12 to 15) held
+only at four lanes. The bench now takes every size from ``LANES`` in
+``ppmd_pkg`` (``tb/README.rst``, Lane counts), and the new case ``lanes``
+gives the numbering of every hypothesis at the pads: it writes all 128 seeds
+with rate (i + 1) << 25 and rate step 0 for seed i, then ``dwell_events`` 1,
+``window`` 1, ``report`` 1 and a start, and sends one event of delta 1. Each
+hypothesis h must then report peak bin h + 1 in a report of 1 + 2H words.
+The case goes on to replace the even hypotheses with seeds H onwards and to
+make hypothesis H - 1 the only one that accepts, which the status frame must
+show as the candidate. The sign-off runs it at the end of ``decisions``, and
+``+test=lanes`` runs it alone.
+
+``make bench-lanes`` copies the RTL once for each count (2 and 5), sets
+``LANES`` in the copy and runs the seed regression on it with all 14 runs
+that the bench holds, at seed 1, 4 at a time. The bench is compiled without
+optimization. At the default level the build took 1,180 s on the loaded
+machine, because the chip's evaluation code is one C++ file of 11 MB.
+Without optimization it takes 100 to 140 s, and the runs take 2 to 65 s
+each. The whole target took 5 min 16 s on the RTL of this release.
+
+Before: the RTL of this release
+-------------------------------
+
+Every run but ``intake`` and ``symbol_range`` fails at two lanes, and every
+run but ``intake`` at five. The first lines of ``lanes`` at two lanes show
+the report length, the entries from hypothesis 8 on, which the design gives
+to lanes 2 and 3 of partition 0 that do not exist, and a candidate outside
+the 32 hypotheses::
+
+   1363 ns: 2 lanes, 32 hypotheses
+   MISMATCH at 24591 ns: dwell report with 129 words, expected 65
+   MISMATCH at 24591 ns: dwell 1 hypothesis 8 score: got 00000000, expected 04800001
+   MISMATCH at 24591 ns: dwell 1 hypothesis 8   llr: got 00000000, expected 00000001
+   MISMATCH at 24591 ns: dwell 1 hypothesis 9 score: got 00000000, expected 05000001
+   MISMATCH at 24591 ns: dwell 1: 32 report words differ in all
+   MISMATCH at 67632 ns: status candidate is 32, expected 31
+
+At five lanes::
+
+   1363 ns: 5 lanes, 80 hypotheses
+   MISMATCH at 29338 ns: dwell report with 129 words, expected 161
+   MISMATCH at 29338 ns: dwell 1 hypothesis 0 score: got 00000001, expected 00800001
+   MISMATCH at 29338 ns: dwell 1: 52 report words differ in all
+   MISMATCH at 89832 ns: status candidate is 0, expected 79
+
+At four lanes the same RTL passes all 14 runs at seed 1 in the same build
+(``make bench-lanes LANES_LIST=4``).
+
+After: the RTL of the lanes mend
+--------------------------------
+
+The RTL of the lanes mend (branch ``lanes``, commit a6876cd, whose ``rtl/``
+is unchanged up to 4128451) was copied and run the same way. The report
+length, every LLR word and the candidate now agree with the model at both
+counts, but every score word differs: the peak bin and state come out one
+bit higher at two lanes and one bit lower at five. At two lanes::
+
+   1363 ns: 2 lanes, 32 hypotheses
+   21289 ns: dwell report word 0 00010004
+   MISMATCH at 21289 ns: dwell 1 hypothesis 0 score: got 01000001, expected 00800001
+   MISMATCH at 21289 ns: dwell 1 hypothesis 1 score: got 02000001, expected 01000001
+   MISMATCH at 21289 ns: dwell 1: 32 report words differ in all
+
+The report writer of that RTL (``ppmd_arbiter.sv``, line 599) still takes
+the state at ``RECORD_W-5`` and the peak bin at ``RECORD_W-7``, as if the
+record's local hypothesis index were 4 bits wide, while the record now
+holds ``LOCAL_INDEX_W`` bits (3 at two lanes, 5 at five). This is a fault
+of the RTL, not of the bench. As a check of the bench alone, a copy of that
+RTL with only this line changed to take both fields below a
+``LOCAL_INDEX_W``-bit index (not committed anywhere) passed all 14 runs at
+five lanes, and 13 of 14 at two lanes, where ``overflow`` fails for the
+bench's own reason given below (bench at commit f7f144f, seed 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Lanes
+     - Runs passed
+     - First failure
+   * - This release
+     - 4
+     - 14 of 14
+     -
+   * - This release
+     - 2
+     - 2 of 14 (``intake``, ``symbol_range``)
+     - ``dwell report with 129 words, expected 65``
+   * - This release
+     - 5
+     - 1 of 14 (``intake``)
+     - ``dwell report with 129 words, expected 161``
+   * - Lanes mend (a6876cd)
+     - 2
+     - 2 of 14 (``intake``, ``symbol_range``)
+     - ``dwell 1 hypothesis 0 score: got 3d000008, expected 1e800008``
+   * - Lanes mend (a6876cd)
+     - 5
+     - 2 of 14 (``intake``, ``symbol_range``)
+     - ``dwell 1 hypothesis 0 score: got 0f000008, expected 1e800008``
+   * - Lanes mend, report writer changed
+     - 2
+     - 13 of 14
+     - ``overflow``: ``bench: 256 entries filled 5120 ns after the dwell
+       closed``
+   * - Lanes mend, report writer changed
+     - 5
+     - 14 of 14
+     -
+
+``intake`` sends no event to the partitions, and ``symbol_range`` runs with
+dwell reports off, so neither can see the score words of the lanes mend. With the lanes mend
+the target took 3 min 55 s, and at four lanes 3 min 33 s.
+
+Open points
+-----------
+
+- At two lanes the last step of ``overflow`` cannot be set up. The
+  dwell-end pause is at most 869 cycles (W = 16), and the 256 link words
+  that fill the FIFO take about 794 cycles, so the fill cannot end 200
+  cycles before the pause end as the step needs. The run fails there with
+  ``bench: 256 entries filled 5120 ns after the dwell closed``, and
+  ``make bench-lanes`` fails at two lanes on any RTL until that step is
+  built another way.
+- Each count runs at seed 1 only, in a build without optimization, which is
+  not the build that the sign-off command makes.
+- Above 64 hypotheses the unused seeds cannot replace every hypothesis, so
+  ``workload`` checks the reject at -4, 48 replacements and the exhaustion
+  but no score with a replacement seed, and the report stream of
+  ``frames`` never rejects at the negative limit.
+- At two lanes the first burst of ``overflow`` drops 6 events instead of 60,
+  so that it ends inside the shorter pause.
+- ``decisions`` at five lanes starts hypotheses 48 to 79 on drifting seeds.
+  They stayed above the reject threshold until the lock at seed 1, but their
+  margin at other seeds is not known.
