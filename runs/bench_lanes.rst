@@ -49,8 +49,8 @@ At five lanes::
    MISMATCH at 29338 ns: dwell 1: 52 report words differ in all
    MISMATCH at 89832 ns: status candidate is 0, expected 79
 
-At four lanes the same RTL passes all 14 runs at seed 1 in the same build
-(``make bench-lanes LANES_LIST=4``).
+At four lanes the same RTL passes all 14 runs at seeds 1 to 3 in the same
+build (``make bench-lanes LANES_LIST=4 LANES_SEEDS=1-3``, 42 of 42).
 
 After: the RTL of the lanes mend
 --------------------------------
@@ -96,6 +96,10 @@ bench's own reason given below (bench at commit f7f144f, seed 1).
      - 5
      - 1 of 14 (``intake``)
      - ``dwell report with 129 words, expected 161``
+   * - Lanes mend (a6876cd)
+     - 4
+     - 14 of 14
+     -
    * - Lanes mend (a6876cd)
      - 2
      - 2 of 14 (``intake``, ``symbol_range``)
