@@ -71,11 +71,14 @@ The report writer of that RTL (``ppmd_arbiter.sv``, line 599) still takes
 the state at ``RECORD_W-5`` and the peak bin at ``RECORD_W-7``, as if the
 record's local hypothesis index were 4 bits wide, while the record now
 holds ``LOCAL_INDEX_W`` bits (3 at two lanes, 5 at five). This is a fault
-of the RTL, not of the bench. As a check of the bench alone, a copy of that
-RTL with only this line changed to take both fields below a
-``LOCAL_INDEX_W``-bit index (not committed anywhere) passed all 14 runs at
-five lanes, and 13 of 14 at two lanes, where ``overflow`` fails for the
-bench's own reason given below (bench at commit f7f144f, seed 1).
+of the RTL, not of the bench. Commit 701a152 of the lanes mend takes both
+fields below a ``LOCAL_INDEX_W``-bit index, and with it ``make bench-lanes``
+passes all 14 runs at five lanes and 13 of 14 at two, where ``overflow``
+fails for the bench's own reason given below. The target took 4 min 7 s::
+
+   bench_lanes: 2 lanes exit 1 after 119 s
+   bench_lanes: 5 lanes exit 0 after 128 s
+   bench_lanes: FAIL at LANES 2
 
 .. list-table::
    :header-rows: 1
@@ -108,19 +111,19 @@ bench's own reason given below (bench at commit f7f144f, seed 1).
      - 5
      - 2 of 14 (``intake``, ``symbol_range``)
      - ``dwell 1 hypothesis 0 score: got 0f000008, expected 1e800008``
-   * - Lanes mend, report writer changed
+   * - Lanes mend (701a152)
      - 2
      - 13 of 14
      - ``overflow``: ``bench: 256 entries filled 5120 ns after the dwell
        closed``
-   * - Lanes mend, report writer changed
+   * - Lanes mend (701a152)
      - 5
      - 14 of 14
      -
 
 ``intake`` sends no event to the partitions, and ``symbol_range`` runs with
-dwell reports off, so neither can see the score words of the lanes mend. With the lanes mend
-the target took 3 min 55 s, and at four lanes 3 min 33 s.
+dwell reports off, so neither can see the score words of a6876cd. With
+a6876cd the target took 3 min 55 s, and at four lanes 3 min 33 s.
 
 Open points
 -----------
