@@ -122,15 +122,13 @@ foreach delay $delays {
 report_checks -from [get_ports scan_en] -path_delay max -fields {fanout slew}
 report_checks -from [get_ports scan_en] -path_delay min -fields {fanout slew}
 
-# Judge the mode's other paths, with those from scan_en cut
+# Show the mode's other paths, with those from scan_en cut
+# The sign-off command judges them on its own extraction, so they are
+# printed for comparison only.
 set_false_path -from [get_ports scan_en]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "Other paths of %s at %s: setup WNS %.3f ns, hold WNS %.3f ns" $mode_name $corner $setup $hold]
-if {$setup < 0.0 || $hold < 0.0} {
-  puts "FAIL  other paths of the $mode_name mode miss timing at $corner"
-  set failed 1
-}
+puts [format "Other paths of %s at %s (not judged here): setup WNS %.3f ns, hold WNS %.3f ns" $mode_name $corner $setup $hold]
 report_checks -path_delay max -format end -group_path_count 3
 report_checks -path_delay min -format end -group_path_count 3
 if {$failed} {
