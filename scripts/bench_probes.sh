@@ -50,7 +50,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 failed=0
 for test in bist idle resets; do
   log=$out/$test.log
-  $out/obj/bench +test=$test +seed=$seed +probes +period_ns=6.45 > $log 2>&1 || true
+  $out/obj/bench +test=$test +seed=$seed +probes +cdc_jitter +period_ns=6.45 > $log 2>&1 || true
   grep -h "MISMATCH" $log | head -5 || true
   if grep -q "^BENCH PASS" $log && ! grep -q "BENCH FAIL" $log; then
     echo "bench_probes: $test passed"

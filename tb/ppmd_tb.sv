@@ -75,9 +75,21 @@ module ppmd_tb;
     forever #5.0 ev_clk = ~ev_clk;
   end
 
+  // A run can stop TCK low after a rising edge, as a host may in
+  // Run-Test/Idle, and can lengthen one low phase to move TCK against clk.
+  bit tck_stopped = 0;
+  real tck_delay_ns = 0;
+
   initial begin
     #13.1;
-    forever #50.0 tck = ~tck;
+    forever begin
+      #50.0;
+      if (!tck && tck_delay_ns > 0) begin
+        #(tck_delay_ns);
+        tck_delay_ns = 0;
+      end
+      if (!tck_stopped || tck) tck = ~tck;
+    end
   end
 
   // Mismatch accounting
@@ -873,6 +885,14 @@ module ppmd_tb;
   int bist_results_seen = 0;
   int probe_faults = 0;
 
+  // Crossing probes: reset levels read across domains, event FIFO entries
+  // and synchronizer jitter, which +cdc_jitter turns on
+  int crossing_levels_seen = 0;
+  int fifo_scoreboards_seen = 0;
+  bit cdc_jitter = 0;
+  int jitter_syncs_seen = 0;
+  int jitter_holds = 0;
+
   // Report what a probe finds by itself
   function automatic void probe_fault(string text);
     probe_faults++;
@@ -882,9 +902,14 @@ module ppmd_tb;
   task automatic check_probes();
     if (clock_gates_seen == 0) mismatch("bench: no clock gate probe found");
     if (bist_engines_seen != 4) mismatch($sformatf("bench: %0d partition memory test engines found", bist_engines_seen));
+    if (crossing_levels_seen != 2) mismatch($sformatf("bench: %0d crossing reset level probes found", crossing_levels_seen));
+    if (fifo_scoreboards_seen != 1) mismatch($sformatf("bench: %0d event FIFO scoreboards found", fifo_scoreboards_seen));
+    if (cdc_jitter && jitter_syncs_seen == 0) mismatch("bench: no synchronizer takes the jitter model");
     if (probe_faults != 0) mismatch($sformatf("probe: %0d faults found inside the chip", probe_faults));
     $display("%0t ns: probes saw %0d clock gates, %0d partition memory test results, %0d faults", $time,
              clock_gates_seen, bist_results_seen, probe_faults);
+    $display("%0t ns: probes saw %0d crossing reset levels, %0d synchronizers with jitter %s, %0d held bits", $time,
+             crossing_levels_seen, jitter_syncs_seen, cdc_jitter ? "on" : "off", jitter_holds);
   endtask
 
   // Count the cycles in which a partition clock runs while it must be stopped
@@ -1012,6 +1037,7 @@ module ppmd_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     probes_wanted = $test$plusargs("probes");
+    cdc_jitter = $test$plusargs("cdc_jitter");
     random_state ^= 64'(seed) * 64'hD1B5_4A32_D192_ED03;
     if (random_state == 0) random_state = 1;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);

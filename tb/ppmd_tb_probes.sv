@@ -125,6 +125,140 @@ module ppmd_cell_fault (
 
 endmodule
 
+// Reset level read as data in another clock domain
+// The reading logic takes the level at its clock edges, so the level may
+// change only at such an edge, or while the reader's own reset is asserted.
+// A level that changes between edges can be seen by some of the reading
+// registers and missed by others at the next edge.
+module ppmd_level_probe (
+  input logic clock,
+  input logic reset_n,
+  input logic level
+);
+
+  string path;
+  realtime edge_time = -1;
+  realtime reset_fall_time = -1;
+  int faults = 0;
+
+  initial begin
+    path = $sformatf("%m");
+    ppmd_tb.crossing_levels_seen++;
+  end
+
+  always @(posedge clock) edge_time = $realtime;
+  always @(negedge reset_n) reset_fall_time = $realtime;
+
+  // Judge each change once the time step has settled
+  always @(level) begin
+    realtime changed;
+    changed = $realtime;
+    #0.001;
+    if (changed > 0 && reset_n === 1'b1 && reset_fall_time != changed && edge_time != changed) begin
+      faults++;
+      if (faults <= 4)
+        ppmd_tb.probe_fault($sformatf("%s changed to %b at %0.3f ns, between clock edges (last edge %0.3f ns)",
+                                      path, level, changed, edge_time));
+    end
+  end
+
+endmodule
+
+// Event FIFO entries
+// Every entry that the read side takes must have been written since it was
+// last taken. A pointer that moves past a store that never happened, or that
+// goes back, reads an entry a second time. A memory test and a core reset
+// leave every entry unwritten.
+module ppmd_fifo_scoreboard (
+  input logic       clock,
+  input logic       reset_n,
+  input logic       blocked,
+  input logic       enable,
+  input logic       write,
+  input logic [7:0] address
+);
+
+  string path;
+  bit written [256];
+  int reads = 0;
+  int faults = 0;
+
+  initial begin
+    path = $sformatf("%m");
+    ppmd_tb.fifo_scoreboards_seen++;
+  end
+
+  always @(posedge clock or negedge reset_n) begin
+    if (reset_n !== 1'b1 || blocked === 1'b1) begin
+      foreach (written[i]) written[i] = 0;
+    end else if (enable === 1'b1 && write === 1'b1) begin
+      written[address] = 1;
+    end else if (enable === 1'b1) begin
+      reads++;
+      if (!written[address]) begin
+        faults++;
+        if (faults <= 4)
+          ppmd_tb.probe_fault($sformatf("%s: entry %0d read again without a store since its last read", path,
+                                        address));
+      end
+      written[address] = 0;
+    end
+  end
+
+endmodule
+
+// Synchronizer jitter
+// With +cdc_jitter each bit that changes at a synchronizer's input reaches
+// its first stage one clock later at random, about every second change, as
+// a flop that resolves late would. No bit is held at two edges in a row, so
+// the extra latency is at most one cycle.
+module ppmd_sync_jitter #(
+  parameter int WIDTH = 1
+) (
+  input logic             clock,
+  input logic             reset_n,
+  input logic [WIDTH-1:0] stage
+);
+
+  longint unsigned state;
+  logic [WIDTH-1:0] earlier;
+  logic [WIDTH-1:0] held = '0;
+  string path;
+
+  initial begin
+    path = $sformatf("%m");
+    state = 64'h2545_F491_4F6C_DD1D ^ (64'(ppmd_tb.seed) << 20);
+    foreach (path[i]) state = state * 64'd1099511628211 ^ 64'(path[i]);
+    if (state == 0) state = 1;
+    ppmd_tb.jitter_syncs_seen++;
+  end
+
+  function automatic bit coin();
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state[40];
+  endfunction
+
+  // Put a changed bit back just after the edge, so the next edge takes it
+  always @(posedge clock) begin
+    earlier = stage;
+    #0.001;
+    if (ppmd_tb.cdc_jitter && reset_n === 1'b1) begin
+      for (int i = 0; i < WIDTH; i++) begin
+        if (stage[i] !== earlier[i] && !held[i] && coin()) begin
+          ppmd_sync.stage1[i] = earlier[i];
+          held[i] = 1;
+          ppmd_tb.jitter_holds++;
+        end else begin
+          held[i] = 0;
+        end
+      end
+    end
+  end
+
+endmodule
+
 bind sg13g2_slgcp_1 ppmd_gate_probe u_bench_probe (
   .clock(CLK),
   .enable(GATE),
@@ -147,4 +281,31 @@ bind SRAM_1P_behavioral_bm_bist ppmd_cell_fault u_bench_fault (
   .address(ADDR_MUX),
   .data(DIN_MUX),
   .mask(BM_MUX)
+);
+
+bind ppmd_event_fifo ppmd_level_probe u_bench_link_reset (
+  .clock(clk),
+  .reset_n(rst_n),
+  .level(link_reset)
+);
+
+bind ppmd_link_rx ppmd_level_probe u_bench_core_reset (
+  .clock(ev_clk),
+  .reset_n(ev_rst_n),
+  .level(write_blocked)
+);
+
+bind ppmd_event_fifo ppmd_fifo_scoreboard u_bench_entries (
+  .clock(clk),
+  .reset_n(rst_n),
+  .blocked(sram_blocked),
+  .enable(sram_enable),
+  .write(sram_write),
+  .address(sram_address)
+);
+
+bind ppmd_sync ppmd_sync_jitter #(.WIDTH(WIDTH)) u_bench_jitter (
+  .clock(clk),
+  .reset_n(rst_n),
+  .stage(stage1)
 );

@@ -1175,6 +1175,124 @@
     $display("%0t ns: TAP paths without a shift checked", $realtime);
   endtask
 
+  // Request a run, then stop TCK low after the given count of rising edges
+  // in Run-Test/Idle, the first of them the one that leaves Update-DR
+  task automatic request_bist_then_stop_tck(bit inject, int edges);
+    bit [31:0] unused;
+    bit ignored;
+    tap_instruction(IR_BIST_CONTROL);
+    tap_shift_dr({30'd0, inject, 1'b1}, 2, unused);
+    repeat (edges - 1) tap_step(0, 0, ignored);
+    tck_stopped = 1;
+    $display("%0t ns: BIST requested, TCK stopped after %0d rising edges in Run-Test/Idle", $realtime, edges);
+  endtask
+
+  // The Update-DR alone must start the run, with no TCK edge after it but
+  // the one into Run-Test/Idle
+  task automatic bist_with_tck_stopped();
+    bit [4:0] status;
+    request_bist_then_stop_tck(0, 1);
+    void'(model.bist_request(0));
+    repeat (3500) @(posedge clk);
+    request_status();
+    wait_outputs(20);
+    expect_status_field("BIST done with TCK stopped", 7, 0, 0, 1);
+    tck_stopped = 0;
+    read_bist_status(status);
+    if (status != model.bist_status(0))
+      mismatch($sformatf("BIST status %05b after TCK runs again, expected %05b", status, model.bist_status(0)));
+  endtask
+
+  // A core reset in the middle of a run, with TCK stopped after the request,
+  // ends the run for good. The seeds sent right after the release must be
+  // taken and the next start accepted, and no run may follow.
+  task automatic core_reset_in_bist_with_tck_stopped();
+    bit [4:0] status;
+    request_bist_then_stop_tck(0, 2);
+    void'(model.bist_request(0));
+    repeat (1000) @(posedge clk);
+    $display("%0t ns: core reset in the run", $realtime);
+    rst_n = 0;
+    #20;
+    model.core_reset();
+    repeat (4) @(posedge clk);
+    @(posedge ev_clk);
+    #2 rst_n = 1;
+    seeds_around_true_rate();
+    write_seeds();
+    configure(32, 8, 1, 0, NO_ACCEPT, 32'h80_0000);
+    start_acquisition();
+    request_status();
+    wait_outputs(20);
+    expect_status_field("state after the seeds", 0, 31, 30, ARB_ACQUIRING);
+    expect_status_field("start_refused", 0, ST_START_REFUSED, ST_START_REFUSED, 0);
+    write_register(REG_CONTROL, 32'h2);
+    wait_outputs(20);
+    tck_stopped = 0;
+    read_bist_status(status);
+    if (status != model.bist_status(0))
+      mismatch($sformatf("BIST status %05b after the core reset, expected %05b", status, model.bist_status(0)));
+  endtask
+
+  // BIST_STATUS polled across the end of failing runs
+  // Every capture that shows busy 0 must show the run's done and fail. The
+  // synchronizer jitter of the probe build lets status bits arrive one TCK
+  // apart, so each run moves TCK against clk by a random fraction of a clk
+  // period and starts its polling loop of seven TCK periods at another
+  // offset, and the first capture of busy 0 falls at every phase of the
+  // arrival spread over the runs.
+  localparam int POLLED_RUNS = 48;
+
+  task automatic bist_status_polled_at_phases();
+    int sram;
+    int busy_reads;
+    int wrong;
+    int holds;
+    bit [2:0] bits;
+    bit ignored;
+    wrong = 0;
+    holds = jitter_holds;
+    if (jitter_syncs_seen == 0) mismatch("bench: no synchronizer takes the jitter model");
+    for (int run = 0; run < POLLED_RUNS; run++) begin
+      sram = random_below(srams);
+      arm_stuck(sram, random_below(256), random_below(32), random32() & 1);
+      request_bist(0);
+      void'(model.bist_request(0, 1));
+      tck_delay_ns = random_below(6450) / 1000.0;
+      tap_instruction(IR_BIST_STATUS);
+      repeat (run % 7) tap_step(0, 0, ignored);
+
+      // Capture and shift three bits until busy reads 0
+      tap_step(1, 0, ignored);
+      tap_step(0, 0, ignored);
+      busy_reads = 0;
+      forever begin
+        tap_step(0, 0, ignored);
+        tap_step(0, 0, bits[0]);
+        tap_step(0, 0, bits[1]);
+        tap_step(1, 0, bits[2]);
+        if (!bits[2] || busy_reads > 400) break;
+        busy_reads++;
+        tap_step(1, 0, ignored);
+        tap_step(1, 0, ignored);
+        tap_step(0, 0, ignored);
+      end
+      tap_step(1, 0, ignored);
+      tap_step(0, 0, ignored);
+      disarm();
+      if (busy_reads == 0) mismatch($sformatf("bench: polled run %0d never read busy", run));
+      if (bits[2] || bits[1:0] != 2'b11) begin
+        wrong++;
+        if (wrong <= 8)
+          mismatch($sformatf("BIST_STATUS capture after a failing run %0d: busy %b done %b fail %b, expected busy 0 done 1 fail 1",
+                             run, bits[2], bits[0], bits[1]));
+      end
+    end
+    $display("%0t ns: %0d failing runs polled, %0d wrong captures, %0d bits held by the jitter model", $realtime,
+             POLLED_RUNS, wrong, jitter_holds - holds);
+    if (jitter_holds == holds) mismatch("bench: the jitter model held no bit");
+  endtask
+
   // Memory BIST over JTAG
   task automatic test_bist();
     bit [4:0] status;
@@ -1260,6 +1378,18 @@
     send_dwells(1);
     wait_pause();
     wait_outputs(50);
+
+    // Requests with TCK stopped after the update
+    restart_run();
+    bist_with_tck_stopped();
+    restart_run();
+    core_reset_in_bist_with_tck_stopped();
+
+    // Status crossing under synchronizer jitter, in the probe build only
+    if (cdc_jitter) begin
+      restart_run();
+      bist_status_polled_at_phases();
+    end
   endtask
 
   // Reset under test_mode before the core clock has started
@@ -1451,6 +1581,42 @@
   endtask
 
   // Each reset alone in mid-traffic
+  // Link resets at random phases while words are stored at the full link rate
+  // Each reset falls at a random point of a burst of events and at a random
+  // fraction of an ev_clk period, and the driver stops at once. Words still
+  // in flight may be stored or dropped, which an idle chip does not show, so
+  // the status frame and the dwell reports that follow are compared. The
+  // probe build checks every entry that the event FIFO reads.
+  task automatic link_resets_at_random_phases();
+    int words;
+    int cut;
+    for (int burst = 0; burst < 8; burst++) begin
+      words = 24 + random_below(40);
+      cut = words_sent + 4 + random_below(words - 8);
+      link_idle(20);
+      for (int i = 0; i < words; i++) push_word({1'b0, 7'(random_below(128) & 32'h7E), 24'(random32())});
+      wait (words_sent >= cut);
+      #(random_below(10000) / 1000.0);
+      ev_rst_n = 0;
+      link_queue.delete();
+      model.intake_stop();
+      link_idle(2 + random_below(6));
+      #(random_below(10000) / 1000.0);
+      ev_rst_n = 1;
+    end
+    link_idle(20);
+    request_status();
+    wait_outputs(20);
+    seeds_around_true_rate();
+    write_seeds();
+    configure(32, 8, 1, 0, NO_ACCEPT, 32'h80_0000);
+    start_acquisition();
+    send_dwells(2);
+    wait_pause();
+    wait_outputs(50);
+    $display("%0t ns: 8 link resets at random phases, then %0d dwells compared", $realtime, model.total_dwells);
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     bit [4:0] status;
@@ -1607,6 +1773,10 @@
     wait_outputs(30);
     expect_status_field("state", 0, 31, 30, ARB_IDLE);
     expect_status_field("symbols decided", 6, 7, 0, 0);
+
+    // Link resets at any moment of a word
+    restart_run();
+    link_resets_at_random_phases();
   endtask
 
   // Output frames and a status request while a frame is being sent
