@@ -3,9 +3,11 @@
 #
 # Usage: scripts/bench_probes.sh [FILE.sv ...]
 # The sign-off bench may not reach inside the design, so these runs build it
-# again with tb/ppmd_tb_probes.sv: a stuck SRAM cell for each BIST engine and
-# the clk_en level at each partition's root gate. A file given here replaces
-# the RTL file of the same name, so that the runs can be seen to fail.
+# again with tb/ppmd_tb_probes.sv: a stuck SRAM cell for each BIST engine,
+# the clk_en level at each partition's root gate, and the reset levels, event
+# FIFO entries and synchronizer jitter of the clock-domain crossings. A file
+# given here replaces the RTL file of the same name, so that the runs can be
+# seen to fail.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 out=build/bench_probes
