@@ -3,9 +3,11 @@
 #
 # Usage: scripts/bench_probes.sh [FILE.sv ...]
 # The sign-off bench may not reach inside the design, so these runs build it
-# again with tb/ppmd_tb_probes.sv: a stuck SRAM cell for each BIST engine and
-# the clk_en level at each partition's root gate. A file given here replaces
-# the RTL file of the same name, so that the runs can be seen to fail.
+# again with tb/ppmd_tb_probes.sv: a stuck SRAM cell for each BIST engine,
+# the clk_en level at each partition's root gate, and the reset levels, event
+# FIFO entries and synchronizer jitter of the clock-domain crossings. A file
+# given here replaces the RTL file of the same name, so that the runs can be
+# seen to fail.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 out=build/bench_probes
@@ -50,7 +52,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 failed=0
 for test in bist idle resets; do
   log=$out/$test.log
-  $out/obj/bench +test=$test +seed=$seed +probes +period_ns=6.45 > $log 2>&1 || true
+  $out/obj/bench +test=$test +seed=$seed +probes +cdc_jitter +period_ns=6.45 > $log 2>&1 || true
   grep -h "MISMATCH" $log | head -5 || true
   if grep -q "^BENCH PASS" $log && ! grep -q "BENCH FAIL" $log; then
     echo "bench_probes: $test passed"
