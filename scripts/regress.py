@@ -57,7 +57,7 @@ KIT_MODELS = [
 MISMATCH = re.compile(r"^MISMATCH\b")
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)\b")
 HEADER = re.compile(r"^test (\S+) seed (\d+) ")
-SELECTION = re.compile(r'^\s*"(\w+)"\s*:\s*test_\w+\s*\(', re.MULTILINE)
+SELECTION = re.compile(r'^\s*if \(test_name == "(\w+)"\) begin\s*\n\s*test_\w+\s*\(', re.MULTILINE)
 
 
 def fail(text):

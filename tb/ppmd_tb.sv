@@ -1055,6 +1055,8 @@ module ppmd_tb;
   `include "ppmd_tb_tests.svh"
 
   // Run selection
+  bit run_ready;
+
   initial begin
     realtime started;
     $timeformat(-9, 0, "", 0);
@@ -1070,29 +1072,136 @@ module ppmd_tb;
     reset_all();
     model.verbose = $test$plusargs("verbose");
     model.verbose_tracking = $test$plusargs("verbose_tracking");
-    case (test_name)
-      "workload": test_workload();
-      "virus": test_virus();
-      "idle": test_idle();
-      "resets": test_resets();
-      "forwarding": test_forwarding();
-      "overflow": test_overflow();
-      "intake": test_intake();
-      "decisions": test_decisions_and_lanes();
-      "parameters": test_parameters_and_symbol_range();
-      "bist": test_bist();
-      "frames": test_frames();
-      "restarts": test_restarts();
-      "symbol_range": test_symbol_range();
-      "lanes": test_lanes();
-      default: mismatch($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "virus", "idle", "resets", "forwarding", "overflow", "intake", "decisions", "parameters", "bist", "frames", "restarts", "symbol_range", "lanes"})) begin
+      mismatch($sformatf("unknown test %s", test_name));
+      end_run();
+    end
+    run_ready = 1'b1;
+  end
+
+  // Each run in a process of its own
+  // One process holding every run gave the simulator a single function of
+  // 200,000 lines, which took the C++ compiler half an hour.
+  initial begin
+    wait (run_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "virus") begin
+      test_virus();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "idle") begin
+      test_idle();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "resets") begin
+      test_resets();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "forwarding") begin
+      test_forwarding();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "overflow") begin
+      test_overflow();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "intake") begin
+      test_intake();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "decisions") begin
+      test_decisions_and_lanes();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "parameters") begin
+      test_parameters_and_symbol_range();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "bist") begin
+      test_bist();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "frames") begin
+      test_frames();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "restarts") begin
+      test_restarts();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "symbol_range") begin
+      test_symbol_range();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "lanes") begin
+      test_lanes();
+      end_run();
+    end
+  end
+
+  // Close a run
+  task automatic end_run();
     wait_outputs(200);
     $display("%0t ns: %0d frames, %0d dwell reports, %0d status frames, %0d symbol frames", $time, frames_seen,
              reports_seen, status_seen, symbol_frames_seen);
     if (probes_wanted) check_probes();
     finish_run();
-  end
+  endtask
 
   // Watchdog
   initial begin
