@@ -2149,17 +2149,35 @@
   endtask
 
   // Time-break marker that waits on a full FIFO while a word sync is in flight
-  // In the pause after a dwell of one event, one event for each try and then seed writes fill all
-  // 256 entries. Each pause end takes one of those events, which closes the next dwell, so the FIFO
-  // stays full. Before each pause end a link reset stores a marker that waits for that free entry,
-  // and a word sync S, directly followed by more events, arrives around the pause end. Intake must
-  // resume at S, and S and the events after it find no free entry, so each of them is dropped and
-  // counted. The pads give the pause end only to about two cycles, so S alternates between two
-  // cycles, and W = 3 makes a pause of 1,337 cycles, which moves the link clock's phase against
-  // the core clock by 3.65 ns from one try to the next.
+  // Dwells of one event at W = 3. In the pause after one of them come the next dwell's event, one
+  // event for each try and seed writes, and the last 16 seed-write words follow once that pause
+  // has ended and its event is taken. All 256 entries are then in use, and the pause of that
+  // event's dwell leaves time before its end at any lane count, which a fill within one pause
+  // does not at two lanes. Each pause end takes one event, which closes the next dwell, so the
+  // FIFO stays full. Before each pause end a link reset stores a marker that waits for that free
+  // entry, and a word sync S, directly followed by more events, arrives around the pause end.
+  // Intake must resume at S, and S and the events after it find no free entry, so each of them is
+  // dropped and counted. The pads give the pause end only to about two cycles, so S alternates
+  // between two cycles, and W = 3 makes a pause of 1,337 cycles at four lanes, which moves the
+  // link clock's phase against the core clock by 3.65 ns from one try to the next.
   localparam int MARKER_TRIES = 4;
   localparam int MARKER_OFFSET = 239;
   localparam int MARKER_FOLLOWERS = 3;
+  localparam int MARKER_LATE_WORDS = 16;
+
+  // Seed writes of exactly the given number of link words, in packets of 2 to 16 words
+  task automatic push_seed_writes(int words, inout int address);
+    while (words > 0) begin
+      int length;
+      length = (words > 16) ? 15 : words - 1;
+      if (words - length - 1 == 1) length--;
+      push_word({1'b1, HEADER_WRITE, 4'(length), 8'd0, 16'(address)});
+      for (int i = 0; i < length; i++)
+        push_word(((address + i) % 2 == 0) ? seed_rate[(address + i) / 2] : seed_step[(address + i) / 2]);
+      address += length;
+      words -= length + 1;
+    end
+  endtask
 
   task automatic marker_on_full_fifo();
     int unsigned pause;
@@ -2174,38 +2192,39 @@
     wait_outputs(50);
     configure(1, 3, 1, 0, NO_ACCEPT, 32'h80_0000);
     write_register(REG_CONTROL, 32'h1);
-    link_idle(20);
+
+    // Wait out the seed load of the start, so that the first event is broadcast at once
+    link_idle(int'(PAUSE_WAIT_CYCLES * period_ns / 10.0) + 1);
     dropped = model.dropped_events;
 
-    // Close a dwell and fill the FIFO in its pause
+    // Close a dwell, and in its pause send the next dwell's event and most of the fill
     model.hold_at_dwell_end = 1;
     send_delta(24'(random32() & 32'hFFF), 7'd0);
     closed = $realtime;
-    entries = FIFO_DEPTH - model.fifo_used();
-    for (int i = 0; i < MARKER_TRIES; i++) begin
+    entries = FIFO_DEPTH - model.fifo_used() - MARKER_TRIES;
+    for (int i = 0; i <= MARKER_TRIES; i++) begin
       bit [23:0] delta;
       delta = random32() & 32'hFFF;
       tag_time += delta;
       push_word({8'd0, delta});
     end
-    entries -= MARKER_TRIES;
     address = 0;
-    while (entries > 0) begin
-      int length;
-      length = (entries > 16) ? 15 : entries - 1;
-      if (entries - length - 1 == 1) length--;
-      push_word({1'b1, HEADER_WRITE, 4'(length), 8'd0, 16'(address)});
-      for (int i = 0; i < length; i++)
-        push_word(((address + i) % 2 == 0) ? seed_rate[(address + i) / 2] : seed_step[(address + i) / 2]);
-      address += length;
-      entries -= length + 1;
-    end
+    push_seed_writes(entries - MARKER_LATE_WORDS, address);
     link_flush();
-    if (model.fifo_used() != FIFO_DEPTH || $realtime > closed + (pause - 200) * period_ns)
-      mismatch($sformatf("bench: %0d entries filled %0.0f ns after the dwell closed", model.fifo_used(),
+
+    // The rest once that event is taken, with 100 cycles for the way to the broadcast
+    while ($realtime < closed + (pause + 100) * period_ns) @(negedge ev_clk);
+    model.release_hold();
+    $display("%0t ns: fill resumes %0.0f ns after the dwell closed", $realtime, $realtime - closed);
+    closed = $realtime;
+    push_seed_writes(MARKER_LATE_WORDS, address);
+    link_flush();
+    $display("%0t ns: fill ends with %0d entries in use", $realtime, model.fifo_used());
+    if (model.fifo_used() != FIFO_DEPTH || $realtime > closed + (pause - 300) * period_ns)
+      mismatch($sformatf("bench: %0d entries filled %0.0f ns after the first pause", model.fifo_used(),
                          $realtime - closed));
 
-    // Time every word sync from the start of the report of the dwell that closed before the fill.
+    // Time every word sync from the start of the report of the dwell that the first pause end closed.
     // The FIFO never runs empty, so the pause ends follow each other exactly one pause apart. The
     // offset of 239 cycles puts S in flight at the first free entry in this design.
     wait (frame_in_progress && frame_bytes.size() > 0 && frame_bytes[0] == FRAME_DWELL && frame_start_time > closed);
