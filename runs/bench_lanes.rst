@@ -125,16 +125,47 @@ fails for the bench's own reason given below. The target took 4 min 7 s::
 dwell reports off, so neither can see the score words of a6876cd. With
 a6876cd the target took 3 min 55 s, and at four lanes 3 min 33 s.
 
+After: ``overflow`` filled across two pauses
+--------------------------------------------
+
+The last step of ``overflow`` now sends the next dwell's event, the four
+tries' events and 236 words of seed writes in one dwell-end pause, and the
+last 16 words once that pause has ended and its event is taken. The FIFO is
+full 673 cycles before the next pause end at two lanes, 1,194 at four and
+1,453 at five, where the step needs 200. On the RTL of this release (``rtl/``
+at 3b8cb36, with the lanes mend) ``make bench-lanes`` passes ``overflow`` at
+both counts and all 14 runs at five lanes, but fails at two on ``restarts``,
+whose first memory test comes 493 cycles after the type byte of a report of
+65 words, when less than 100 bytes of it are left (open points). The target
+took 4 min 59 s with 2 jobs, and ``overflow`` alone then passed seeds 1 to 8
+at both counts::
+
+   MISMATCH at 83163 ns: bench: no frame a3 with 100 bytes to go on the link at the BIST request
+   bench_lanes: 2 lanes exit 1 after 140 s
+   bench_lanes: 5 lanes exit 0 after 159 s
+   bench_lanes: FAIL at LANES 2
+
+At four lanes ``make regress`` with ``overflow`` at seeds 1 to 8, in the
+build of the sign-off bench, passed 8 of 8 (a build of 1,955 s and runs of 1.0
+to 1.7 s), and so did the build without optimization.
+
+With ``word_ready`` tied to 1 in the word load of ``ppmd_event_fifo.sv``,
+the change that the step was written to catch, ``overflow`` fails at all
+three counts at seed 1, and at four lanes at seeds 1 to 8: a word sync that
+meets the stored marker is lost, and the events after it are not counted::
+
+   4 lanes: MISMATCH at 320932 ns: status dropped events is 67, expected 79
+   2 lanes: MISMATCH at 219172 ns: status dropped events is 9, expected 25
+   5 lanes: MISMATCH at 372412 ns: status dropped events is 63, expected 79
+
 Open points
 -----------
 
-- At two lanes the last step of ``overflow`` cannot be set up. The
-  dwell-end pause is at most 869 cycles (W = 16), and the 256 link words
-  that fill the FIFO take about 794 cycles, so the fill cannot end 200
-  cycles before the pause end as the step needs. The run fails there with
-  ``bench: 256 entries filled 5120 ns after the dwell closed``, and
-  ``make bench-lanes`` fails at two lanes on any RTL until that step is
-  built another way.
+- At two lanes the first memory test of ``restarts`` cannot meet a report
+  with 100 bytes to go, because a report of 65 words is nearly sent 493
+  cycles after its type byte. The run fails there with a ``bench:`` line,
+  so ``make bench-lanes`` fails at two lanes until that case is timed from
+  the report length.
 - Each count runs at seed 1 only, in a build without optimization, which is
   not the build that the sign-off command makes.
 - Above 64 hypotheses the unused seeds cannot replace every hypothesis, so
