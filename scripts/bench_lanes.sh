@@ -24,14 +24,6 @@ if [ "$(grep -cE '^\s*localparam int LANES = [0-9]+;' "$package")" != 1 ]; then
   exit 1
 fi
 
-# Compile the bench without optimization
-# The chip's evaluation code is one C++ file of about 11 MB, which takes about
-# 20 minutes at the simulator's default optimization on a loaded machine and
-# under 3 minutes without. The runs take up to about 50 times their normal
-# time (parameters 36 s against 0.7 s), so the regression's time-outs are
-# widened.
-export MAKEFLAGS="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
-
 failed=""
 for lanes in $lanes_list; do
   # Copy the RTL and set the lane count
@@ -45,7 +37,7 @@ for lanes in $lanes_list; do
   # Run the bench on the copy
   started=$(date +%s)
   python3 scripts/regress.py --rtl "$copy" --tb tb --out "$out/lanes_$lanes" --jobs "$jobs" \
-    --tests "$tests" --seeds "$seeds" --timeout-factor 200
+    --tests "$tests" --seeds "$seeds"
   result=$?
   echo "bench_lanes: $lanes lanes exit $result after $(( $(date +%s) - started )) s"
   if [ $result -ne 0 ]; then
