@@ -39,9 +39,11 @@ Runs
    * - ``make regress-eco2``
      - eb77cf2
      - 2,304 of 2,304 passed
-   * - ``--release``, ``ppmd_chip-eco2``, after ``make eco2-sources``
-     - eb77cf2
-     - started after the records of this commit; see the README's status
+   * - ``--release``, ``ppmd_chip-eco2``, clean clone of the records
+       commit's successor 8010f20, after its partition run and
+       ``make signoff-builds``
+     - 8010f20 (design of eb77cf2)
+     - SIGNOFF PASS, 33 passed, ``rebuilt`` not applicable; 64 min
 
 The partition and the top are not affected by eb77cf2, which changes only
 ``eco/tb.patch``, so their runs on 47ce70b stand for the release.
@@ -75,3 +77,17 @@ Figures
      - 0, 0, 0, 0; 61
 
 ``runs/signoff.csv`` holds the figures of the three runs of 47ce70b.
+
+Release run of the ECO configuration
+------------------------------------
+
+The ECO configuration's ``--release`` run ran after these records were first
+written, on a clean clone of 8010f20, whose design files are those of
+eb77cf2. The partition's run and the builds of the top and of ECO 2 came
+first, as in ``make signoff``. Its last lines::
+
+   PASS  frozen       11 of 11 items passed, 227 s
+   PASS  faults       1 of 1 items passed, 171 s
+   PASS  record       22 of 22 items passed, 0 s
+   figures: ... power_mw=172.31 period_ns=6.45 setup_slack_ns=0.20696 hold_slack_ns=0.081168 ...
+   SIGNOFF PASS ppmd_chip-eco2: 33 passed; not applicable: rebuilt
