@@ -1183,81 +1183,18 @@ than the clusters near it hold, needs new base layers.
 ECO 2
 -----
 
-ECO 2 takes the ``symbol`` setting into its range, as the interface
-specification (Settings outside their ranges) gives it. It is a metal-only
-change on the top of release 1.3.2: eleven spare gates and one freed buffer
-of the top are wired in with new metal and vias, and no cell is added,
-removed or moved. The partition is that of release 1.3.2. The plan
-(``doc/plan.rst``, ECO 2) maps each gate onto its spare, and the record
-(``runs/ppmd_chip_eco2.rst``) gives the sign-off, the XOR of the two GDS
-files and the timing and power before and after.
+ECO 2 took the ``symbol`` setting into its range, as the interface
+specification (Settings outside their ranges) gives it, as a metal-only
+change on the top of release 1.3.2 (release 1.4). Its change is part of
+``rtl/`` since release 1.5, whose new layouts leave every spare unused, so
+the inventory under ECO provision holds for the current top. The plan
+(``doc/plan.rst``, ECO 2) and the record (``runs/ppmd_chip_eco2.rst``) give
+how the spares were used, and ``eco/README.rst`` the commit at which its
+scripts run.
 
 A board that wrote only settings inside the ranges sees no difference. A
-board that wrote an M outside 2 to 16 or a G outside 1 to 15 now gets the
+board that wrote an M outside 2 to 16 or a G outside 1 to 15 gets the
 symbols of the nearest setting inside the ranges.
-
-The used spares keep their names. ``eco/eco2.tcl`` lists them, and the
-floorplan check counts them as used. After ECO 2 the top holds these unused
-spares (the partitions' are unchanged):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Kind
-     - Top, before ECO 2
-     - Used by ECO 2
-     - Top, after ECO 2
-   * - ``sg13g2_sdfrbpq_1``
-     - 144
-     - 0
-     - 144
-   * - ``sg13g2_slgcp_1``
-     - 24
-     - 0
-     - 24
-   * - ``sg13g2_nand2_1``
-     - 24
-     - 3
-     - 21
-   * - ``sg13g2_nor2_1``
-     - 24
-     - 2
-     - 22
-   * - ``sg13g2_a21oi_1``
-     - 24
-     - 1
-     - 23
-   * - ``sg13g2_o21ai_1``
-     - 24
-     - 2
-     - 22
-   * - ``sg13g2_mux2_1``
-     - 24
-     - 2
-     - 22
-   * - ``sg13g2_xor2_1``
-     - 24
-     - 0
-     - 24
-   * - ``sg13g2_inv_1``
-     - 24
-     - 1
-     - 23
-   * - ``sg13g2_dlygate4sd3_1``
-     - 144
-     - 0
-     - 144
-   * - ``sg13g2_buf_4``
-     - 24
-     - 0
-     - 24
-
-Every logic cell of the top still lies within 200 um of an unused spare of
-every kind, at most 195.9 um. Used spares come from ``spare_bist_c5r0``
-(NOR2, O21AI, MUX2, A21OI), ``spare_tracking_c1r0`` (MUX2, inverter, NAND2,
-NOR2, O21AI), ``spare_arbiter_c6r0`` (NAND2) and ``spare_ingest_c0r1``
-(NAND2). In those clusters and their neighbours a further change of the
-same kinds must reach farther, to the next cluster of the row.
 
 Not yet verified
 ----------------
