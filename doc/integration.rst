@@ -1152,11 +1152,11 @@ placed logic cell lies within 200 um of a spare of every kind.
 
 A cluster is named ``spare_UNIT_cCOLUMNrROW``, after the unit with the most
 cells in its tile and its place in the grid, and its cells
-``spare_UNIT_cCOLUMNrROW_CELL_INDEX``. In the layouts of release 1.3 the
+``spare_UNIT_cCOLUMNrROW_CELL_INDEX``. In the layouts of release 1.5 the
 partition's clusters are named after lane 0 (5), lane 1 (6), lane 2 (5),
 lane 3 (4) and the scorer (5), and the top's after the arbiter (6), the
-tracking loop (8), the frame builder (3), the ingest (3), the symbol buffers
-(2), the spine head (1) and the BIST controller (1).
+tracking loop (7), the ingest (3), the symbol buffers (3), the frame builder
+(2), the BIST controller (2) and the spine head (1).
 
 A change uses the spares as follows:
 
