@@ -366,3 +366,33 @@ with 3 jobs beside two mutant draws and a sign-off run:
    regress: 2176 runs, 2176 passed, 0 failed, 486 s of runs with 3 jobs, 1029 s in all
 
 The bench build took 543 s of that on the loaded machine.
+
+Release 1.5
+-----------
+
+Release 1.5 mends eight faults of release 1.4 and adds their cases to
+``frames``, ``restarts``, ``bist``, ``resets`` and ``decisions``, and the run
+``lanes``, which the regression runs alone at 8 seeds. Each run now waits in
+a process of its own, which took the bench's build from 2,203 s to about
+two minutes. The regression ran on commit 18e57da, whose ``rtl/`` and
+``tb/`` are those of release 1.5, with 4 jobs beside a sign-off run:
+
+.. code-block:: text
+
+   make regress REGRESS_JOBS=4 REGRESS_OUT=build/regress_full
+   test         seeds passed failed
+   workload       128    128      0
+   idle           256    256      0
+   resets         128    128      0
+   forwarding     128    128      0
+   overflow       128    128      0
+   intake         256    256      0
+   decisions      128    128      0
+   parameters     128    128      0
+   bist           128    128      0
+   frames         256    256      0
+   restarts       256    256      0
+   virus          256    256      0
+   symbol_range   128    128      0
+   lanes            8      8      0
+   regress: 2312 runs, 2312 passed, 0 failed, 1010 s of runs with 4 jobs, 1131 s in all
