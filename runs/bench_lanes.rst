@@ -18,11 +18,12 @@ show as the candidate. The sign-off runs it at the end of ``decisions``, and
 
 ``make bench-lanes`` copies the RTL once for each count (2 and 5), sets
 ``LANES`` in the copy and runs the seed regression on it with all 14 runs
-that the bench holds, at seed 1, 4 at a time. The bench is compiled without
-optimization. At the default level the build took 1,180 s on the loaded
-machine, because the chip's evaluation code is one C++ file of 11 MB.
-Without optimization it takes 100 to 140 s, and the runs take 2 to 65 s
-each. The whole target took 5 min 16 s on the RTL of this release.
+that the bench holds, at seed 1, 4 at a time. The runs below up to the
+release's own were made with a build without optimization, because the
+chip's evaluation code was then one C++ function that took 1,180 s to build
+at the default level on the loaded machine. Since each run has a process of
+its own (commit 3e036cb), the target builds at the simulator's own level in
+about two minutes.
 
 Before: the RTL of this release
 -------------------------------
@@ -158,6 +159,18 @@ meets the stored marker is lost, and the events after it are not counted::
    2 lanes: MISMATCH at 219172 ns: status dropped events is 9, expected 25
    5 lanes: MISMATCH at 372412 ns: status dropped events is 63, expected 79
 
+The release
+-----------
+
+On commit 18e57da (release 1.5), with the optimized build and 2 jobs beside a
+sign-off run, ``make bench-lanes`` passes all 14 runs at five lanes (224 s)
+and 13 of 14 at two, where ``restarts`` still fails on its own scenario
+check, as above::
+
+   restarts        1 FAIL    0.9 s  MISMATCH at 83163 ns: bench: no frame a3 with 100 bytes to go on the link at the BIST request
+   bench_lanes: 5 lanes exit 0 after 224 s
+   bench_lanes: FAIL at LANES 2
+
 Open points
 -----------
 
@@ -166,8 +179,7 @@ Open points
   cycles after its type byte. The run fails there with a ``bench:`` line,
   so ``make bench-lanes`` fails at two lanes until that case is timed from
   the report length.
-- Each count runs at seed 1 only, in a build without optimization, which is
-  not the build that the sign-off command makes.
+- Each count runs at seed 1 only.
 - Above 64 hypotheses the unused seeds cannot replace every hypothesis, so
   ``workload`` checks the reject at -4, 48 replacements and the exhaustion
   but no score with a replacement seed, and the report stream of
