@@ -121,7 +121,7 @@ reason = "tck's taken toggle back into clk, which lets the held word change"
 # Link FIFO: the write side blocked after a core reset
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_link_fifo.write_blocked"]
+from = ["u_core.u_link_fifo.u_read_reset_level.sync_out"]
 to = ["u_core.u_link_fifo.u_write_blocked_in_clk.stage1"]
 reason = "level from ev_clk into clk that tells the read side the write side has seen the core reset, so the read side stays in link reset until the write side has cleared its pointer"
 
