@@ -132,9 +132,39 @@ below the margin that the repair keeps, and its buffering step inserted
     2b? |     238 |    2260 |     2531 | ... | 0.085 | ... | u_core.u_bist_control.u_engine.captured\[1\]\[10\]$_DFFE_PN0P_/D
   final |     238 |    2583 |     2531 | ... | 0.137 | ... | u_core.u_bist_control.u_engine.captured\[1\]\[27\]$_DFFE_PN0P_/D
 
-Why that path starts below the margin in this placement was not traced, and
-no layout aimed at the goal was run, so this is the first miss of the goal.
-It is listed in ``signoff/pending``. The cells fit: placed utilization of
+Why that path starts below the margin in this placement was not traced.
+After the sign-off run, two trials on the same placement ran the top's
+clock-tree and global-route stages again with one change to that repair,
+for the top only. Neither was signed off or committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair after the clock tree
+     - Buffers inserted there
+     - Buffers and hold buffers at the global route
+     - Instances at the global route (other than fill, decap, antenna, tap)
+   * - as released (1.5)
+     - 2,531
+     - 265 and 556
+     - 33,016
+   * - ``-repair_tns 0``
+     - 2,531
+     - 265 and 556
+     - 33,016
+   * - ``-skip_buffering``
+     - 386
+     - 679 and 673
+     - 31,665
+   * - release 1.4, for comparison
+     - 271
+     -
+     - 30,581
+
+Without buffering at that stage the global route's repairs take back about
+half of the saving, and the top would still place about 31,400 cells, over
+the goal. The goal is therefore missed by the release and by one trial that
+aimed at it. It is listed in ``signoff/pending``. The cells fit: placed utilization of
 the band is 88.2%, every logic cell lies within 186.0 um of a spare of
 every kind, and routing, DRC and LVS pass.
 
