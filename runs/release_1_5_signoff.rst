@@ -66,7 +66,9 @@ Runs
      - SIGNOFF PASS, 30 passed
    * - ``--release``, ``ppmd_chip``, same clone
      - 7e74cf5
-     - see below
+     - SIGNOFF FAIL: 30 passed, ``record`` among them (22 of 22 figures
+       within reach of the renewed ``runs/signoff.csv``), ``goals`` failed
+       on ``placed_cells``, 32,808 against 30,672
    * - ``make regress``
      - 18e57da
      - 2,312 of 2,312 passed (``runs/regress.rst``)
@@ -78,6 +80,10 @@ Runs
        the sign-off
      - 18e57da
      - passed in 1,098 s
+   * - ``make ci``, clean clone of the README commit after the records,
+       beside the top's release run
+     - 88b52f6
+     - passed in 1,155 s
 
 Between 18e57da and 7e74cf5 only ``signoff/ppmd_chip.toml`` (the crossing
 entry) and documents changed, so the layouts of the clone are those of
