@@ -796,6 +796,18 @@ to 0.05 ns, and the ECO repairs it to 0.02 ns on the extracted layout, where
 its own changes moved hold by a few picoseconds. Release 1.1 repaired hold
 to 0.1 ns in every stage with no reason written.
 
+The setup repair after the clock tree keeps no margin of its own. Left
+without one, the router's repair aims past zero on placement estimates, by
+about 1 to 1.5% of the period. On the release 1.5 RTL the worst end after the
+tree, the seed table's SRAM read into the memory test's capture register, had
++0.056 ns, and the repair resized and buffered paths that met: 2,531 buffers,
+and 32,808 placed cells in the final layout against 30,390 in release 1.4.
+The tree stage now leaves ends that miss by up to 0.07 ns to the global
+route, which repairs them to its measured margin. On the same placement the
+final layout then had 30,730 placed cells, and sign-off's slack check read
++0.108 ns of setup and +0.057 ns of hold (a trial build of the top before
+release 1.5.1, timed by ``signoff run --only slack``).
+
 The partition scales its wire estimates by the same factors from release
 1.3 on, because its scorer-to-lane paths read 0.65 ns better at the global
 route than after extraction. It scales them only from the global route on

@@ -14,7 +14,7 @@ set_propagated_clock [all_clocks]
 
 # Repair setup, then hold at the slow corner
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup {*}$cts_setup_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

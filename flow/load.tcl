@@ -6,6 +6,8 @@ if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
 }
 file mkdir $build_dir/reports
+# Further options of the setup repair after the tree, which a level may set
+set cts_setup_options {}
 source flow/$level/setup.tcl
 
 set thread_count 4

@@ -142,6 +142,12 @@ set estimated_layers {Metal2 Metal3 Metal4 Metal5 TopMetal1}
 # ECO repairs the rest on the extracted layout, where its own changes moved
 # hold by a few picoseconds.
 set groute_setup_margin 0.05
+# The setup repair after the tree leaves ends that miss by up to 0.07 ns to
+# the global route, which repairs them to the margin above. Without a margin
+# the router's repair aims past zero on placement estimates, and on the
+# release 1.5 RTL it buffered 2,531 nets of paths that met, for a worst end
+# at +0.056 ns (doc/plan.rst, Repair margins).
+set cts_setup_options {-setup_margin -0.07}
 set hold_margin 0.05
 set eco_hold_margin 0.02
 
