@@ -322,7 +322,9 @@ GATESIM_TOP ?= build/ppmd_chip/final.v
 GATESIM_PARTITION ?= build/hyp_partition/final.v
 GATESIM_SEEDS ?= tests/cases/gatesim_seeds.txt
 GATESIM_OUT ?= build/gatesim
-GATESIM_TIMEOUT ?= 300
+# A parameters run simulates 1.49 ms and took about 400 s on the routed
+# netlists of the top's trial before release 1.5.1, two runs at a time.
+GATESIM_TIMEOUT ?= 900
 
 .PHONY: gatesim-seeds
 gatesim-seeds:
