@@ -2,6 +2,8 @@
 # Bench runs with probes inside the chip
 #
 # Usage: scripts/bench_probes.sh [FILE.sv ...]
+# SEED, PROBES_TESTS, PROBES_JOBS and PROBES_OUT set the seed, the runs, the
+# build jobs and the output folder.
 # The sign-off bench may not reach inside the design, so these runs build it
 # again with tb/ppmd_tb_probes.sv: a stuck SRAM cell for each BIST engine,
 # the clk_en level at each partition's root gate, and the reset levels, event
@@ -10,9 +12,11 @@
 # seen to fail.
 set -euo pipefail
 cd "$(dirname "$0")/.."
-out=build/bench_probes
+out=${PROBES_OUT:-build/bench_probes}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 seed=${SEED:-1}
+tests=${PROBES_TESTS:-bist idle resets}
+jobs=${PROBES_JOBS:-4}
 
 # List the RTL and the bench in the design file's order, with any replacements
 rm -rf $out
@@ -36,7 +40,7 @@ for path in "$@"; do echo "bench_probes: using $path"; done
 echo "bench_probes: building"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-ASSIGNIN -DFUNCTIONAL -DUNIT_DELAY= \
-  --x-initial unique --x-assign unique -j 4 --Mdir $out/obj --top-module ppmd_tb -o bench -Itb -Irtl \
+  --x-initial unique --x-assign unique -j $jobs --Mdir $out/obj --top-module ppmd_tb -o bench -Itb -Irtl \
   $kit/sg13g2_io/verilog/sg13g2_io.v \
   $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -50,7 +54,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 
 # Run each probed test
 failed=0
-for test in bist idle resets; do
+for test in $tests; do
   log=$out/$test.log
   $out/obj/bench +test=$test +seed=$seed +probes +cdc_jitter +period_ns=6.45 > $log 2>&1 || true
   grep -h "MISMATCH" $log | head -5 || true
