@@ -914,6 +914,16 @@ module ppmd_tb;
   bit cdc_jitter = 0;
   int jitter_syncs_seen = 0;
   int jitter_holds = 0;
+  int jitter_pattern = -1;
+
+  // BIST status probe at the TAP: busy, fail and done at its input and in
+  // the word that Capture-DR loads, with the times of their last changes
+  int status_probes_seen = 0;
+  logic [4:0] status_input = 'x;
+  logic [4:0] status_loaded = 'x;
+  realtime status_busy_ns = 0;
+  realtime status_change_ns = 0;
+  realtime status_loaded_ns = 0;
 
   // Report what a probe finds by itself
   function automatic void probe_fault(string text);
@@ -927,6 +937,7 @@ module ppmd_tb;
     if (crossing_levels_seen != 2) mismatch($sformatf("bench: %0d crossing reset level probes found", crossing_levels_seen));
     if (fifo_scoreboards_seen != 1) mismatch($sformatf("bench: %0d event FIFO scoreboards found", fifo_scoreboards_seen));
     if (cdc_jitter && jitter_syncs_seen == 0) mismatch("bench: no synchronizer takes the jitter model");
+    if (status_probes_seen != 1) mismatch($sformatf("bench: %0d BIST status probes found", status_probes_seen));
     if (probe_faults != 0) mismatch($sformatf("probe: %0d faults found inside the chip", probe_faults));
     $display("%0t ns: probes saw %0d clock gates, %0d partition memory test results, %0d faults", $time,
              clock_gates_seen, bist_results_seen, probe_faults);

@@ -211,7 +211,9 @@ endmodule
 // With +cdc_jitter each bit that changes at a synchronizer's input reaches
 // its first stage one clock later at random, about every second change, as
 // a flop that resolves late would. No bit is held at two edges in a row, so
-// the extra latency is at most one cycle.
+// the extra latency is at most one cycle. While the bench sets a hold
+// pattern, bit i of every synchronizer is held at each change exactly when
+// bit i of the pattern is set, so a run can choose which bits resolve late.
 module ppmd_sync_jitter #(
   parameter int WIDTH = 1
 ) (
@@ -240,13 +242,18 @@ module ppmd_sync_jitter #(
     return state[40];
   endfunction
 
+  function automatic bit hold(int index);
+    if (ppmd_tb.jitter_pattern >= 0) return 1'((ppmd_tb.jitter_pattern >> index) & 1);
+    return coin();
+  endfunction
+
   // Put a changed bit back just after the edge, so the next edge takes it
   always @(posedge clock) begin
     earlier = stage;
     #0.001;
     if (ppmd_tb.cdc_jitter && reset_n === 1'b1) begin
       for (int i = 0; i < WIDTH; i++) begin
-        if (stage[i] !== earlier[i] && !held[i] && coin()) begin
+        if (stage[i] !== earlier[i] && !held[i] && hold(i)) begin
           ppmd_sync.stage1[i] = earlier[i];
           held[i] = 1;
           ppmd_tb.jitter_holds++;
@@ -255,6 +262,33 @@ module ppmd_sync_jitter #(
         end
       end
     end
+  end
+
+endmodule
+
+// BIST status at the TAP
+// Takes the times at which busy, fail and done change at the TAP's status
+// input and in the word that Capture-DR loads, and the time at which busy
+// rises at the input, so the bench can place its captures against the end
+// of a run and tell which of them fell while the word was changing.
+module ppmd_status_probe (
+  input logic [4:0] status_async,
+  input logic [4:0] status_loaded
+);
+
+  initial ppmd_tb.status_probes_seen++;
+
+  always @(status_async) begin
+    if (status_async[2:0] !== ppmd_tb.status_input[2:0]) begin
+      if (status_async[2] === 1'b1 && ppmd_tb.status_input[2] !== 1'b1) ppmd_tb.status_busy_ns = $realtime;
+      ppmd_tb.status_change_ns = $realtime;
+    end
+    ppmd_tb.status_input = status_async;
+  end
+
+  always @(status_loaded) begin
+    if (status_loaded[2:0] !== ppmd_tb.status_loaded[2:0]) ppmd_tb.status_loaded_ns = $realtime;
+    ppmd_tb.status_loaded = status_loaded;
   end
 
 endmodule
@@ -308,4 +342,9 @@ bind ppmd_sync ppmd_sync_jitter #(.WIDTH(WIDTH)) u_bench_jitter (
   .clock(clk),
   .reset_n(rst_n),
   .stage(stage1)
+);
+
+bind ppmd_jtag_tap ppmd_status_probe u_bench_status (
+  .status_async(bist_status_async),
+  .status_loaded(bist_status)
 );

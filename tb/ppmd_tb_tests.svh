@@ -1340,61 +1340,150 @@
   endtask
 
   // BIST_STATUS polled across the end of failing runs
-  // Every capture that shows busy 0 must show the run's done and fail. The
-  // synchronizer jitter of the probe build lets status bits arrive one TCK
-  // apart, so each run moves TCK against clk by a random fraction of a clk
-  // period and starts its polling loop of seven TCK periods at another
-  // offset, and the first capture of busy 0 falls at every phase of the
-  // arrival spread over the runs.
+  // Every capture that shows busy 0 must show the run's final done and fail.
+  // A first run measures the time from busy rising to the end of the run at
+  // the TAP's status input. Each later run then places its train of
+  // captures, seven TCK periods apart, so that one capture falls a set time
+  // after the end, stepped by 7/48 of a TCK period from run to run across
+  // the whole polling loop. Every offset from the end, however long the
+  // change at the TAP lasts, is then met to within that step. The runs also
+  // step through every set of held busy, fail and done bits, so each set
+  // meets six offsets, 7/6 of a period apart.
   localparam int POLLED_RUNS = 48;
+  localparam int POLL_PERIODS = 7;
+  localparam int HOLD_PATTERNS = 8;
+  localparam real TCK_PERIOD_NS = 100.0;
+  localparam real SWEEP_STEP_NS = POLL_PERIODS * TCK_PERIOD_NS / POLLED_RUNS;
 
-  task automatic bist_status_polled_at_phases();
-    int sram;
+  // One failing run, polled until busy reads 0
+  // A negative offset polls from the request on without placing a capture.
+  task automatic bist_status_polled_run(int run, int pattern, real offset_ns, real run_ns, output realtime change_ns,
+                                        output realtime busy_ns, output realtime loaded_ns, output int window_captures,
+                                        output bit wrong);
     int busy_reads;
-    int wrong;
-    int holds;
+    int steps;
+    int idle_steps;
     bit [2:0] bits;
     bit ignored;
+    realtime busy_before;
+    realtime captures[$];
+    real delta_ns;
+    arm_stuck(random_below(srams), random_below(256), random_below(32), random32() & 1);
+    jitter_pattern = pattern;
+    busy_before = status_busy_ns;
+    request_bist(0);
+    void'(model.bist_request(0, 1));
+    tap_instruction(IR_BIST_STATUS);
+
+    // Wait in Run-Test/Idle for busy at the TAP's input
+    steps = 0;
+    while (status_busy_ns == busy_before && steps < 100) begin
+      tap_step(0, 0, ignored);
+      steps++;
+    end
+    if (status_busy_ns == busy_before) mismatch($sformatf("bench: polled run %0d: busy never rose at the TAP", run));
+
+    // Place the capture train
+    // The capture edge comes three rising edges after this one, and the
+    // rising edge after the idle steps is late by the rest of the offset.
+    if (offset_ns >= 0) begin
+      delta_ns = status_busy_ns + run_ns + offset_ns - ($realtime + 3 * TCK_PERIOD_NS);
+      delta_ns -= $floor(delta_ns / (POLL_PERIODS * TCK_PERIOD_NS)) * POLL_PERIODS * TCK_PERIOD_NS;
+      idle_steps = int'($floor(delta_ns / TCK_PERIOD_NS));
+      repeat (idle_steps) tap_step(0, 0, ignored);
+      tck_delay_ns = delta_ns - idle_steps * TCK_PERIOD_NS;
+    end
+
+    // Capture and shift three bits until busy reads 0
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    busy_reads = 0;
+    forever begin
+      tap_step(0, 0, ignored);
+      captures.push_back($realtime);
+      tap_step(0, 0, bits[0]);
+      tap_step(0, 0, bits[1]);
+      tap_step(1, 0, bits[2]);
+      if (!bits[2] || busy_reads > 400) break;
+      busy_reads++;
+      tap_step(1, 0, ignored);
+      tap_step(1, 0, ignored);
+      tap_step(0, 0, ignored);
+    end
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+
+    // Let the loaded word settle, then count the captures taken while it changed
+    steps = 0;
+    while (status_loaded[2:0] !== status_input[2:0] && steps < 20) begin
+      tap_step(0, 0, ignored);
+      steps++;
+    end
+    jitter_pattern = -1;
+    disarm();
+    change_ns = status_change_ns;
+    busy_ns = status_busy_ns;
+    loaded_ns = status_loaded_ns;
+    if (status_loaded[2:0] !== status_input[2:0])
+      mismatch($sformatf("bench: polled run %0d: the TAP's status word never took %03b", run, status_input[2:0]));
+    if (change_ns <= busy_ns) mismatch($sformatf("bench: polled run %0d: the run never ended at the TAP", run));
+    if (busy_reads == 0) mismatch($sformatf("bench: polled run %0d never read busy", run));
+    window_captures = 0;
+    foreach (captures[i]) if (captures[i] > change_ns && captures[i] <= status_loaded_ns) window_captures++;
+    wrong = bits[2] || bits[1:0] != 2'b11;
+    if (wrong)
+      mismatch($sformatf("BIST_STATUS capture after a failing run %0d (held %03b, %0.1f ns after the end): busy %b done %b fail %b, expected busy 0 done 1 fail 1",
+                         run, pattern[2:0], captures[$] - change_ns, bits[2], bits[0], bits[1]));
+  endtask
+
+  task automatic bist_status_polled_at_phases();
+    int wrong;
+    int window_total;
+    int holds;
+    int captures_inside;
+    bit run_wrong;
+    real first_ns;
+    real run_ns;
+    real error_ns;
+    real worst_ns;
+    real offset_ns;
+    real longest_ns;
+    realtime change_ns;
+    realtime busy_ns;
+    realtime loaded_ns;
     wrong = 0;
+    longest_ns = 0;
+    window_total = 0;
+    worst_ns = 0;
     holds = jitter_holds;
     if (jitter_syncs_seen == 0) mismatch("bench: no synchronizer takes the jitter model");
-    for (int run = 0; run < POLLED_RUNS; run++) begin
-      sram = random_below(srams);
-      arm_stuck(sram, random_below(256), random_below(32), random32() & 1);
-      request_bist(0);
-      void'(model.bist_request(0, 1));
-      tck_delay_ns = random_below(6450) / 1000.0;
-      tap_instruction(IR_BIST_STATUS);
-      repeat (run % 7) tap_step(0, 0, ignored);
+    if (status_probes_seen != 1) mismatch("bench: no BIST status probe found");
 
-      // Capture and shift three bits until busy reads 0
-      tap_step(1, 0, ignored);
-      tap_step(0, 0, ignored);
-      busy_reads = 0;
-      forever begin
-        tap_step(0, 0, ignored);
-        tap_step(0, 0, bits[0]);
-        tap_step(0, 0, bits[1]);
-        tap_step(1, 0, bits[2]);
-        if (!bits[2] || busy_reads > 400) break;
-        busy_reads++;
-        tap_step(1, 0, ignored);
-        tap_step(1, 0, ignored);
-        tap_step(0, 0, ignored);
-      end
-      tap_step(1, 0, ignored);
-      tap_step(0, 0, ignored);
-      disarm();
-      if (busy_reads == 0) mismatch($sformatf("bench: polled run %0d never read busy", run));
-      if (bits[2] || bits[1:0] != 2'b11) begin
-        wrong++;
-        if (wrong <= 8)
-          mismatch($sformatf("BIST_STATUS capture after a failing run %0d: busy %b done %b fail %b, expected busy 0 done 1 fail 1",
-                             run, bits[2], bits[0], bits[1]));
-      end
+    // Time the run
+    bist_status_polled_run(-1, 0, -1, 0, change_ns, busy_ns, loaded_ns, captures_inside, run_wrong);
+    run_ns = change_ns - busy_ns;
+    window_total += captures_inside;
+    wrong += run_wrong;
+    $display("%0t ns: a failing run takes %0.2f ns from busy to its end at the TAP", $realtime, run_ns);
+
+    // Sweep the capture across the end of the run
+    first_ns = random_below(1000) / 1000.0 * SWEEP_STEP_NS;
+    for (int run = 0; run < POLLED_RUNS; run++) begin
+      offset_ns = first_ns + run * SWEEP_STEP_NS;
+      bist_status_polled_run(run, run % HOLD_PATTERNS, offset_ns, run_ns, change_ns, busy_ns, loaded_ns, captures_inside,
+                             run_wrong);
+      window_total += captures_inside;
+      wrong += run_wrong;
+      error_ns = change_ns - busy_ns - run_ns;
+      if (error_ns < 0) error_ns = -error_ns;
+      if (error_ns > worst_ns) worst_ns = error_ns;
+      if (loaded_ns - change_ns > longest_ns) longest_ns = loaded_ns - change_ns;
     end
-    $display("%0t ns: %0d failing runs polled, %0d wrong captures, %0d bits held by the jitter model", $realtime,
-             POLLED_RUNS, wrong, jitter_holds - holds);
+    $display("%0t ns: %0d failing runs polled, %0d captures inside the status change, %0d wrong captures, %0d bits held by the jitter model",
+             $realtime, POLLED_RUNS + 1, window_total, wrong, jitter_holds - holds);
+    $display("%0t ns: run end placed within %0.2f ns, status change at the TAP took up to %0.1f ns", $realtime, worst_ns,
+             longest_ns);
+    if (window_total == 0) mismatch("bench: no capture fell while the status word changed at the TAP");
     if (jitter_holds == holds) mismatch("bench: the jitter model held no bit");
   endtask
 
