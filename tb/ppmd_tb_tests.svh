@@ -2708,7 +2708,17 @@
   // Memory tests requested while a frame is on the output link
   // The frame on the link must be sent whole with its own words, the status frames owed must follow,
   // and buffer frames that only wait are dropped by the run.
-  localparam int BIST_REPORT_CYCLES = 500;
+  localparam int BIST_BYTES_TO_GO = 100;
+
+  // Request timing over a dwell report
+  // A request is accepted only once the stop has made the state idle, which this design does
+  // 127 bytes after the report's type byte at every lane count, and the report must then still
+  // have more than 100 bytes to go. A report of 1 + 2H words leaves a window of only 37 bytes at
+  // two lanes, so the update is aimed at the middle of the window for the lane count built. A
+  // byte takes two clk cycles, so the middle in cycles is the sum of the edges in bytes.
+  localparam int REPORT_BYTES = 4 + 4 * (1 + 2 * HYPS);
+  localparam int REPORT_IDLE_BYTES = 127;
+  localparam int BIST_REPORT_CYCLES = REPORT_IDLE_BYTES + REPORT_BYTES - BIST_BYTES_TO_GO;
 
   task automatic memory_tests_over_frames();
     write_register(REG_CONTROL, 32'h2);
@@ -2764,9 +2774,9 @@
     type_byte = frame_start_time;
     while ($realtime < type_byte + (BIST_REPORT_CYCLES - 125) * period_ns) @(negedge tck);
     update_bist_control();
-    $display("%0t ns: BIST requested %0.0f cycles after the type byte of a dwell report", $realtime,
-             ($realtime - type_byte) / period_ns);
-    expect_frame_on_link(FRAME_DWELL, 100, "at the BIST request");
+    $display("%0t ns: BIST requested %0.0f cycles after the type byte of a dwell report, with %0d bytes to go",
+             $realtime, ($realtime - type_byte) / period_ns, frame_length - frame_bytes.size());
+    expect_frame_on_link(FRAME_DWELL, BIST_BYTES_TO_GO, "at the BIST request");
     finish_memory_test();
     if (reports_seen != reports + 1) mismatch($sformatf("%0d dwell reports around a BIST run, expected 1",
                                                         reports_seen - reports));
@@ -2806,7 +2816,7 @@
     update_bist_control();
     $display("%0t ns: BIST requested with %0d bytes of a symbol frame to go", $realtime,
              frame_length - frame_bytes.size());
-    expect_frame_on_link(FRAME_SYMBOLS, 100, "at the BIST request");
+    expect_frame_on_link(FRAME_SYMBOLS, BIST_BYTES_TO_GO, "at the BIST request");
     finish_memory_test();
     if (symbol_frames_seen != seen + 1)
       mismatch($sformatf("%0d symbol frames after a BIST request during a frame, expected the frame alone",
@@ -2837,7 +2847,7 @@
     update_bist_control();
     $display("%0t ns: BIST requested after the idle status frame with %0d bytes of a symbol frame to go",
              $realtime, frame_length - frame_bytes.size());
-    expect_frame_on_link(FRAME_SYMBOLS, 100, "after the idle status frame");
+    expect_frame_on_link(FRAME_SYMBOLS, BIST_BYTES_TO_GO, "after the idle status frame");
     finish_memory_test();
     if (symbol_frames_seen != seen + 1 || symbol_frame_counts[symbol_frame_counts.size() - 1] != fill)
       mismatch($sformatf("%0d symbol frames after the idle status frame, expected one of %0d symbols",
