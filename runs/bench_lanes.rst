@@ -171,15 +171,118 @@ check, as above::
    bench_lanes: 5 lanes exit 0 after 224 s
    bench_lanes: FAIL at LANES 2
 
+After: the memory test over a report timed from its length
+-----------------------------------------------------------
+
+The first memory test of ``restarts`` came 500 cycles after the type byte
+of the report at every count. A report of 1 + 2H words is 4 + 4 x (1 + 2H)
+bytes long, one byte every two cycles: 264 bytes at two lanes, 520 at four
+and 648 at five. A request is accepted only in the idle state, which the
+stop that waits in the FIFO gives at the end of the dwell-end pause. With a
+probe on the arbiter state in a copy of the bench, outside the repository,
+the state turned idle 252 to 254 cycles after the type byte, with 127 bytes
+of the report sent, at two, four and five lanes alike. At two lanes the
+request must therefore come between 127 bytes after the type byte and the
+last byte with 100 bytes to go, a window of 37 bytes. A request at half the
+report (132 bytes sent) comes only 5 bytes after the stop, and the update
+lands 1 to 16 cycles before the time that the bench aims at, so the phase of
+TCK can put it ahead of the stop, where it is refused.
+
+The bench now takes the report length from ``LANES`` and aims the update at
+the middle of that window: 291 cycles after the type byte at two lanes, 547
+at four and 675 at five. The check that the report is on the link with more
+than 100 bytes to go at the request is unchanged, and a refused request
+still fails the run on its BIST status. On commit f2e009c, with
+``LANES_TESTS=restarts`` and ``LANES_SEEDS=1-2``, ``restarts`` passes at
+every count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Report bytes
+     - Request after the type byte
+     - Bytes to go at the request
+     - Seeds passed
+   * - 2
+     - 264
+     - 291 cycles
+     - 118
+     - 2 of 2
+   * - 4
+     - 520
+     - 539 cycles
+     - 250
+     - 2 of 2
+   * - 5
+     - 648
+     - 681 cycles
+     - 307
+     - 2 of 2
+
+The request lines at two lanes::
+
+   81863 ns: BIST requested 291 cycles after the type byte of a dwell report, with 118 bytes to go
+   bench_lanes: 2 lanes exit 0 after 174 s
+
+The same bench on ``rtl/`` of commit 1936a6f, before the memory test mend,
+at four lanes fails ``restarts`` at seeds 1 and 2 with the garbled report of
+the memory test fault, and with the symbol frame of its second memory
+test::
+
+   110963 ns: BIST requested 539 cycles after the type byte of a dwell report, with 250 bytes to go
+   MISMATCH at 114181 ns: dwell 6 hypothesis 34   llr: got 34000007, expected 00fffffb
+   MISMATCH at 114181 ns: dwell 6 hypothesis 35 score: got 34000007, expected 02800004
+   MISMATCH at 114181 ns: dwell 6: 59 report words differ in all
+   MISMATCH at 272722 ns: symbol frame 0: symbol 192 is 08, expected 02 (symbol 192 of the lock)
+
+A copy of the bench aimed at 200 cycles after the type byte, ahead of the
+stop, fails at two lanes on the refused request::
+
+   81263 ns: BIST requested 198 cycles after the type byte of a dwell report, with 164 bytes to go
+   MISMATCH at 241263 ns: BIST status 01000, expected 10001
+
+At four lanes the copy of ``rtl/`` is unchanged, since ``ppmd_pkg`` sets 4.
+At two lanes ``restarts`` also passes seeds 1 to 32, but every seed gives
+the same request time (291 cycles, 118 bytes to go), because the stimulus of
+that step and the phase of TCK do not depend on the seed.
+
+On the same commit, ``make bench-lanes LANES_JOBS=2`` passes all 14 runs at
+both counts, in 6 min 49 s, beside a build of one job of this bench::
+
+   restarts        1 PASS    0.9 s
+   bench_lanes: 2 lanes exit 0 after 196 s
+   bench_lanes: 5 lanes exit 0 after 213 s
+   bench_lanes: PASS at LANES 2 5
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Runs passed
+     - Build
+     - Runs
+   * - 2
+     - 14 of 14
+     - 188 s
+     - 8 s
+   * - 5
+     - 14 of 14
+     - 196 s
+     - 17 s
+
 Open points
 -----------
 
-- At two lanes the first memory test of ``restarts`` cannot meet a report
-  with 100 bytes to go, because a report of 65 words is nearly sent 493
-  cycles after its type byte. The run fails there with a ``bench:`` line,
-  so ``make bench-lanes`` fails at two lanes until that case is timed from
-  the report length.
-- Each count runs at seed 1 only.
+- The stop's read 127 bytes after the type byte is a property of this
+  design, found with the probe. The specification gives the pause but not
+  where in it a report starts. At two lanes the update lands about 21 to 38
+  cycles after the state turns idle and the check is made 30 to 46 cycles
+  before the report has 100 bytes to go, depending on the phase of TCK, so a
+  design that reads the stop more than about 20 cycles later gets its
+  request refused there. Every seed meets the same phase of TCK, so those
+  margins are computed from the TAP sequence, and only one phase was run.
+- Each count runs at seed 1 only in ``make bench-lanes``.
 - Above 64 hypotheses the unused seeds cannot replace every hypothesis, so
   ``workload`` checks the reject at -4, 48 replacements and the exhaustion
   but no score with a replacement seed, and the report stream of
