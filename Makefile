@@ -152,13 +152,13 @@ $(addprefix gate-,$(LEVELS)): gate-%:
 CI_OUT = build/ci
 ci_function = lock,design,bench,mutants
 
-# The function groups and the probe runs need only the sources, so they run
-# beside the flow, at most three jobs of $(THREADS) threads at a time; the
-# output of each job is kept together. The early sign-off and the checks
-# follow the flow.
+# The function groups, the probe runs and the bench at two and five lanes
+# need only the sources, so they run beside the flow, at most three jobs of
+# $(THREADS) threads at a time; the output of each job is kept together.
+# The early sign-off and the checks follow the flow.
 .PHONY: ci ci-function ci-flow ci-early ci-checks $(addprefix ci-function-,$(LEVELS))
 ci:
-	$(MAKE) -j 3 --output-sync=target $(addprefix ci-function-,$(LEVELS)) ci-flow probes
+	$(MAKE) -j 3 --output-sync=target $(addprefix ci-function-,$(LEVELS)) ci-flow probes bench-lanes
 	$(MAKE) ci-early ci-checks
 	@echo "ci: done"
 
@@ -299,14 +299,14 @@ regress:
 	python3 scripts/regress.py --rtl $(REGRESS_RTL) --tb $(REGRESS_TB) --out $(REGRESS_OUT) \
 		--jobs $(REGRESS_JOBS) --tests "$(REGRESS_TESTS)" --seeds "$(REGRESS_SEEDS)"
 
-# Testbench at two and five lanes, outside CI
+# Testbench at two and five lanes
 # Each count runs on a copy of LANES_RTL with LANES changed in ppmd_pkg.sv.
 # LANES_TESTS and LANES_SEEDS choose the runs, LANES_LIST the counts.
 LANES_RTL ?= rtl
 LANES_LIST ?= 2 5
 LANES_TESTS ?=
 LANES_SEEDS ?= 1
-LANES_JOBS ?= 4
+LANES_JOBS ?= $(THREADS)
 
 .PHONY: bench-lanes
 bench-lanes:
