@@ -1199,9 +1199,10 @@ symbols of the nearest setting inside the ranges.
 Not yet verified
 ----------------
 
-In release 1.2.1 both levels give SIGNOFF PASS in ``make signoff`` on a
-clean clone, and every project check passes
-(``runs/release_1_2_1_signoff.rst``). These remain outside those runs:
+In release 1.5.1 the partition gives SIGNOFF PASS in ``make signoff`` on a
+clean clone, the top passes every check but its placed-cell goal, and every
+project check passes (``runs/release_1_5_1_signoff.rst``). These remain
+outside those runs:
 
 - Only seed 1 of each testbench run is signed off. ``make regress`` runs
   every run at seeds 1 to 128 or 256 on the RTL and passes
@@ -1221,7 +1222,8 @@ clean clone, and every project check passes
 - Scan capture and shift timing are covered by the sign-off timing modes,
   but the scan shift simulation has no delays.
 - Metastability itself is not simulated; the crossing check judges only the
-  structure of each synchronizer.
+  structure of each synchronizer, and the probe runs let a synchronizer
+  take a change one clock late.
 - The reset bypass is a plain multiplexer, so ``test_mode`` must not change
   while the chip is out of reset (``runs/ppmd_chip_reset_bypass.rst``).
 
