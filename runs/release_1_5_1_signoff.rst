@@ -72,6 +72,9 @@ Runs
    * - ``make ci`` (``.ci/run`` with an empty home), clean clone
      - 15ca637
      - passed in 1,361 s, beside the partition's release run
+   * - ``make ci``, clean clone of the README commit after the records
+     - 3699677
+     - passed in 1,457 s
 
 The sign-off runs took 26 minutes for the partition and 64 for the top
 (its ``drc`` check alone 64), and the top's release run 73 minutes beside the
