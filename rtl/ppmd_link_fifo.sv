@@ -33,6 +33,7 @@ module ppmd_link_fifo (
   logic             write_side_released;
   logic             write_side_ready;
   logic             write_side_blocked;
+  logic             write_cleared;
   logic             write_side_cleared;
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] write_gray;
@@ -87,7 +88,10 @@ module ppmd_link_fifo (
 
   // Hold the read side until the write side has blocked after a core reset
   // The write side clears its pointer only when it sees the core reset,
-  // which can be after a short core reset has ended here.
+  // which can be after a short core reset has ended here. Its blocked level
+  // can also end before a slow clk leaves reset, so ev_clk keeps a level
+  // that the raw core reset clears and the blocked level sets, and clk reads
+  // that level.
   ppmd_sync u_write_blocked_in_clk (
     .clk(clk),
     .rst_n(rst_n),
@@ -95,13 +99,20 @@ module ppmd_link_fifo (
     .sync_out(write_side_blocked)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_side_cleared <= 1'b0;
-    end else if (write_side_blocked) begin
-      write_side_cleared <= 1'b1;
+  always_ff @(posedge ev_clk or negedge raw_rst_n) begin
+    if (!raw_rst_n) begin
+      write_cleared <= 1'b0;
+    end else if (write_blocked) begin
+      write_cleared <= 1'b1;
     end
   end
+
+  ppmd_sync u_write_cleared_in_clk (
+    .clk(clk),
+    .rst_n(rst_n),
+    .async_in(write_cleared),
+    .sync_out(write_side_cleared)
+  );
 
   assign link_reset = !write_side_ready || write_side_blocked || !write_side_cleared;
 

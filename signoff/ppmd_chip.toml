@@ -57,7 +57,7 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives every
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ev_rst_n", "trst_n"]
-reason = "each raw reset is released through ppmd_reset_sync in its own domain; rst_n and ev_rst_n also reach the other domain of the link FIFO through a chain that the raw reset clears, read through a second chain on the reading clock, and trst_n also reaches u_core.u_jtag_tap.u_clk_reset_sync in clk"
+reason = "each raw reset is released through ppmd_reset_sync in its own domain; rst_n and ev_rst_n also reach the other domain of the link FIFO through a chain that the raw reset clears, read through a second chain on the reading clock, and rst_n also clears u_core.u_link_fifo.write_cleared in ev_clk, and trst_n also reaches u_core.u_jtag_tap.u_clk_reset_sync in clk"
 
 # Link FIFO pointers, Gray-coded so that one bit changes per beat
 [[crossing]]
@@ -123,7 +123,13 @@ reason = "tck's taken toggle back into clk, which lets the held word change"
 scheme = "synchroniser"
 from = ["u_core.u_link_fifo.u_read_reset_level.sync_out"]
 to = ["u_core.u_link_fifo.u_write_blocked_in_clk.stage1"]
-reason = "level from ev_clk into clk that tells the read side the write side has seen the core reset, so the read side stays in link reset until the write side has cleared its pointer"
+reason = "level from ev_clk into clk that holds the read side in link reset while the write side is blocked after a core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_fifo.write_cleared"]
+to = ["u_core.u_link_fifo.u_write_cleared_in_clk.stage1"]
+reason = "level from ev_clk into clk, cleared by the raw core reset and set once the write side has blocked, so the read side leaves link reset only after the write side has cleared its pointer, at any clk"
 
 # Pad views for each corner
 [[corner]]
