@@ -193,6 +193,7 @@ module ppmd_symbol_buffers
       symbol_address <= 8'd0;
       symbol_data <= {current_number, 6'd0, header_count};
     end else if (flush) begin
+      symbol_write_buffer <= symbol_buffer;
       symbol_address <= 8'd1 + 8'(symbol_count[9:2]);
       symbol_data <= aligned_word;
       header_count <= symbol_count;
