@@ -911,8 +911,8 @@ formats of the interface specification:
   packet. The receiver treats the word after such a gap as the possible
   start of a packet and uses it to regain framing.
 - After a core reset, a link reset or a BIST run, leave at least 16 idle
-  cycles before the next word. Idle cycles during a core reset or a memory
-  test count toward the 16; those during a link reset do not.
+  cycles before the next word. Idle cycles during a memory test count
+  toward the 16; those during a core reset or a link reset do not.
 - Send at most one word every 3 ``clk`` cycles. At 100 MHz, words may
   follow back to back only while ``clk`` is at least 150 MHz. A word that is
   lost on a faster link is counted as a link error, and a lost payload word
@@ -1018,8 +1018,8 @@ any frame in progress. Word 0 gives the arbiter state and the sticky bits,
 words 1 to 3 the saturating counters, words 4 to 6 the tracking loop and
 word 7 the BIST result. Write 8 to ``control`` to clear the sticky bits.
 Check every frame's last byte, which is the XOR of all earlier bytes of the
-frame. While ``report`` is 1, a dwell report follows each dwell during
-acquisition and gives every hypothesis's state, peak and LLR.
+frame. While ``report`` is 1, a dwell report follows each dwell while
+acquiring or verifying and gives every hypothesis's state, peak and LLR.
 
 A start in the idle state, a stop in any other state and a time-break
 marker read while tracking wait while a status frame is owed, so that every

@@ -630,7 +630,9 @@ a pulse of any width is kept, and a second one on the reading clock gives
 the level that blocks the other side. That level changes only on an edge of
 the reading clock, two or three edges after the raw reset falls, and always
 ahead of the pointers that the reset clears. After a core reset the link
-side takes words again about four ``ev_clk`` cycles after the release. Every partition's root
+side takes words again about four ``ev_clk`` cycles after the release, and
+intake then resumes at the first word sync, as it does after a link reset.
+Every partition's root
 clock gate is open while the core reset is asserted, so the partitions see
 clock edges in reset, and it closes once the spine is quiet after release.
 
