@@ -1812,6 +1812,137 @@
     $display("%0t ns: 8 link resets at random phases, then %0d dwells compared", $realtime, model.total_dwells);
   endtask
 
+  // Core resets at a slow core clock
+  // Below 150 MHz the link may carry at most one word every 3 clk cycles, so every word of
+  // these cases is paced, with a random margin of up to two ev_clk cycles above that bound.
+  // The period is changed only while rst_n is low, where the out_clk check is off.
+  real slow_periods_ns[5] = '{12.0, 13.5, 15.0, 20.0, 25.0};
+  int word_cycles = 2;
+
+  task automatic push_paced_word(bit [31:0] word);
+    push_word(word);
+    push_idle(word_cycles - 2);
+    link_flush();
+  endtask
+
+  task automatic send_paced_request();
+    push_paced_word({1'b1, HEADER_WRITE, 4'd1, 8'd0, REG_CONTROL});
+    push_paced_word(32'h4);
+  endtask
+
+  // Two status requests after the release, the first 24 idle ev_clk cycles after it
+  task automatic expect_intake_after_core_reset(string what);
+    int statuses;
+    wait (link_idle_cycles >= 24);
+    for (int request = 1; request <= 2; request++) begin
+      statuses = status_seen;
+      send_paced_request();
+      wait_outputs(10);
+      if (status_seen != statuses + 1)
+        mismatch($sformatf("%s at clk %0.1f ns: request %0d gave %0d status frames, expected 1", what, period_ns,
+                           request, status_seen - statuses));
+      link_idle(2 + random_below(20));
+    end
+  endtask
+
+  task automatic release_core_reset_on_idle_link(string what);
+    link_flush();
+    @(posedge ev_clk);
+    #(2 + random_below(6000) / 1000.0);
+    if (link_queue.size() != 0 || ev_valid !== 1'b0) mismatch($sformatf("bench: %s: link busy at the release", what));
+    rst_n = 1;
+    link_to_model = 1;
+    link_idle_cycles = 0;
+  endtask
+
+  // Both resets together, the link released about 15 clk cycles later and the core 2 to 8
+  // ev_clk cycles after the link, while the link is idle
+  task automatic core_and_link_reset_at_period(real period);
+    realtime edge_ns;
+    realtime link_released_ns;
+    int cycles;
+    string what;
+    what = "core and link reset";
+    link_flush();
+    rst_n = 0;
+    ev_rst_n = 0;
+    model.core_reset();
+    full_frames_seen = model.frames_made - model.optional_frames;
+    period_ns = period;
+    word_cycles = int'($ceil(3.0 * period / 10.0)) + random_below(3);
+
+    // Check the new period and the word spacing
+    repeat (2) @(posedge clk);
+    edge_ns = $realtime;
+    @(posedge clk);
+    if ($realtime - edge_ns < period - 0.01 || $realtime - edge_ns > period + 0.01)
+      mismatch($sformatf("bench: clk period %0.3f ns, expected %0.3f", $realtime - edge_ns, period));
+    if (word_cycles * 10.0 < 3.0 * period) mismatch($sformatf("bench: a word every %0d ev_clk cycles", word_cycles));
+    repeat (12) @(posedge clk);
+
+    @(posedge ev_clk);
+    #2 ev_rst_n = 1;
+    link_released_ns = $realtime;
+    cycles = 2 + random_below(7);
+    repeat (cycles - 1) @(posedge ev_clk);
+    release_core_reset_on_idle_link(what);
+    if ($realtime - link_released_ns < 20.0 || $realtime - link_released_ns >= 90.0)
+      mismatch($sformatf("bench: rst_n released %0.1f ns after ev_rst_n", $realtime - link_released_ns));
+    $display("%0t ns: %s at clk %0.1f ns, rst_n %0.1f ns after ev_rst_n, a word every %0d ev_clk cycles",
+             $realtime, what, period_ns, $realtime - link_released_ns, word_cycles);
+    expect_intake_after_core_reset(what);
+  endtask
+
+  // rst_n alone while a status frame is sent and events stream in, released on an idle link
+  task automatic core_reset_in_traffic();
+    string what;
+    int words;
+    int statuses;
+    what = "core reset in traffic";
+    statuses = status_seen;
+    send_paced_request();
+    words = 0;
+    while (!(frame_in_progress && frame_bytes.size() > 4 && frame_bytes[0] == FRAME_STATUS) && words < 200) begin
+      push_paced_word({1'b0, 7'(random_below(128) & 32'h7E), 24'(random32())});
+      words++;
+    end
+    if (!frame_in_progress) mismatch("bench: no status frame in progress at the core reset");
+
+    // Assert between two words, and let words arrive in reset once the link side is blocked
+    #(random_below(10000) / 1000.0);
+    rst_n = 0;
+    link_to_model = 0;
+    model.core_reset();
+    link_idle(4);
+    repeat (1 + random_below(3)) push_paced_word({1'b0, 7'd0, 24'(random32())});
+    repeat (10) @(posedge clk);
+    link_idle(2 + random_below(5));
+    release_core_reset_on_idle_link(what);
+    if (status_seen != statuses) mismatch("bench: the status frame was not cut by the core reset");
+    $display("%0t ns: %s at clk %0.1f ns after %0d events, a word every %0d ev_clk cycles", $realtime, what,
+             period_ns, words, word_cycles);
+    expect_intake_after_core_reset(what);
+  endtask
+
+  task automatic core_resets_at_slow_clocks();
+    real normal_period_ns;
+    realtime started;
+    normal_period_ns = period_ns;
+    started = $realtime;
+    wait_outputs(50);
+    foreach (slow_periods_ns[i]) begin
+      core_and_link_reset_at_period(slow_periods_ns[i]);
+      core_reset_in_traffic();
+    end
+
+    // Back to the run's period through a reset at the pads
+    period_ns = normal_period_ns;
+    restart_run();
+    request_status();
+    wait_outputs(20);
+    $display("%0t ns: core resets at slow clocks took %0.1f us", $realtime, ($realtime - started) / 1000.0);
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     bit [4:0] status;
@@ -1972,6 +2103,9 @@
     // Link resets at any moment of a word
     restart_run();
     link_resets_at_random_phases();
+
+    // Core resets at a slow core clock
+    core_resets_at_slow_clocks();
   endtask
 
   // Output frames and a status request while a frame is being sent
