@@ -70,6 +70,11 @@ f7a711a.
      - 5
      - 1 to 3
      - 3 of 3 pass
+   * - f7a711a and 27b85fd, the bench from a start of all ones
+       (``+verilator+rand+reset+1``), as the mutant runs start
+     - 4
+     - 1
+     - passes on f7a711a, fails on 27b85fd (26 mismatches)
    * - f7a711a, ``scripts/bench_probes.sh`` with the mended link FIFO and
        symbol buffers, ``PROBES_TESTS=resets``
      - 4
