@@ -44,6 +44,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Pad the ends of one corner that remain below a higher hold margin
+# Each buffer sits at its end's pin and feeds that pin alone.
+if {[info exists eco_hold_pad]} {
+  dict with eco_hold_pad {
+    set padded 0
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                        -endpoint_path_count 1 -slack_max $margin] {
+      set pin [$path_end pin]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name hold_pad -net_name hold_pad
+      incr padded
+    }
+    puts "Hold pads at $corner below $margin ns: $padded"
+  }
+}
 detailed_placement
 foreach inst $placed {
   $inst setPlacementStatus PLACED

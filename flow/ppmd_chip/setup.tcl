@@ -150,6 +150,10 @@ set groute_setup_margin 0.05
 set cts_setup_options {-setup_margin -0.07}
 set hold_margin 0.05
 set eco_hold_margin 0.02
+# The flat hold goal is +0.05 ns at the fast corner. A margin of 0.06 in the
+# ECO's repair padded 488 ends, most of them at the slow corner, so the ECO
+# pads only the fast corner's ends below that margin, one buffer each.
+set eco_hold_pad [dict create corner fast_1p32V_m40C margin 0.06 cell sg13g2_buf_1]
 
 # Routing and ECO
 # The ECO repairs at both corners on the extracted routed layout, and the
