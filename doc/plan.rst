@@ -793,7 +793,10 @@ Hold at the fast corner moves little between the two stages. On release 1.1
 the largest loss was 0.046 ns (scan data inputs), and on the run above the
 95th percentile was 0.019 ns. The clock tree and the global route repair hold
 to 0.05 ns, and the ECO repairs it to 0.02 ns on the extracted layout, where
-its own changes moved hold by a few picoseconds. Release 1.1 repaired hold
+its own changes moved hold by a few picoseconds. The ECO then pads each end
+that stays below 0.06 ns at the fast corner with one buffer at its pin, so
+that flat hold meets its goal of +0.05 ns; a repair margin of 0.06 ns at both
+corners padded 488 ends, most of them at the slow corner. Release 1.1 repaired hold
 to 0.1 ns in every stage with no reason written.
 
 The setup repair after the clock tree keeps no margin of its own. Left
