@@ -663,8 +663,10 @@ package ppmd_model;
       int period;
       int kp;
       int ki;
+      longint from_slot;
       product = longint'(delta) * longint'(track_rate);
       sum = longint'(track_phase) + product;
+      from_slot = slot;
       slot += longint'(sum >> 32);
       track_phase = sum[31:0];
       error = track_phase - track_centre;
@@ -678,7 +680,8 @@ package ppmd_model;
       if (verbose && (slot < 60 || verbose_tracking))
         $display("model: track delta %0d slot %0d phase %08h centre %08h error %0d photon %0d rate %08h", delta, slot,
                  track_phase, track_centre, error, photon, track_rate);
-      decide_symbols(slot);
+      if (!boundary_known && slot >= sync_symbols() * period) find_boundary();
+      decide_symbols(loss_slot(from_slot, slot));
       if (arb_state != ARB_TRACKING) return;
 
       // The event that shows the empty periods is the last one of tracking
@@ -712,6 +715,17 @@ package ppmd_model;
       if (!boundary_known || at_slot < sync_slots) return at_slot / symbol_period();
       if (at_slot < first_symbol_slot) return sync_symbols();
       return sync_symbols() + (at_slot - first_symbol_slot) / symbol_period();
+    endfunction
+
+    // Slot in which an event's advance completes the loss count, or the event's own slot
+    // The lock ends with the period that completes the count, so no later period of the same
+    // advance gives a symbol. A count already complete before the advance, after a lower loss
+    // setting, ends the lock at the event's slot.
+    function longint loss_slot(longint from_slot, longint at_slot);
+      if (periods_ended(from_slot) - empty_from >= loss_symbols()) return at_slot;
+      for (longint s = from_slot + 1; s < at_slot; s++)
+        if (periods_ended(s) - empty_from >= loss_symbols()) return s;
+      return at_slot;
     endfunction
 
     function bit in_partial_period(longint at_slot);
