@@ -468,6 +468,10 @@ module ppmd_tb;
   int frame_offset = 0;
   int full_frames_seen = 0;
 
+  // Words of every symbol frame, for cases that compare frames whole
+  bit [31:0] symbol_frame_words[$];
+  int symbol_frame_first_word[$];
+
   task automatic check_symbols(bit [31:0] words[$]);
     int count;
     int number;
@@ -477,6 +481,8 @@ module ppmd_tb;
     bit [7:0] symbols[$];
     count = words[0][15:0];
     number = words[0][31:16];
+    symbol_frame_first_word.push_back(symbol_frame_words.size());
+    foreach (words[i]) symbol_frame_words.push_back(words[i]);
     if (reports_seen <= 3) $display("%0t ns: dwell report word 0 %08h", $realtime, words[0]);
     symbol_frames_seen++;
     if (words.size() != 1 + (count + 3) / 4) begin
@@ -1033,6 +1039,8 @@ module ppmd_tb;
     frame_drops_allowed = 0;
     dropped_frame_numbers = 0;
     symbol_frame_counts.delete();
+    symbol_frame_words.delete();
+    symbol_frame_first_word.delete();
     partial_frames = '{default: 0};
     report_drops_allowed = 0;
     dropped_reports = 0;

@@ -2050,6 +2050,7 @@
     wait_outputs(50);
     restart_run();
     frame_packing_and_order();
+    frames_closed_before_loss();
   endtask
 
   // Partial frames at the end of a lock
@@ -2792,6 +2793,161 @@
     request_status();
     wait_outputs(20);
     expect_status_field("frame_dropped", 0, ST_FRAME_DROPPED, ST_FRAME_DROPPED, 1);
+  endtask
+
+  // A symbol frame that closes one symbol before a loss of lock
+  // With frames of eight, a frame that holds f symbols when loss symbols L = 8 - f are written
+  // closes at the L-th period of one long event's advance, the next period starts a frame, and the
+  // period after it completes the loss count. The closed frame must come whole with its own words,
+  // the next one must come with its one symbol, and at the next lock two frames decided behind
+  // seven status frames must both come, so neither buffer is left taken. Each try puts the close
+  // at another symbol of its frame, with another advance, because the cycles of the close, the
+  // next frame's start and the loss follow from the event's position.
+  localparam int CLOSE_FRAME = 8;
+  localparam int CLOSE_FILLS[3] = '{4, 5, 3};
+  localparam int CLOSE_ADVANCES[3] = '{6, 5, 8};
+
+  task automatic frames_closed_before_loss();
+    noise_percent = 0;
+    write_register(REG_CONTROL, 32'h8);
+    write_register(REG_TRACK, TRACKING_SETTING);
+    write_register(REG_FRAME, CLOSE_FRAME);
+    foreach (CLOSE_FILLS[i]) begin
+      lock_with_preamble();
+      if (i > 0) begin
+        two_frames_behind_status_frames();
+        write_register(REG_FRAME, CLOSE_FRAME);
+      end
+      frame_closed_before_loss(CLOSE_FILLS[i], CLOSE_FRAME - CLOSE_FILLS[i], CLOSE_ADVANCES[i]);
+
+      // Stop the acquisition that the loss started
+      write_register(REG_CONTROL, 32'h2);
+      wait_outputs(20);
+      write_register(REG_TRACK, TRACKING_SETTING);
+      write_register(REG_FRAME, CLOSE_FRAME);
+    end
+    lock_with_preamble();
+    two_frames_behind_status_frames();
+    write_register(REG_CONTROL, 32'h2);
+    wait_outputs(20);
+    noise_percent = 50;
+  endtask
+
+  task automatic lock_with_preamble();
+    quick_lock();
+    cyclic_values = 1;
+    send_symbols(TRACKING_SETTING[23:16], 8);
+    cyclic_values = 0;
+  endtask
+
+  task automatic frame_closed_before_loss(int fill, int loss, int advance);
+    int first_symbol;
+    int first_frame;
+    int made;
+    int losses;
+    longint unsigned photon_time;
+    int counts[$];
+    int starts[$];
+    int number;
+    int wrong;
+    first_symbol = model.symbol_log.size();
+    first_frame = symbol_frame_first_word.size();
+    made = model.frames_made;
+    if (model.arb_state != ARB_TRACKING || model.frame_fill != 0 || model.effective_frame() != CLOSE_FRAME)
+      mismatch("bench: no lock with an empty frame of eight before the loss case");
+
+    // Data symbols with a pulse each until the second frame holds fill symbols
+    for (int i = 0; i < 40 && !(model.frames_made == made + 1 && model.frame_fill == fill); i++)
+      send_symbol(random_below(data_slots), 1, 8);
+    if (model.frames_made != made + 1 || model.frame_fill != fill || !in_data_slots())
+      mismatch($sformatf("bench: no second frame of %0d symbols before the loss", fill));
+    photon_time = tag_time;
+    write_register(REG_TRACK, {8'(loss), TRACKING_SETTING[23:0]});
+
+    // One vetoed event advance periods after the last pulse
+    losses = model.losses;
+    send_event_at(photon_time + longint'(advance) * symbol_slots * SLOT_TICKS, 7'h01);
+    while (symbol_start <= tag_time) symbol_start += symbol_slots * SLOT_TICKS;
+    if (model.losses != losses + 1 || model.frames_made != made + 2 || model.frame_fill != 1)
+      mismatch($sformatf("bench: the loss after %0d periods did not come one symbol after a frame closed (%0d frames, %0d symbols)",
+                         advance, model.frames_made - made, model.frame_fill));
+    wait_outputs(20);
+
+    // The model's frames since the lock: each ends at its closing symbol or at the loss
+    for (int i = first_symbol; i < model.symbol_log.size(); i++) begin
+      if (i == first_symbol || model.symbol_closes[i - 1]) begin
+        starts.push_back(i);
+        counts.push_back(0);
+      end
+      counts[counts.size() - 1]++;
+    end
+    if (symbol_frame_first_word.size() - first_frame != counts.size())
+      mismatch($sformatf("%0d symbol frames came around a frame closed before the loss, expected %0d",
+                         symbol_frame_first_word.size() - first_frame, counts.size()));
+    wrong = 0;
+    for (int k = 0; k < counts.size() && first_frame + k < symbol_frame_first_word.size(); k++) begin
+      int word;
+      bit [31:0] expected;
+      word = symbol_frame_first_word[first_frame + k];
+      if (k == 0) number = symbol_frame_words[word][31:16];
+      for (int j = 0; j <= (counts[k] + 3) / 4; j++) begin
+        if (j == 0) begin
+          expected = {16'(number + k), 16'(counts[k])};
+        end else begin
+          expected = 0;
+          for (int b = 0; b < 4 && 4 * (j - 1) + b < counts[k]; b++)
+            expected[31 - 8 * b -: 8] = model.symbol_log[starts[k] + 4 * (j - 1) + b];
+        end
+        if (word + j >= symbol_frame_words.size() || (first_frame + k + 1 < symbol_frame_first_word.size() &&
+                                                      word + j >= symbol_frame_first_word[first_frame + k + 1])) begin
+          mismatch($sformatf("symbol frame %0d of the loss case ends before word %0d", k, j));
+          break;
+        end
+        if (symbol_frame_words[word + j] != expected) begin
+          wrong++;
+          if (wrong <= 6)
+            mismatch($sformatf("symbol frame %0d of the loss case, word %0d: got %08h, expected %08h", k, j,
+                               symbol_frame_words[word + j], expected));
+        end
+      end
+    end
+    $display("%0t ns: frame of %0d symbols closed before a loss after %0d periods, loss symbols %0d, %0d frames, %0d words wrong",
+             $realtime, fill, advance, loss, counts.size(), wrong);
+  endtask
+
+  // Two frames of four decided while seven status frames hold the output link
+  // Both need a buffer at once, so both must come and none may be dropped.
+  task automatic two_frames_behind_status_frames();
+    int first;
+    int made;
+    write_register(REG_FRAME, 4);
+    first = symbol_frame_first_word.size();
+    made = model.frames_made;
+    if (model.arb_state != ARB_TRACKING || model.frame_fill != 0)
+      mismatch("bench: no lock with an empty frame before the frames behind status frames");
+    for (int i = 0; i < 7; i++) begin
+      push_word({1'b1, HEADER_WRITE, 4'd1, 8'd0, REG_CONTROL});
+      push_word(32'h4);
+    end
+    link_flush();
+    loosen_waiting_statuses(7);
+
+    // The pulse that decides the eighth symbol starts no frame, because its own period goes on
+    for (int i = 0; i < 12 && model.frames_made < made + 2; i++) send_symbol(random_below(data_slots), 1, 0);
+    if (model.frames_made != made + 2 || model.frame_fill != 0 || model.statuses.size() < 5)
+      mismatch($sformatf("bench: %0d frames decided with %0d status frames owed", model.frames_made - made,
+                         model.statuses.size()));
+    wait_outputs(20);
+    if (symbol_frame_first_word.size() - first != 2)
+      mismatch($sformatf("%0d of 2 symbol frames came behind the status frames", symbol_frame_first_word.size() - first));
+    else if (symbol_frame_words[symbol_frame_first_word[first + 1]] !=
+             symbol_frame_words[symbol_frame_first_word[first]] + 32'h0001_0000)
+      mismatch($sformatf("symbol frames %08h and %08h behind the status frames",
+                         symbol_frame_words[symbol_frame_first_word[first]],
+                         symbol_frame_words[symbol_frame_first_word[first + 1]]));
+    request_status();
+    wait_outputs(20);
+    expect_status_field("frame_dropped", 0, ST_FRAME_DROPPED, ST_FRAME_DROPPED, 0);
   endtask
 
   // Memory tests requested while a frame is on the output link
