@@ -233,6 +233,7 @@ module ppmd_core
   );
 
   ppmd_link_fifo u_link_fifo (
+    .test_mode(test_mode),
     .scan_en(scan_en),
     .ev_clk(ev_clk),
     .ev_rst_n(link_rst_n),

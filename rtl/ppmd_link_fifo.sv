@@ -1,6 +1,7 @@
 // Link FIFO between ev_clk and clk
 
 module ppmd_link_fifo (
+  input  logic        test_mode,
   input  logic        scan_en,
 
   // Write side
@@ -33,6 +34,7 @@ module ppmd_link_fifo (
   logic             write_side_released;
   logic             write_side_ready;
   logic             write_side_blocked;
+  logic             core_rst_ev_n;
   logic             write_cleared;
   logic             write_side_cleared;
   logic [PTR_W-1:0] write_ptr;
@@ -90,8 +92,9 @@ module ppmd_link_fifo (
   // The write side clears its pointer only when it sees the core reset,
   // which can be after a short core reset has ended here. Its blocked level
   // can also end before a slow clk leaves reset, so ev_clk keeps a level
-  // that the raw core reset clears and the blocked level sets, and clk reads
-  // that level.
+  // that the core reset clears at once and the blocked level sets, and clk
+  // reads that level. The core reset leaves that register two ev_clk edges
+  // after its release, while the blocked level lasts about four.
   ppmd_sync u_write_blocked_in_clk (
     .clk(clk),
     .rst_n(rst_n),
@@ -99,8 +102,15 @@ module ppmd_link_fifo (
     .sync_out(write_side_blocked)
   );
 
-  always_ff @(posedge ev_clk or negedge raw_rst_n) begin
-    if (!raw_rst_n) begin
+  ppmd_reset_sync u_core_reset_in_ev (
+    .clk(ev_clk),
+    .raw_rst_n(raw_rst_n),
+    .test_mode(test_mode),
+    .rst_n(core_rst_ev_n)
+  );
+
+  always_ff @(posedge ev_clk or negedge core_rst_ev_n) begin
+    if (!core_rst_ev_n) begin
       write_cleared <= 1'b0;
     end else if (write_blocked) begin
       write_cleared <= 1'b1;

@@ -57,7 +57,7 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives every
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ev_rst_n", "trst_n"]
-reason = "each raw reset is released through ppmd_reset_sync in its own domain; rst_n and ev_rst_n also reach the other domain of the link FIFO through a chain that the raw reset clears, read through a second chain on the reading clock, and rst_n also clears u_core.u_link_fifo.write_cleared in ev_clk, and trst_n also reaches u_core.u_jtag_tap.u_clk_reset_sync in clk"
+reason = "each raw reset is released through ppmd_reset_sync in its own domain; rst_n and ev_rst_n also reach the other domain of the link FIFO through a chain that the raw reset clears, read through a second chain on the reading clock, and rst_n is also released into ev_clk through u_core.u_link_fifo.u_core_reset_in_ev, which clears the write side's blocked-since-reset level, and trst_n also reaches u_core.u_jtag_tap.u_clk_reset_sync in clk"
 
 # Link FIFO pointers, Gray-coded so that one bit changes per beat
 [[crossing]]
