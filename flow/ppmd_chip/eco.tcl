@@ -42,6 +42,25 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 global_route -start_incremental
+
+# Drive the scan enable tree from a buffer beside the last delay cell
+# The route from that cell to the tree's first branches crosses half the die,
+# and its extracted load was over the cell's limit.
+if {[info exists scan_enable_root]} {
+  set last [[ord::get_db_block] findInst scan_en_delay_cell_[expr {[llength $scan_enable_delay] - 1}]]
+  set output [$last findITerm X]
+  lassign [$output getAvgXY] found x y
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [sta::db_to_sta_pin $iterm]
+    }
+  }
+  insert_buffer -buffer_cell $scan_enable_root -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name scan_tree_root -net_name scan_tree_root
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -1,12 +1,14 @@
-# Reset fan-out trees
+# Reset and scan enable fan-out trees
 
-# Build a balanced buffer tree on every net that clears many registers, before
-# repair. Left to repair, the synchronized core reset became a chain of 25
-# buffers and missed recovery at the spine branch registers. Each level groups
-# the loads by place into clusters of at most reset_tree_fanout, and one
-# buffer at a cluster's centre drives it. Only the clears enter the tree.
-# The reset's logic loads (the clock gates' enables) stay on the root, since
-# behind four tree levels they missed the reset bound with the gating setup.
+# Build a balanced buffer tree on every net that clears many registers, and
+# on scan_en, before repair. Left to repair, the synchronized core reset
+# became a chain of 25 buffers and missed recovery at the spine branch
+# registers, and scan_en became chains of up to 27 sg13g2_buf_1, 938 buffers
+# for its 5,443 test-enable pins. Each level groups the loads by place into
+# clusters of at most the tree's fanout, and one buffer at a cluster's centre
+# drives it. Only the clears or the test enables enter the tree. The reset's
+# logic loads (the clock gates' enables) stay on the root, since behind four
+# tree levels they missed the reset bound with the gating setup.
 proc pin_location {pin} {
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
@@ -60,20 +62,21 @@ proc tree_loads {net kept} {
   return $loads
 }
 
-proc build_fanout_tree {net_name} {
+# Tree on the net's pins named in tree_pins, with buffers named after tree
+proc build_fanout_tree {net_name tree_pins fanout leaf branch tree} {
   set net [get_nets $net_name]
   set levels 0
   set buffers 0
   set kept {}
   foreach pin [load_pins $net] {
-    if {[get_property $pin lib_pin_name] ne "RESET_B"} {
+    if {[get_property $pin lib_pin_name] ni $tree_pins} {
       lappend kept [get_full_name $pin]
     }
   }
-  while {[llength [set loads [tree_loads $net $kept]]] > $::reset_tree_fanout} {
-    set cell [expr {$levels == 0 ? $::reset_tree_leaf : $::reset_tree_branch}]
+  while {[llength [set loads [tree_loads $net $kept]]] > $fanout} {
+    set cell [expr {$levels == 0 ? $leaf : $branch}]
     set items [lmap pin $loads {concat [list $pin] [pin_location $pin]}]
-    foreach group [cluster_pins $items $::reset_tree_fanout] {
+    foreach group [cluster_pins $items $fanout] {
       set pins [lmap item $group {lindex $item 0}]
       set x 0.0
       set y 0.0
@@ -84,12 +87,12 @@ proc build_fanout_tree {net_name} {
       set location [list [ord::dbu_to_microns [expr {round($x / [llength $group])}]] \
         [ord::dbu_to_microns [expr {round($y / [llength $group])}]]]
       insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-        -buffer_name reset_tree -net_name reset_tree
+        -buffer_name $tree -net_name $tree
       incr buffers
     }
     incr levels
   }
-  puts "Reset tree on $net_name: $levels levels, $buffers buffers, [llength $kept] logic loads on the root"
+  puts "Tree $tree on $net_name: $levels levels, $buffers buffers, [llength $kept] other loads on the root"
 }
 
 # Find the nets that clear registers
@@ -155,5 +158,18 @@ dict for {root_name iterms} $clears {
     incr removed $pass_removed
   }
   puts "Reset net $root_name: [llength $iterms] clears, $removed placement buffers removed"
-  build_fanout_tree $root_name
+  build_fanout_tree $root_name RESET_B $reset_tree_fanout $reset_tree_leaf $reset_tree_branch reset_tree
+}
+
+# Scan enable tree, from the net after the delay cells (flow/scan_delay.tcl)
+if {[info exists scan_enable_tree]} {
+  lassign [split $scan_enable_pin /] pad_name pad_pin
+  set net [[[$block findInst $pad_name] findITerm $pad_pin] getNet]
+  if {[info exists scan_enable_delay] && [llength $scan_enable_delay] > 0} {
+    set last [$block findInst scan_en_delay_cell_[expr {[llength $scan_enable_delay] - 1}]]
+    set net [[$last findITerm X] getNet]
+  }
+  dict with scan_enable_tree {
+    build_fanout_tree [$net getName] $pins $fanout $leaf $branch scan_tree
+  }
 }

@@ -69,6 +69,14 @@ set scan_enable_pin u_pad_scan_en/p2c
 # Three of the kit's longest delay cells after the scan_en pad (flow/scan_delay.tcl)
 set scan_enable_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
 
+# Buffer tree on scan_en behind the delay cells, at the kit's fanout limit
+# (flow/ppmd_chip/fanout.tcl): the test enables of the flops and clock gates
+# and the partitions' scan_en pins
+set scan_enable_tree [dict create pins {SCE scan_en} fanout 8 leaf sg13g2_buf_2 branch sg13g2_buf_4]
+# The ECO drives its root with this buffer beside the delay cells
+# (flow/ppmd_chip/eco.tcl)
+set scan_enable_root sg13g2_buf_16
+
 # Placement
 # Every port ends on its own pad, which buffers it.
 # The top's cells are kept to the band, whose free rows they fill to 64% at
