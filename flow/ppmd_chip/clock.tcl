@@ -38,3 +38,18 @@ foreach partition [get_cells -filter "ref_name == $partition_master" *] {
     set_dont_touch $buffer
   }
 }
+
+# Delay the memory test engine's registers by buffers ahead of its clock gate
+# The engine captures the top SRAMs' read data, whose access takes 5.50 ns of
+# the 6.45 ns period at the slow corner, and the tree clocks the SRAMs about
+# 0.4 ns after the engine's registers. The buffers move the engine towards
+# the SRAMs. Its paths to other registers and to the SRAMs keep over 3 ns of
+# setup slack, and the hold repairs take the paths into it.
+if {[info exists engine_clock_buffers]} {
+  set pin [get_pins $engine_clock_gate/CLK]
+  for {set count 0} {$count < $engine_clock_buffers} {incr count} {
+    set buffer [insert_buffer -buffer_cell $engine_clock_buffer -load_pins $pin \
+      -buffer_name clkbuf_engine_delay -net_name clknet_engine_delay]
+    set_dont_touch $buffer
+  }
+}

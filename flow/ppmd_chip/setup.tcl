@@ -129,6 +129,12 @@ set top_clock_skew 0.15
 set partition_clock_buffers 1
 set partition_clock_buffer sg13g2_buf_4
 
+# Buffers ahead of the memory test engine's clock gate, after the tree is
+# built (clock.tcl)
+set engine_clock_gate u_core.u_bist_control.u_engine_gate.u_cell
+set engine_clock_buffers 1
+set engine_clock_buffer sg13g2_buf_4
+
 # Estimate clock wires at Metal4's resistance (kohm/um) and at 1.5 times its
 # capacitance (pF/um), the ratio that extraction gave the routed clock nets.
 # With the layer's own figure the top's deep leaves came out 0.35 ns later
