@@ -421,7 +421,13 @@ times it as an input from its pad to every test-enable pin, which are the
 partitions' timing views. The tester takes up to 40% of the 40 ns period
 (16 ns) after the rising edge of ``clk`` at the pads, as for the other test
 inputs, so ``scan_en`` has 24 ns to settle at every pin. The partition
-counts 55% of the period outside, as for its other ports.
+counts 55% of the period outside, as for its other ports. At the top, three
+``sg13g2_dlygate4sd3_1`` after the pad hold ``scan_en`` back for hold at the
+pins nearest it, and a buffer tree at the kit's fanout of 8 takes it to the
+5,445 test-enable pins: 780 buffers, leaves of ``sg13g2_buf_2`` and branches
+of ``sg13g2_buf_4``, fed by an ``sg13g2_buf_16`` beside the delay cells that
+the ECO adds. Left to the placement's repair, it had been chains of up to 27
+``sg13g2_buf_1``, 938 buffers.
 
 Clock tree
 ~~~~~~~~~~
@@ -512,6 +518,14 @@ corner was:
      - 3.044 to 3.227
      - 2.875 to 3.054
      - 0.352
+
+The top's memory test engine captures the read data of the top's four
+SRAMs, whose access takes 5.50 ns of the 6.45 ns period at the slow corner,
+and the tree clocks those SRAMs about 0.4 ns after the engine's registers.
+One ``sg13g2_buf_4`` ahead of the engine's clock gate, inserted after the
+tree and kept out of repairs, moves the engine towards the SRAMs. The
+engine's paths to other registers and to the SRAMs keep over 3 ns of setup
+slack (``runs/release_1_5_2_signoff.rst``).
 
 The top's tree drives its leaves with ``sg13g2_buf_4``
 (``-sink_clustering_buffer``). A leaf holds at most eight register clock
