@@ -1094,10 +1094,12 @@ or more after that pulse, then raise it after the second capture pulse and
 give the first shift pulse of the unload one shift period or more after
 that. Drive ``scan_en``, like the other test inputs, between the rising edge
 of ``clk`` at the pads and 16 ns (40% of the shift period) after it. It then
-settles at every test-enable pin within the remaining 24 ns. The top's
-layout misses the early side of that window: ``scan_en`` reaches the flops
-nearest its pad up to 1.01 ns before their ``clk`` edge (listed in
-``signoff/pending``), so change it no earlier than 2 ns after the edge.
+settles at every test-enable pin within the remaining 24 ns. The delivered
+layout meets the whole window: changed at the edge, ``scan_en`` holds by at
+least 0.294 ns at the fast corner, and changed 16 ns after it, it settles
+with at least 17.802 ns to spare at the slow corner, at all 5,447 test-enable
+pins of the top and the partitions' ``scan_en`` pins
+(``runs/release_1_5_2_signoff.rst``).
 
 In ``test_mode`` the reset synchronizers are bypassed, so each reset pad acts
 directly on its flops, and the SRAMs are disabled. The SRAMs are covered by
@@ -1199,10 +1201,11 @@ symbols of the nearest setting inside the ranges.
 Not yet verified
 ----------------
 
-In release 1.5.1 the partition gives SIGNOFF PASS in ``make signoff`` on a
-clean clone, the top passes every check but its placed-cell goal, and every
-project check passes (``runs/release_1_5_1_signoff.rst``). These remain
-outside those runs:
+In release 1.5.2 the partition gives SIGNOFF PASS in ``make signoff`` on a
+clean clone, and the top passes every check of the sign-off command and
+meets every goal but the bar of its default mutant draw, 25 of 30 against 26
+(listed in ``signoff/pending``; ``runs/release_1_5_2_signoff.rst``). These
+remain outside those runs:
 
 - Only seed 1 of each testbench run is signed off. ``make regress`` runs
   every run at seeds 1 to 128 or 256 on the RTL and passes

@@ -425,3 +425,31 @@ of ``bist`` in the probe build, and the time of the first memory test in
    lanes            8      8      0
 
    regress: 2312 runs, 2312 passed, 0 failed, 831 s of runs with 5 jobs, 927 s in all
+
+Release 1.5.2
+-------------
+
+Release 1.5.2 mends the link FIFO and the symbol buffers and adds a case at
+the end of ``resets`` and of ``frames``. The regression ran on commit 9a3e2cf,
+whose ``rtl/`` and ``tb/`` are those of release 1.5.2, with 5 jobs:
+
+.. code-block:: text
+
+   make regress REGRESS_JOBS=5
+   test         seeds passed failed
+   workload       128    128      0
+   idle           256    256      0
+   resets         128    128      0
+   forwarding     128    128      0
+   overflow       128    128      0
+   intake         256    256      0
+   decisions      128    128      0
+   parameters     128    128      0
+   bist           128    128      0
+   frames         256    256      0
+   restarts       256    256      0
+   virus          256    256      0
+   symbol_range   128    128      0
+   lanes            8      8      0
+
+   regress: 2312 runs, 2312 passed, 0 failed, 1005 s of runs with 5 jobs, 1127 s in all
