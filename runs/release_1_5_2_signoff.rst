@@ -158,9 +158,11 @@ Runs
        started beside the partition's run
      - d8e9146; ``signoff/pending`` of 1b7cb71 in place from its 80th
        minute
-     - still in its ``drc`` check when this record was written. Every
-       other check that had ended passed, but ``mutants`` (25 of 30,
-       listed in ``signoff/pending``). Its ``power`` and ``ir`` checks ran before the
+     - SIGNOFF FAIL: 26 passed; failed ``mutants`` (25 of 30), ``drc``
+       (its ``extra0`` deck was stopped by the machine's memory limit, with
+       run B's ``drc`` beside it), ``lvs`` and ``levels`` (each found no
+       run of the partition's own that had judged its GDS, since that run
+       was in progress). Its ``power`` and ``ir`` checks ran before the
        partition's run had written its power, so they took each partition
        at 0 mW (the top alone drew 17.6 mW): those two figures are not the
        chip's, and its ``runs/signoff.csv`` was not kept
@@ -197,9 +199,11 @@ Runs
 
 ``make signoff`` runs the partition's sign-off beside the top's build and
 the top's sign-off after both. Here the top's first run was started beside
-the partition's run to save time, which the top's power check cannot take,
-since it reads each partition's power from the partition's own run. The
-top's ``drc`` took 3 hours in run A under that load.
+the partition's run to save time, which the top's run cannot take: its
+``power`` check reads each partition's power from the partition's own run,
+and ``lvs`` and ``levels`` read that run's verdict on the partition's GDS.
+The top's ``drc`` ran 3 hours and 47 minutes in run A under that load, and
+ended when the machine stopped one of its decks for memory.
 
 Project checks
 --------------
