@@ -169,10 +169,11 @@ Runs
    * - ``signoff run signoff/ppmd_chip.toml --record -j 8`` (run B), after
        the partition's run
      - 1b7cb71 (design as in d8e9146)
-     - still running when this record was written. Its checks up to ``ir``
-       passed, as in run A, with each partition at the 38.84 mW of its own
-       run: 172.94 mW over the virus window and a static drop of 0.637% on
-       VDD (0.43% on VSS)
+     - SIGNOFF OPEN: 29 passed; open ``mutants`` (25 of 30, listed in
+       ``signoff/pending``). ``goals`` passed 7 of 7, placed cells
+       included. Each partition counts with the 38.84 mW of its own run:
+       172.92 mW over the virus window, and a static drop of 0.637% on VDD
+       (0.43% on VSS). ``drc`` took 4,118 s
    * - The steps of ``make signoff-checks`` but ``make gatesim-seeds``,
        and the floorplan check, on the same clone
      - d8e9146
@@ -251,7 +252,10 @@ Figures
      - 30,522
    * - Power, virus workload (run B)
      - 172.18 mW
-     - 172.94 mW
+     - 172.92 mW
+   * - Cell area and wire length, top (run B)
+     - 604,939 um2, 2,254,763 um
+     - 606,336 um2, 2,286,360 um
    * - Static drop, top and flat (VDD, run B)
      - 0.636%, 0.833%
      - 0.637%, 0.833%
@@ -274,6 +278,26 @@ Figures
      - +15.575 / +0.448 ns, +16.822 / +0.118 ns at 4,817 pins
      - the same
 
-``runs/signoff.csv`` still holds the figures of release
-1.5.1's record runs: run A's figures of power and drop are not the chip's,
-and run B had not ended.
+``runs/signoff.csv`` holds the figures of run B and of the partition's
+record run; run A's were overwritten by run B's.
+
+Excerpts
+--------
+
+The verdicts of the partition's record and release runs and of the top's runs
+A and B, then seven checks of run B:
+
+.. code-block:: text
+
+   SIGNOFF PASS hyp_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS hyp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL ppmd_chip (not signed off): 26 passed; failed: mutants, drc, lvs, levels; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF OPEN ppmd_chip (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   PASS  slack        90 of 90 items passed, 298 s
+   PASS  power        5 of 5 items passed, 886 s
+   PASS  ir           2 of 2 items passed, 1325 s
+   PASS  lvs          26 of 26 items passed, 1878 s
+   OPEN  mutants      1 of 2 items passed, 2218 s
+   PASS  drc          3 of 3 items passed, 4118 s
+   PASS  goals        7 of 7 items passed, 0 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent) [open: ...]
