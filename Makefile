@@ -278,6 +278,11 @@ layout-digests:
 probes:
 	bash scripts/bench_probes.sh
 
+# Formal trace of the top's mutant 28 on the link FIFO, outside CI
+.PHONY: mutant-trace
+mutant-trace:
+	python3 scripts/mutant_trace.py --out build/mutant_trace
+
 # Four-state check: no control output unknown after reset
 .PHONY: four-state
 four-state:
