@@ -70,9 +70,12 @@ module ppmd_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // A run changes ev_period_ns only while both resets hold the link idle
+  real ev_period_ns = 10.0;
+
   initial begin
     #1.9;
-    forever #5.0 ev_clk = ~ev_clk;
+    forever #(ev_period_ns / 2.0) ev_clk = ~ev_clk;
   end
 
   // A run can stop TCK low after a rising edge, as a host may in

@@ -1943,6 +1943,101 @@
     $display("%0t ns: core resets at slow clocks took %0.1f us", $realtime, ($realtime - started) / 1000.0);
   endtask
 
+  // Two overlapping core resets, the second during the link's recovery from the first
+  // The second rst_n pulse falls after the third ev_clk edge that follows the
+  // first release and rises before the fourth, while the link side still
+  // holds the first reset's blocked level. The stops overlap, so the status
+  // frame must count exactly one time break (the second reset clears the
+  // count), and a status request must be answered. The model does not count
+  // the marker of a core reset, so the bench checks the count itself.
+  real overlap_link_periods_ns[3] = '{10.0, 20.0, 40.0};
+  int overlap_steps[3] = '{9, 7, 7};
+
+  // Change ev_clk while both resets hold the link idle
+  task automatic reset_at_link_period(real period);
+    realtime edge_ns;
+    string what;
+    what = "link clock change";
+    link_flush();
+    rst_n = 0;
+    ev_rst_n = 0;
+    model.core_reset();
+    @(posedge ev_clk);
+    ev_period_ns = period;
+    repeat (2) @(posedge ev_clk);
+    edge_ns = $realtime;
+    @(posedge ev_clk);
+    if ($realtime - edge_ns < period - 0.01 || $realtime - edge_ns > period + 0.01)
+      mismatch($sformatf("bench: ev_clk period %0.3f ns, expected %0.3f", $realtime - edge_ns, period));
+    #2 ev_rst_n = 1;
+    repeat (4) @(posedge ev_clk);
+    release_core_reset_on_idle_link(what);
+    expect_intake_after_core_reset(what);
+  endtask
+
+  task automatic overlapping_core_resets(real start_ns, real width_ns);
+    realtime third_edge_ns;
+    int statuses;
+    string when;
+    when = $sformatf("second core reset %0.2f ns after the third ev_clk edge for %0.2f ns at ev_clk %0.1f ns", start_ns,
+                     width_ns, ev_period_ns);
+
+    // Hold the first reset until the link side has blocked
+    link_flush();
+    rst_n = 0;
+    model.core_reset();
+    repeat (4) @(posedge ev_clk);
+    release_core_reset_on_idle_link("first of two core resets");
+
+    // Pulse the second between the third and fourth edges
+    repeat (3) @(posedge ev_clk);
+    third_edge_ns = $realtime;
+    #(start_ns) rst_n = 0;
+    model.core_reset();
+    #(width_ns) rst_n = 1;
+    link_idle_cycles = 0;
+    @(posedge ev_clk);
+    if ($realtime - third_edge_ns > ev_period_ns + 0.01)
+      mismatch($sformatf("bench: %s ended after the fourth edge", when));
+
+    // One status request after a word sync
+    wait (link_idle_cycles >= 24);
+    statuses = status_seen;
+    send_paced_request();
+    wait_outputs(10);
+    if (status_seen != statuses + 1)
+      mismatch($sformatf("%s: the request gave %0d status frames, expected 1", when, status_seen - statuses));
+    else if (last_status[2][31:16] != 1)
+      mismatch($sformatf("%s: status counts %0d time breaks, expected 1", when, last_status[2][31:16]));
+  endtask
+
+  // Sweep the second pulse's start and width in steps of a fraction of the ev_clk period,
+  // each at a random point inside its step
+  task automatic overlapping_core_resets_swept();
+    realtime started;
+    real step_ns;
+    int pairs;
+    started = $realtime;
+    wait_outputs(20);
+    foreach (overlap_link_periods_ns[p]) begin
+      reset_at_link_period(overlap_link_periods_ns[p]);
+      step_ns = ev_period_ns / overlap_steps[p];
+      pairs = 0;
+      for (int start = 0; start < overlap_steps[p]; start++)
+        for (int width = 0; start + width < overlap_steps[p]; width++) begin
+          overlapping_core_resets((start + 0.05 + random_below(400) / 1000.0) * step_ns,
+                                  (width + 0.05 + random_below(400) / 1000.0) * step_ns);
+          pairs++;
+        end
+      $display("%0t ns: %0d pairs of overlapping core resets at ev_clk %0.1f ns, steps of %0.2f ns", $realtime, pairs,
+               ev_period_ns, step_ns);
+    end
+
+    // Back to the link's own period
+    reset_at_link_period(10.0);
+    $display("%0t ns: overlapping core resets took %0.1f us", $realtime, ($realtime - started) / 1000.0);
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     bit [4:0] status;
@@ -2106,6 +2201,9 @@
 
     // Core resets at a slow core clock
     core_resets_at_slow_clocks();
+
+    // A short core reset during the link's recovery from another
+    overlapping_core_resets_swept();
   endtask
 
   // Output frames and a status request while a frame is being sent
