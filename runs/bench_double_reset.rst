@@ -31,6 +31,30 @@ arbiter is idle, and both markers are read before any start, so a marker
 changes nothing at the pads but the count (and the sticky bit, which the
 first marker sets anyway).
 
+Formal trace
+------------
+
+``make mutant-trace`` (``scripts/mutant_trace.py``) found the difference
+before the case was written. It puts ``ppmd_link_fifo`` and the mutant side
+by side, each behind the reset synchronizers that ``ppmd_core`` gives it,
+with ``test_mode`` at 0, every register at zero at the start and both clocks
+free, and searches for a step at which an output differs. It found one at
+step 26 of 28 (steps are half clock phases): the zero start blocks the write
+side as a reset does, ``rst_n`` falls for one step at an ``ev_clk`` edge
+while ``write_blocked`` is still high, ``write_blocked`` falls at the next
+edge but one, the mutant's ``write_cleared`` sets there, and three ``clk``
+edges later the mutant's ``link_reset`` falls while the RTL's stays high.
+The same probe proves two copies of the RTL equal without bound, in about
+five minutes in all. Five steps of its trace (``make mutant-trace``,
+on the RTL of this record)::
+
+   step ev_clk | clk | rst_n | write_blocked | write_cleared RTL | write_cleared mutant | link_reset RTL | link_reset mutant
+      8      0 |   0 |     1 |             1 |                 0 |                    0 |              1 |                 1
+     10      1 |   0 |     0 |             1 |                 0 |                    0 |              1 |                 1
+     12      1 |   0 |     1 |             1 |                 0 |                    0 |              1 |                 1
+     20      1 |   0 |     1 |             0 |                 0 |                    1 |              1 |                 1
+     26      1 |   1 |     1 |             1 |                 0 |                    1 |              1 |                 0
+
 Runs
 ----
 
@@ -136,12 +160,17 @@ another with the case, against 20.1 s without it in the same pass, so the
 difference is within the machine's noise. They take 7.66 ms of simulated
 time together.
 
-Not run, and open
------------------
+Sign-off runs, and what is open
+-------------------------------
 
-- The sign-off command, its mutant and coverage runs, and the netlist
-  simulations were not run with this bench, so the draw's figure of 25 of
-  30 in ``signoff/pending`` stands as it was.
+- The sign-off command's bench, coverage and mutant checks alone
+  (``--only mutants,bench,coverage``) on this bench: the chip's default
+  draw catches 26 of 30 (25 runs fail and mutant 9 hangs in ``restarts``)
+  and 16 of 20 in control logic, and ``test=resets,seed=1`` catches mutant
+  28. The partition's draws catch 28 of 30 and 18 of 20, with the survivors
+  of release 1.5.2. Both benches pass, and coverage passes at both levels.
+  The whole sign-off runs of this bench are recorded in
+  ``runs/release_1_5_3_signoff.rst``.
 - At ``ev_clk`` 10 ns a design whose fault showed only there could pass at a
   given seed, because the seeds draw the phases at random. No ``clk`` other
   than 6.45 ns is tried with two overlapping core resets, and no second
