@@ -453,3 +453,32 @@ whose ``rtl/`` and ``tb/`` are those of release 1.5.2, with 5 jobs:
    lanes            8      8      0
 
    regress: 2312 runs, 2312 passed, 0 failed, 1005 s of runs with 5 jobs, 1127 s in all
+
+Release 1.5.3
+-------------
+
+Release 1.5.3 adds the overlapping core resets at the end of ``resets``.
+The regression ran on commit ef8ec4a, whose ``rtl/`` and bench files are
+those of release 1.5.3, with 4 jobs, beside the mutant checks of both
+levels:
+
+.. code-block:: text
+
+   make regress REGRESS_JOBS=4 REGRESS_OUT=build/regress153
+   test         seeds passed failed
+   workload       128    128      0
+   idle           256    256      0
+   resets         128    128      0
+   forwarding     128    128      0
+   overflow       128    128      0
+   intake         256    256      0
+   decisions      128    128      0
+   parameters     128    128      0
+   bist           128    128      0
+   frames         256    256      0
+   restarts       256    256      0
+   virus          256    256      0
+   symbol_range   128    128      0
+   lanes            8      8      0
+
+   regress: 2312 runs, 2312 passed, 0 failed, 1232 s of runs with 4 jobs, 1435 s in all

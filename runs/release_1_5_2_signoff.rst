@@ -131,6 +131,12 @@ release 1.5.1 (``tb/README.rst``, Coverage and mutants). The miss stays
 listed in ``signoff/pending``, and neither the design nor the draw was
 changed to remove it.
 
+That argument covers a single core reset only. A second, short core reset
+during the link's recovery from a first one makes ``write_blocked`` fall for
+one ``ev_clk`` period, and the mutant then stores a second time-break
+marker, which the status frame counts. Release 1.5.3's bench catches it
+(``runs/bench_double_reset.rst``).
+
 Runs
 ----
 
