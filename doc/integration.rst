@@ -1201,11 +1201,9 @@ symbols of the nearest setting inside the ranges.
 Not yet verified
 ----------------
 
-In release 1.5.2 the partition gives SIGNOFF PASS in ``make signoff`` on a
-clean clone, and the top passes every check of the sign-off command and
-meets every goal but the bar of its default mutant draw, 25 of 30 against 26
-(listed in ``signoff/pending``; ``runs/release_1_5_2_signoff.rst``). These
-remain outside those runs:
+In release 1.5.3 both levels give SIGNOFF PASS in their record and release
+runs on a clean clone (``runs/release_1_5_3_signoff.rst``). These remain
+outside those runs:
 
 - Only seed 1 of each testbench run is signed off. ``make regress`` runs
   every run at seeds 1 to 128 or 256 on the RTL and passes
