@@ -90,9 +90,8 @@ Runs
        with the one line ``resets 1-8 38``, ``GATESIM_JOBS=2``), for an early
        result on the changed run
      - aad7922
-     - the second run: 18 of 18 passed, 823 s of runs. The first had passed
-       54 of its 92 runs, every one, when this record was written; its end
-       is recorded below, Netlist seeds
+     - 92 of 92 passed, 9,327 s of runs with 3 jobs (a ``parameters`` run
+       took 285 to 434 s); the second run 18 of 18, 823 s of runs
    * - ``make ci`` (``.ci/run``), clean clone, beside the partition's run
      - aad7922
      - passed in 1,691 s
@@ -100,12 +99,6 @@ Runs
      - e880098 (bench as in aad7922)
      - 14 of 14 at two lanes and 14 of 14 at five (and again inside
        ``make ci``)
-
-Netlist seeds
--------------
-
-The first ``make gatesim-seeds`` run was still in progress when this record
-was written.
 
 Figures
 -------
