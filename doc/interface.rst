@@ -553,7 +553,9 @@ They are cleared only by reset or ``control`` bit 3.
 
 A status frame is sent on request (``control`` bit 2) and on every change of
 the arbiter state. Its words hold the values at the cycle the frame starts,
-which is later than the request when another frame is being sent. Dwell reports and symbol frames use the two symbol
+which is later than the request when another frame is being sent. While the
+loop decides the symbols of one event, words 4 and 5 already hold the phase
+and rate after that event. Dwell reports and symbol frames use the two symbol
 buffers alternately. The tracking loop fills one buffer while the other is
 sent. A report or symbol frame that finds no free buffer is dropped and sets
 ``report_dropped`` or ``frame_dropped``.
