@@ -443,8 +443,12 @@ Tracking
 --------
 
 The tracking loop keeps phase *p*, rate *r*, the pulse centre *c* and a
-slot count. For each event the phase advances by *delta* x *r* (the
-integer part of the product counts whole slots). The phase error is
+slot count. For each event the phase advances by *delta* x *r*. Slots are
+counted between boundaries half a slot from the pulse centre, so each pulse
+lies in the middle of its slot: the slot count advances by the integer part
+of (*q* + *delta* x *r*) / 2^32, where *q* = (*p* - *c* + 2^31) modulo 2^32
+before the advance. Slot 0 is the slot that holds the phase handed over,
+and slot positions count from it. The phase error is
 *e* = *p* - *c* as a signed 32-bit number. A photon is in the pulse window
 when \|*e*\| < W x 2^24 and the event is not vetoed. For each photon in the
 window:
@@ -536,7 +540,8 @@ Arbiter states are 0 idle, 1 acquiring, 2 verifying and 3 tracking.
    * - 5
      - Tracking rate
    * - 6
-     - Symbol boundary position (12:8), symbols decided (7:0)
+     - Symbol boundary position (12:8), the position of the first data
+       slot, and symbols decided (7:0)
    * - 7
      - BIST done (0), fail (1), busy (2), refused (3), ``seeds_invalid`` (4)
 

@@ -47,6 +47,8 @@ module ppmd_tracking
   logic [4:0]  track_window;
   logic [6:0]  window_start;
   logic [31:0] window_offset;
+  logic [7:0]  centre_high;
+  logic [7:0]  count_offset;
 
   logic               input_valid;
   logic [DELTA_W-1:0] input_delta;
@@ -54,7 +56,8 @@ module ppmd_tracking
 
   logic        product_valid;
   logic [55:0] product;
-  logic [55:0] advance_sum;
+  logic [31:0] advance_sum;
+  logic [55:0] count_sum;
 
   logic        advance_valid;
   logic [23:0] advance_slots;
@@ -170,7 +173,10 @@ module ppmd_tracking
   );
 
   // Advanced phase and whole slots
-  assign advance_sum = product + {24'd0, phase};
+  // Slot boundaries lie half a slot from the pulse centre, so the slots are
+  // counted on q = p - c + 2^31. Its low bits are those of the phase.
+  assign advance_sum = product[31:0] + phase;
+  assign count_sum = product + {24'd0, count_offset, window_offset[23:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,8 +199,8 @@ module ppmd_tracking
       advance_phase <= '0;
       advance_window <= '0;
     end else begin
-      advance_slots <= advance_sum[55:32];
-      advance_phase <= advance_sum[31:0];
+      advance_slots <= count_sum[55:32];
+      advance_phase <= advance_sum;
       advance_window <= product[31:0] + window_offset;
     end
   end
@@ -269,11 +275,15 @@ module ppmd_tracking
     .gated_clk(offset_clk)
   );
 
+  assign centre_high = {window_start, 1'b0} + {3'd0, track_window};
+
   always_ff @(posedge offset_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_offset <= '0;
+      count_offset <= '0;
     end else begin
       window_offset <= {phase[31:25] - window_start, phase[24:0]};
+      count_offset <= phase[31:24] - centre_high + 8'h80;
     end
   end
 
