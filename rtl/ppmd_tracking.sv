@@ -56,8 +56,10 @@ module ppmd_tracking
 
   logic        product_valid;
   logic [55:0] product;
-  logic [31:0] advance_sum;
-  logic [55:0] count_sum;
+  logic [24:0] low_sum;
+  logic [7:0]  phase_high;
+  logic [7:0]  window_high;
+  logic [8:0]  count_high;
 
   logic        advance_valid;
   logic [23:0] advance_slots;
@@ -174,9 +176,12 @@ module ppmd_tracking
 
   // Advanced phase and whole slots
   // Slot boundaries lie half a slot from the pulse centre, so the slots are
-  // counted on q = p - c + 2^31. Its low bits are those of the phase.
-  assign advance_sum = product[31:0] + phase;
-  assign count_sum = product + {24'd0, count_offset, window_offset[23:0]};
+  // counted on q = p - c + 2^31. The phase, the window offset and q differ
+  // only in their top byte, so one sum of the low 24 bits serves all three.
+  assign low_sum = {1'b0, product[23:0]} + {1'b0, phase[23:0]};
+  assign phase_high = product[31:24] + phase[31:24] + {7'd0, low_sum[24]};
+  assign window_high = product[31:24] + window_offset[31:24] + {7'd0, low_sum[24]};
+  assign count_high = {1'b0, product[31:24]} + {1'b0, count_offset} + {8'd0, low_sum[24]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -199,9 +204,9 @@ module ppmd_tracking
       advance_phase <= '0;
       advance_window <= '0;
     end else begin
-      advance_slots <= count_sum[55:32];
-      advance_phase <= advance_sum;
-      advance_window <= product[31:0] + window_offset;
+      advance_slots <= product[55:32] + {23'd0, count_high[8]};
+      advance_phase <= {phase_high, low_sum[23:0]};
+      advance_window <= {window_high, low_sum[23:0]};
     end
   end
 
