@@ -638,6 +638,8 @@ package ppmd_model;
       track_rate = rate[candidate];
       track_centre = (32'(peak_bin[candidate]) << 25) + (32'(part_window) << 24);
       track_window = part_window;
+
+      // Slot 0 holds the phase handed over
       slot = 0;
       foreach (sync_count[i]) sync_count[i] = 0;
       boundary_known = 0;
@@ -664,11 +666,15 @@ package ppmd_model;
       int kp;
       int ki;
       longint from_slot;
+      bit [31:0] centred_phase;
       product = longint'(delta) * longint'(track_rate);
-      sum = longint'(track_phase) + product;
+
+      // Count slots between boundaries half a slot from the pulse centre
+      centred_phase = track_phase - track_centre + 32'h8000_0000;
+      sum = longint'(centred_phase) + product;
       from_slot = slot;
       slot += longint'(sum >> 32);
-      track_phase = sum[31:0];
+      track_phase = 32'(longint'(track_phase) + product);
       error = track_phase - track_centre;
       track_error = error;
       magnitude = (error < 0) ? -longint'(error) : longint'(error);
