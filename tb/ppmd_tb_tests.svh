@@ -267,6 +267,11 @@
 
     // Lose lock through one delta of 1,024 slots
     lose_lock_over_long_delta();
+
+    // Slot count with the pulse near fold phase 0
+    slot_count_at_start(8, 16, 1, -8, 8);
+    slot_count_at_start(3, 4, 0, 1, 4);
+    slot_count_at_restart();
   endtask
 
   // Loss of lock across the symbol boundary
@@ -371,6 +376,260 @@
     expect_status_field("losses of lock", 3, 15, 0, losses + 1);
     write_register(REG_CONTROL, 32'h2);
     wait_outputs(20);
+  endtask
+
+  // Slot count wherever the pulse falls in the fold phase
+  // A start inside a running stream, and the restart after a loss of lock, fold the first event
+  // from phase 0 with its delta from a photon of the same pulse train. The pulse then lies near
+  // fold phase 0, and so does the centre handed over. The photon before that first event lies
+  // within half the spread of its pulse (W = 8), or 1 to 4 ticks after it (W = 3), which puts the
+  // centre at most two bins below phase 0, so the photons of one pulse straddle it. Every data
+  // symbol must decode to the value sent, and the model is compared as usual.
+  localparam int STREAM_SEED_STEP_MIN = 4096;
+  localparam int STREAM_DATA_SYMBOLS = 200;
+  localparam int STREAM_CHUNK_SYMBOLS = 32;
+  localparam int STREAM_FRAME_LAG = 24;
+
+  int stream_pulse_tick = 397;
+  int stream_spread = 16;
+  int stream_late_low = -8;
+  int stream_late_high = 8;
+  int stream_period = 0;
+  int stream_data[$];
+  int stream_first_frame = 0;
+  bit stream_wrong = 0;
+
+  task automatic stream_settings(int window, bit [12:0] symbol, int sync_symbols);
+    for (int s = 0; s < 128; s++) begin
+      seed_rate[s] = TRUE_RATE + 32'(STREAM_SEED_STEP_MIN + random_below(400000)) * ((random32() & 1) ? 1 : -1);
+      seed_step[s] = 0;
+    end
+    seed_rate[0] = TRUE_RATE;
+    write_seeds();
+    configure(64, window, 1, 24, 40, 24'(-60));
+    write_register(REG_VERIFY_DWELLS, 2);
+    write_register(REG_SYMBOL, 32'(symbol));
+    write_register(REG_TRACK, {8'd8, 8'(sync_symbols), 16'h1402});
+    write_register(REG_FRAME, 16);
+    write_register(REG_REPORT, 0);
+    data_slots = symbol[4:0];
+    symbol_slots = symbol[4:0] + symbol[12:8];
+    stream_data.delete();
+    stream_first_frame = symbol_frame_first_word.size();
+  endtask
+
+  // Send one period: two photons around the pulse of a value, in time order
+  // The first event of a new acquisition follows the photon that late_photon names (0 the
+  // earlier, 1 the later, -1 none), which then lies stream_late_low to stream_late_high ticks
+  // after the pulse. With start set, the start is written right after that photon.
+  task automatic send_stream_period(int value, int late_photon, bit start);
+    longint unsigned pulse_time;
+    int offsets[2];
+    int late;
+    int swap;
+    int dwells;
+    pulse_time = symbol_start + value * SLOT_TICKS + stream_pulse_tick;
+    late = stream_late_low + int'(random_below(stream_late_high - stream_late_low + 1));
+    if (late_photon == 0) begin
+      offsets[0] = late;
+      offsets[1] = late + int'(random_below(stream_spread - late + 1));
+    end else if (late_photon == 1) begin
+      offsets[1] = late;
+      offsets[0] = late - int'(random_below(late + stream_spread + 1));
+    end else begin
+      foreach (offsets[i]) offsets[i] = int'(random_below(2 * stream_spread + 1)) - stream_spread;
+      if (offsets[1] < offsets[0]) begin
+        swap = offsets[0];
+        offsets[0] = offsets[1];
+        offsets[1] = swap;
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      dwells = model.total_dwells;
+      send_event_at(pulse_time + longint'(offsets[i]), 7'h00);
+      link_idle(8);
+      pace_after_event(dwells);
+      if (start && i == late_photon) write_register(REG_CONTROL, 32'h1);
+    end
+    symbol_start += symbol_slots * SLOT_TICKS;
+    stream_period++;
+  endtask
+
+  // Send the preamble, which cycles through the data values, until the model tracks with a boundary
+  task automatic stream_preamble_to_boundary(int limit, string what);
+    int periods;
+    periods = 0;
+    while (!(model.arb_state == ARB_TRACKING && model.boundary_known) && periods < limit) begin
+      send_stream_period(stream_period % data_slots, -1, 0);
+      periods++;
+    end
+    if (model.arb_state != ARB_TRACKING || !model.boundary_known)
+      mismatch($sformatf("bench: %s: no lock with a boundary after %0d preamble periods", what, periods));
+  endtask
+
+  // The centre handed over and the tracking phase in a status frame must lie near phase 0
+  task automatic expect_centre_near_zero(string what);
+    bit signed [31:0] centre;
+    bit signed [31:0] phase;
+    centre = model.track_centre;
+    $display("%0t ns: %s: centre %08h handed over, boundary %0d", $realtime, what, model.track_centre, model.boundary);
+    if (centre > 32'sh0800_0000 || centre < -32'sh0800_0000)
+      mismatch($sformatf("bench: %s: centre %08h handed over, not within 4 bins of phase 0", what, model.track_centre));
+    wait_outputs(40);
+    request_status();
+    wait_outputs(20);
+    phase = last_status[4];
+    if (phase > 32'sh0C00_0000 || phase < -32'sh0C00_0000)
+      mismatch($sformatf("bench: %s: tracking phase %08h in the status frame, not within 6 bins of phase 0", what,
+                         last_status[4]));
+  endtask
+
+  task automatic send_stream_data(int count);
+    for (int i = 0; i < count; i++) begin
+      int value;
+      value = random_below(data_slots);
+      stream_data.push_back(value);
+      send_stream_period(value, -1, 0);
+    end
+  endtask
+
+  // Compare the symbols received since the case began with the data values sent
+  // The data are found at the alignment where most of them match, and the first count of them must
+  // all match there.
+  task automatic expect_sent_values(int first_data, int count, string what);
+    bit [7:0] symbols[$];
+    int best;
+    int best_at;
+    int erasures;
+    int wrong;
+    for (int f = stream_first_frame; f < symbol_frame_first_word.size(); f++) begin
+      int base;
+      int size;
+      base = symbol_frame_first_word[f];
+      size = symbol_frame_words[base][15:0];
+      for (int i = 0; i < size; i++) symbols.push_back(symbol_frame_words[base + 1 + i / 4][31 - 8 * (i % 4) -: 8]);
+    end
+
+    // Find the best alignment
+    best = -1;
+    best_at = 0;
+    for (int at = 0; at < symbols.size(); at++) begin
+      int agreeing;
+      agreeing = 0;
+      for (int i = 0; i < count && at + i < symbols.size(); i++)
+        if (symbols[at + i] == 8'(stream_data[first_data + i])) agreeing++;
+      if (agreeing > best) begin
+        best = agreeing;
+        best_at = at;
+      end
+    end
+    if (best == count) begin
+      $display("%0t ns: %s: %0d data symbols decoded to the values sent", $realtime, what, count);
+      return;
+    end
+    stream_wrong = 1;
+
+    // Report the differences at that alignment
+    erasures = 0;
+    wrong = 0;
+    for (int i = 0; i < count; i++) begin
+      if (best_at + i >= symbols.size()) begin
+        wrong++;
+        continue;
+      end
+      if (symbols[best_at + i][7]) erasures++;
+      if (symbols[best_at + i] != 8'(stream_data[first_data + i])) begin
+        wrong++;
+        if (wrong <= 2)
+          mismatch($sformatf("%s: data symbol %0d was sent as %0d and decoded as %02h", what, first_data + i,
+                             stream_data[first_data + i], symbols[best_at + i]));
+      end
+    end
+    mismatch($sformatf("%s: %0d of %0d data symbols not decoded to the value sent (%0d erasures, %0d symbols received)",
+                       what, wrong, count, erasures, symbols.size()));
+  endtask
+
+  // Send the data of a lock and check it as it goes
+  // Each check takes the data whose frames must have come, and comes early, so that a wrong value
+  // shows before the mismatch limit ends the run.
+  task automatic stream_data_and_check(int count, string what);
+    int first;
+    int sent;
+    first = stream_data.size();
+    stream_wrong = 0;
+    sent = 0;
+    while (sent < count) begin
+      int chunk;
+      chunk = (count - sent < STREAM_CHUNK_SYMBOLS) ? count - sent : STREAM_CHUNK_SYMBOLS;
+      send_stream_data(chunk);
+      sent += chunk;
+      if (sent > STREAM_FRAME_LAG && !stream_wrong) begin
+        wait_outputs(40);
+        expect_sent_values(first, sent - STREAM_FRAME_LAG, what);
+      end
+    end
+  endtask
+
+  // Close the last data frame, stop, and check every data symbol
+  task automatic stream_finish(int first_data, string what);
+    for (int i = 0; i < 20; i++) send_stream_period(stream_period % data_slots, -1, 0);
+    write_register(REG_CONTROL, 32'h2);
+    wait_outputs(60);
+    expect_sent_values(first_data, stream_data.size() - first_data, what);
+  endtask
+
+  // Case a: a start while the signal runs
+  task automatic slot_count_at_start(int window, int spread, int late_photon, int late_low, int late_high);
+    string what;
+    what = $sformatf("start in the stream at W = %0d", window);
+    stream_settings(window, 13'h0404, 10);
+    stream_pulse_tick = 397;
+    stream_spread = spread;
+    stream_late_low = late_low;
+    stream_late_high = late_high;
+    symbol_start = ((tag_time / SLOT_TICKS) + 4) * SLOT_TICKS;
+    stream_period = 0;
+    repeat (20) send_stream_period(stream_period % data_slots, -1, 0);
+    send_stream_period(stream_period % data_slots, late_photon, 1);
+    if (model.arb_state != ARB_ACQUIRING) mismatch($sformatf("bench: %s: the model does not acquire", what));
+    stream_preamble_to_boundary(400, what);
+    expect_centre_near_zero(what);
+    stream_data_and_check(STREAM_DATA_SYMBOLS, what);
+    stream_finish(0, what);
+  endtask
+
+  // Case b: a restart after a fade, with the first lock started before the first photon
+  task automatic slot_count_at_restart();
+    string what;
+    int losses;
+    int locks;
+    what = "restart after a fade";
+    stream_settings(8, 13'h0308, 18);
+    stream_pulse_tick = 538;
+    stream_spread = 16;
+    stream_late_low = -8;
+    stream_late_high = 8;
+    write_register(REG_CONTROL, 32'h1);
+    symbol_start = tag_time + SLOT_TICKS;
+    stream_period = 0;
+    stream_preamble_to_boundary(400, "first lock before the fade");
+    stream_data_and_check(60, "first lock before the fade");
+
+    // Fade, then lose lock at the first photon after it
+    symbol_start += 12 * symbol_slots * SLOT_TICKS;
+    losses = model.losses;
+    locks = model.locks;
+    send_stream_period(stream_period % data_slots, 0, 0);
+    if (model.losses != losses + 1 || model.arb_state != ARB_ACQUIRING)
+      mismatch($sformatf("bench: %s: %0d losses of lock at the first period after the fade", what,
+                         model.losses - losses));
+    wait_outputs(60);
+    expect_sent_values(0, 60, "first lock before the fade");
+    stream_preamble_to_boundary(400, what);
+    if (model.locks != locks + 1) mismatch($sformatf("bench: %s: %0d locks after the fade", what, model.locks - locks));
+    expect_centre_near_zero(what);
+    stream_data_and_check(STREAM_DATA_SYMBOLS, what);
+    stream_finish(60, what);
   endtask
 
   // Same-bin forwarding: pairs of one lane share rate and step
