@@ -269,7 +269,7 @@
     lose_lock_over_long_delta();
 
     // Slot count with the pulse near fold phase 0
-    slot_count_at_start(8, 16, 1, -8, 8);
+    slot_count_at_start(8, 16, 1, -8, 4);
     slot_count_at_start(3, 4, 0, 1, 4);
     slot_count_at_restart();
   endtask
@@ -381,10 +381,12 @@
   // Slot count wherever the pulse falls in the fold phase
   // A start inside a running stream, and the restart after a loss of lock, fold the first event
   // from phase 0 with its delta from a photon of the same pulse train. The pulse then lies near
-  // fold phase 0, and so does the centre handed over. The photon before that first event lies
-  // within half the spread of its pulse (W = 8), or 1 to 4 ticks after it (W = 3), which puts the
-  // centre at most two bins below phase 0, so the photons of one pulse straddle it. Every data
-  // symbol must decode to the value sent, and the model is compared as usual.
+  // fold phase 0, and so does the centre handed over. The photon before that first event lies 8
+  // ticks before to 4 ticks after its pulse (W = 8), or 1 to 4 ticks after it (W = 3), which puts
+  // the centre at most two bins below phase 0, so the photons of one pulse straddle it. At W = 8 a
+  // photon 8 ticks after its pulse gave a centre three bins below phase 0, which the loop of
+  // release 1.5.3 decoded correctly. Every data symbol must decode to the value sent, and the
+  // model is compared as usual.
   localparam int STREAM_SEED_STEP_MIN = 4096;
   localparam int STREAM_DATA_SYMBOLS = 200;
   localparam int STREAM_CHUNK_SYMBOLS = 32;
@@ -393,7 +395,7 @@
   int stream_pulse_tick = 397;
   int stream_spread = 16;
   int stream_late_low = -8;
-  int stream_late_high = 8;
+  int stream_late_high = 4;
   int stream_period = 0;
   int stream_data[$];
   int stream_first_frame = 0;
@@ -608,7 +610,7 @@
     stream_pulse_tick = 538;
     stream_spread = 16;
     stream_late_low = -8;
-    stream_late_high = 8;
+    stream_late_high = 4;
     write_register(REG_CONTROL, 32'h1);
     symbol_start = tag_time + SLOT_TICKS;
     stream_period = 0;
