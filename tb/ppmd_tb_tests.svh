@@ -383,10 +383,8 @@
   // from phase 0 with its delta from a photon of the same pulse train. The pulse then lies near
   // fold phase 0, and so does the centre handed over. The photon before that first event lies 8
   // ticks before to 4 ticks after its pulse (W = 8), or 1 to 4 ticks after it (W = 3), which puts
-  // the centre at most two bins below phase 0, so the photons of one pulse straddle it. At W = 8 a
-  // photon 8 ticks after its pulse gave a centre three bins below phase 0, which the loop of
-  // release 1.5.3 decoded correctly. Every data symbol must decode to the value sent, and the
-  // model is compared as usual.
+  // the centre at most two bins below phase 0, so the photons of one pulse straddle it. Every
+  // data symbol must decode to the value sent, and the model is compared as usual.
   localparam int STREAM_SEED_STEP_MIN = 4096;
   localparam int STREAM_DATA_SYMBOLS = 200;
   localparam int STREAM_CHUNK_SYMBOLS = 32;
