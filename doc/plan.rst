@@ -520,12 +520,15 @@ corner was:
      - 0.352
 
 The top's memory test engine captures the read data of the top's four
-SRAMs, whose access takes 5.50 ns of the 6.45 ns period at the slow corner,
-and the tree clocks those SRAMs about 0.4 ns after the engine's registers.
-One ``sg13g2_buf_4`` ahead of the engine's clock gate, inserted after the
-tree and kept out of repairs, moves the engine towards the SRAMs. The
-engine's paths to other registers and to the SRAMs keep over 3 ns of setup
-slack (``runs/release_1_5_2_signoff.rst``).
+SRAMs, whose access takes 5.50 ns of the 6.45 ns period at the slow corner.
+Where the tree clocks those SRAMs well after the engine's registers, buffers
+ahead of the engine's clock gate, inserted after the tree and kept out of
+repairs, move the engine towards them (``engine_clock_buffers``). The tree
+of release 1.5.4 clocks the engine's registers with the SRAMs, and one
+``sg13g2_buf_4`` made them the latest sinks, 0.341 ns after the earliest
+partition sink. The top therefore has none: its skew across the hierarchy
+is 0.199 ns, and the SRAM reads keep +0.118 ns of setup at sign-off
+(``runs/release_1_5_4_signoff.rst``).
 
 The top's tree drives its leaves with ``sg13g2_buf_4``
 (``-sink_clustering_buffer``). A leaf holds at most eight register clock
@@ -823,7 +826,12 @@ The tree stage now leaves ends that miss by up to 0.07 ns to the global
 route, which repairs them to its measured margin. On the same placement the
 final layout of release 1.5.1 has 30,730 placed cells, and its sign-off
 reads +0.108 ns of setup and +0.057 ns of hold
-(``runs/release_1_5_1_signoff.rst``).
+(``runs/release_1_5_1_signoff.rst``). Where an end misses by more, the top's
+repair after the tree changes only cells of failing paths, a few at a time,
+each timed (``tools/README.rst``, Layout settings). On the RTL of release
+1.5.4 one clock gate's enable in the symbol logic missed by 0.765 ns after
+the tree, and the full repair buffered 3,228 nets of paths that met, for
+32,407 placed cells.
 
 The partition scales its wire estimates by the same factors from release
 1.3 on, because its scorer-to-lane paths read 0.65 ns better at the global
@@ -1373,9 +1381,12 @@ Count and spacing
 
 Every placed logic cell of a level must lie within 200 um of a spare of
 every kind, so that a change reaches a spare over a short wire. The flow
-splits the bounding box of the level's placed standard cells into a fixed
-grid of tiles and puts one cluster in each, at the centre of the box that
-the tile's cells span. A centre that falls on an SRAM or its 40 um halo is
+splits a box into a fixed grid of tiles and puts one cluster in each, at the
+centre of the box that the tile's cells span. In the partition the box is
+that of its placed standard cells. At the top it is the band's free rows
+(``spare_grid_over_rows``), because the repairs after placement put hold
+and length buffers between the east SRAMs, where no cell stood at
+placement. A centre that falls on an SRAM or its 40 um halo is
 moved to the nearest edge outside it. The count therefore follows from the
 floorplan alone, and the stage stops if a tile holds no cell.
 
@@ -1395,13 +1406,13 @@ floorplan alone, and the stage stops if a tile holds no cell.
      - 25
      - 700
    * - Top
-     - 2,463 x 472 um, the band less its blocked margins
+     - 2,480 x 480 um, the band's free rows
      - 12 x 2
-     - 205 x 236 um
+     - 207 x 240 um
      - 24
      - 672
 
-The half-diagonal of a tile is 150 um in the partition and 156 um at the
+The half-diagonal of a tile is 150 um in the partition and 158 um at the
 top. Where SRAMs and their halos fill part of a tile, the box of its cells is
 smaller than the tile and its centre moves. On the placed cells of release
 1.2.1 the farthest cell lay 152 um (partition) and 156 um (top) from the
@@ -1411,7 +1422,11 @@ the limit, because each cluster spreads over some 30 um when it is
 legalized. In the layouts of release 1.3 the farthest logic cell lies
 174.7 um (partition) and 162.6 um (top) from the nearest spare of its
 farthest kind, in those of release 1.3.1 177.7 um and 163.5 um, and in
-those of release 1.3.2 177.7 um and 162.8 um.
+those of release 1.3.2 177.7 um and 162.8 um. At the top of release 1.5.4
+the farthest cell lies 197.1 um away, a hold buffer between the east SRAMs,
+so that 20 um no longer holds there. Taken over the cells that stood at
+placement, the grid ended 83 um short of the band's east end, and that
+buffer's neighbours lay 222.5 um from the last column's clusters.
 
 In the partition the clusters fall among the four lanes and the scorer, and
 at the top among the ingest (link receiver, link FIFO and event FIFO), the

@@ -66,6 +66,52 @@ set y_min [tcl::mathfunc::min {*}[lmap cell $cells {lindex $cell 1}]]
 set y_max [tcl::mathfunc::max {*}[lmap cell $cells {lindex $cell 1}]]
 puts [format "Logic box (%.1f, %.1f) to (%.1f, %.1f) um, %d cells" [expr {double($x_min) / $dbu}] \
   [expr {double($y_min) / $dbu}] [expr {double($x_max) / $dbu}] [expr {double($y_max) / $dbu}] [llength $cells]]
+
+# A level may take the grid over its free rows instead, the rows less its
+# blockages. Repairs after placement put cells beyond those that stand at
+# placement, at the top between the east SRAMs, out of reach of the last
+# column's clusters.
+if {[info exists spare_grid_over_rows] && $spare_grid_over_rows} {
+  set row_box {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set free [list [list [$box xMin] [$box xMax]]]
+    foreach area $blocked {
+      lassign $area left bottom right top
+      if {$bottom >= [$box yMax] || $top <= [$box yMin]} {
+        continue
+      }
+      set remaining {}
+      foreach span $free {
+        lassign $span low high
+        if {$right <= $low || $left >= $high} {
+          lappend remaining $span
+          continue
+        }
+        if {$left > $low} {
+          lappend remaining [list $low $left]
+        }
+        if {$right < $high} {
+          lappend remaining [list $right $high]
+        }
+      }
+      set free $remaining
+    }
+    foreach span $free {
+      lassign $span low high
+      if {$row_box eq {}} {
+        set row_box [list $low [$box yMin] $high [$box yMax]]
+      } else {
+        lassign $row_box left bottom right top
+        set row_box [list [expr {min($left, $low)}] [expr {min($bottom, [$box yMin])}] \
+          [expr {max($right, $high)}] [expr {max($top, [$box yMax])}]]
+      }
+    }
+  }
+  lassign $row_box x_min y_min x_max y_max
+  puts [format "Free rows (%.1f, %.1f) to (%.1f, %.1f) um" [expr {double($x_min) / $dbu}] \
+    [expr {double($y_min) / $dbu}] [expr {double($x_max) / $dbu}] [expr {double($y_max) / $dbu}]]
+}
 lassign $spare_grid columns rows
 set tile_width [expr {double($x_max - $x_min + 1) / $columns}]
 set tile_height [expr {double($y_max - $y_min + 1) / $rows}]

@@ -41,10 +41,10 @@ foreach partition [get_cells -filter "ref_name == $partition_master" *] {
 
 # Delay the memory test engine's registers by buffers ahead of its clock gate
 # The engine captures the top SRAMs' read data, whose access takes 5.50 ns of
-# the 6.45 ns period at the slow corner, and the tree clocks the SRAMs about
-# 0.4 ns after the engine's registers. The buffers move the engine towards
-# the SRAMs. Its paths to other registers and to the SRAMs keep over 3 ns of
-# setup slack, and the hold repairs take the paths into it.
+# the 6.45 ns period at the slow corner. Where the tree clocks the SRAMs well
+# after the engine's registers, the buffers move the engine towards them. Its
+# paths to other registers and to the SRAMs keep over 3 ns of setup slack,
+# and the hold repairs take the paths into it.
 if {[info exists engine_clock_buffers]} {
   set pin [get_pins $engine_clock_gate/CLK]
   for {set count 0} {$count < $engine_clock_buffers} {incr count} {

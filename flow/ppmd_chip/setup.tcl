@@ -130,9 +130,12 @@ set partition_clock_buffers 1
 set partition_clock_buffer sg13g2_buf_4
 
 # Buffers ahead of the memory test engine's clock gate, after the tree is
-# built (clock.tcl)
+# built (clock.tcl). None: this tree clocks the engine's registers with the
+# top SRAMs, and one buffer made them the latest sinks, 0.341 ns after the
+# earliest partition sink against the skew goal of 0.30 ns. Without it the
+# skew is 0.199 ns and the SRAM reads keep +0.118 ns of setup at sign-off.
 set engine_clock_gate u_core.u_bist_control.u_engine_gate.u_cell
-set engine_clock_buffers 1
+set engine_clock_buffers 0
 set engine_clock_buffer sg13g2_buf_4
 
 # Estimate clock wires at Metal4's resistance (kohm/um) and at 1.5 times its
@@ -204,6 +207,11 @@ set spare_cluster {
 }
 set spare_tie sg13g2_tielo
 set spare_grid {12 2}
+# The grid spans the band's free rows. Taken over the cells that stood at
+# placement, it ended 83 um short of the band's east end, and hold and
+# length buffers that later repairs put between the east SRAMs lay 222 um
+# from the last column's clusters.
+set spare_grid_over_rows 1
 set spare_units {
   u_core.u_tracking.* tracking
   u_core.u_arbiter.* arbiter
