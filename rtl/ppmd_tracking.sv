@@ -47,6 +47,8 @@ module ppmd_tracking
   logic [4:0]  track_window;
   logic [6:0]  window_start;
   logic [31:0] window_offset;
+  logic [7:0]  centre_high;
+  logic [7:0]  count_offset;
 
   logic               input_valid;
   logic [DELTA_W-1:0] input_delta;
@@ -54,7 +56,10 @@ module ppmd_tracking
 
   logic        product_valid;
   logic [55:0] product;
-  logic [55:0] advance_sum;
+  logic [24:0] low_sum;
+  logic [7:0]  phase_high;
+  logic [7:0]  window_high;
+  logic [8:0]  count_high;
 
   logic        advance_valid;
   logic [23:0] advance_slots;
@@ -170,7 +175,13 @@ module ppmd_tracking
   );
 
   // Advanced phase and whole slots
-  assign advance_sum = product + {24'd0, phase};
+  // Slot boundaries lie half a slot from the pulse centre, so the slots are
+  // counted on q = p - c + 2^31. The phase, the window offset and q differ
+  // only in their top byte, so one sum of the low 24 bits serves all three.
+  assign low_sum = {1'b0, product[23:0]} + {1'b0, phase[23:0]};
+  assign phase_high = product[31:24] + phase[31:24] + {7'd0, low_sum[24]};
+  assign window_high = product[31:24] + window_offset[31:24] + {7'd0, low_sum[24]};
+  assign count_high = {1'b0, product[31:24]} + {1'b0, count_offset} + {8'd0, low_sum[24]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,9 +204,9 @@ module ppmd_tracking
       advance_phase <= '0;
       advance_window <= '0;
     end else begin
-      advance_slots <= advance_sum[55:32];
-      advance_phase <= advance_sum[31:0];
-      advance_window <= product[31:0] + window_offset;
+      advance_slots <= product[55:32] + {23'd0, count_high[8]};
+      advance_phase <= {phase_high, low_sum[23:0]};
+      advance_window <= {window_high, low_sum[23:0]};
     end
   end
 
@@ -269,11 +280,15 @@ module ppmd_tracking
     .gated_clk(offset_clk)
   );
 
+  assign centre_high = {window_start, 1'b0} + {3'd0, track_window};
+
   always_ff @(posedge offset_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_offset <= '0;
+      count_offset <= '0;
     end else begin
       window_offset <= {phase[31:25] - window_start, phase[24:0]};
+      count_offset <= phase[31:24] - centre_high + 8'h80;
     end
   end
 
