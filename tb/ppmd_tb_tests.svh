@@ -265,8 +265,9 @@
     wait_outputs(20);
     lose_lock_across_boundary();
 
-    // Lose lock through one delta of 1,024 slots
-    lose_lock_over_long_delta();
+    // Lose lock through one delta of 1,024 slots, then of 131,075 slots
+    lose_lock_over_long_delta(LONG_DELTA, 1024);
+    lose_lock_over_long_delta(LONGEST_DELTA, 131075);
 
     // Slot count with the pulse near fold phase 0
     slot_count_at_start(8, 16, 1, -8, 4);
@@ -322,21 +323,23 @@
     wait_outputs(20);
   endtask
 
-  // Loss of lock over one delta of 1,024 slots
+  // Loss of lock over one long delta
   // Hypothesis 0 locks at 1/32 slot per tick, so rate bits 31:16 are 0x0800, and a delta of 0x8000
-  // ticks makes bit 10 of the slot count from delta bits 15:8 alone. Every event falls at the start
-  // of bin 64, which is the centre of a window of W = 2, so the loop corrects nothing and the rate
-  // stays exact. Sync symbols of 255 keep the 50 or so empty periods inside the sync periods, so no
-  // symbol is decided in them, and the photon that ends them must find lock lost.
+  // ticks makes bit 10 of the slot count from delta bits 15:8 alone. A delta of 0x40_0060 ticks
+  // gives 131,075 slots, so bit 17 of the advance comes from delta bits 23:16. Every event falls at
+  // the start of bin 64, which is the centre of a window of W = 2, so the loop corrects nothing and
+  // the rate stays exact. Sync symbols of 255 make the loss count complete inside the sync periods,
+  // so no symbol is decided before the loss, and the photon that ends the delta must find lock lost.
   localparam bit [31:0] FAST_RATE = 32'h0800_0000;
   localparam longint unsigned FAST_SLOT = 32;
   localparam bit [23:0] LONG_DELTA = 24'h00_8000;
+  localparam bit [23:0] LONGEST_DELTA = 24'h40_0060;
 
-  task automatic lose_lock_over_long_delta();
+  task automatic lose_lock_over_long_delta(bit [23:0] delta, longint slots);
     int losses;
     int events;
     longint slot;
-    bit [31:0] partial;
+    longint unsigned product;
     seed_rate[0] = FAST_RATE;
     write_register(16'd0, FAST_RATE);
     write_register(REG_DWELL_EVENTS, 8);
@@ -361,12 +364,13 @@
     write_register(REG_CONTROL, 32'h8);
     losses = model.losses;
     slot = model.slot;
-    partial = LONG_DELTA[15:8] * model.track_rate[31:16];
-    if (!partial[18] || model.track_rate != FAST_RATE)
-      mismatch($sformatf("bench: rate %08h before the long delta", model.track_rate));
-    send_delta(LONG_DELTA, 7'h00);
-    if (model.losses != losses + 1 || model.boundary_known)
-      mismatch($sformatf("bench: the long delta gave %0d losses of lock", model.losses - losses));
+    product = longint'(delta) * longint'(model.track_rate);
+    if (product >> 32 != slots || product[31:0] != 0 || model.track_rate != FAST_RATE)
+      mismatch($sformatf("bench: rate %08h gives %0d slots over the long delta", model.track_rate, product >> 32));
+    send_delta(delta, 7'h00);
+    if (model.losses != losses + 1 || model.symbols_decided != 0)
+      mismatch($sformatf("bench: the long delta gave %0d losses of lock and %0d symbols", model.losses - losses,
+                         model.symbols_decided));
     $display("%0t ns: lock lost over a delta of %0d slots", $realtime, model.slot - slot);
     wait_outputs(40);
     request_status();
