@@ -209,3 +209,80 @@ Open points
   simulations, ``idle`` on release 1.5.3 at two and five lanes, and the
   probe runs ``bist`` and ``resets``. The other runs ran at seeds 1 to 4
   only.
+
+Long delta over bit 17 of the advance
+-------------------------------------
+
+The sign-off command's mutant check on the top caught 25 of 30 with the
+bench above, against its bar of 26. Survivor 13 holds bit 17 of the slot
+advance at 0, so an advance of 131,072 slots or more loses 131,072 of them
+when that bit is set. The 1,024-slot case at the end of ``idle`` never sets
+it.
+
+``idle`` now runs that case a second time with one photon after a delta of
+0x40_0060 ticks. At 1/32 slot per tick this is exactly 131,075 slots, and
+bit 17 of the advance comes from delta bits 23:16. The interface's Tracking
+section asks for the loss of lock at that photon, so the status frame for
+acquiring must show ``lost_lock`` and the loss count one higher. The mutant
+sees an advance of 3 slots instead and keeps tracking. The slot count is
+past the sync periods after the delta, so both cases now check that no
+symbol was decided before the loss. The earlier check that no boundary was
+placed cannot hold there and was dropped, so the 1,024-slot case no longer
+shows that its empty periods stay inside the sync periods. The mutant is
+``rtl/ppmd_tracking.sv`` with ``product[49]`` replaced by 0 in the sum that
+gives the slot advance, in a copy of ``rtl/``::
+
+   make regress REGRESS_RTL=build/rtl_m13 REGRESS_TESTS=idle REGRESS_SEEDS=1-8 REGRESS_OUT=build/regress_m13
+   make regress REGRESS_TESTS=idle REGRESS_SEEDS=1-64
+   make regress REGRESS_SEEDS=1-2
+   signoff run signoff/ppmd_chip.toml --only mutants -j 3 --out build/mutants_chip
+
+The mutant failed ``idle`` at seeds 1 to 8, 8 of 8, each with 39 mismatches.
+At seed 1 the first lines are::
+
+   322432 ns: lock lost over a delta of 131075 slots
+   MISMATCH at 362432 ns: missing output: 0 dwell reports, 1 status frames, 0 symbol frames
+   MISMATCH at 363242 ns: status frame (request) word 0: got c0000100, expected 40000040 under mask c000007f
+   MISMATCH at 363242 ns: status frame (request) word 3: got 000d0002, expected 000d0003 under mask 0000ffff
+   MISMATCH at 363252 ns: status state is 3, expected 1
+   MISMATCH at 363252 ns: status lost_lock is 0, expected 1
+   MISMATCH at 363252 ns: status losses of lock is 2, expected 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Seeds
+     - Passed
+   * - ``idle``
+     - Survivor 13
+     - 1 to 8
+     - 0 of 8
+   * - ``idle``
+     - RTL
+     - 1 to 64
+     - 64 of 64
+   * - Every run the bench holds
+     - RTL
+     - 1 to 2
+     - 28 of 28
+   * - Mutant check on the top
+     - RTL
+     - Sign-off draw
+     - 26 of 30, survivor 13 caught by ``idle`` at seed 1
+
+The mutant check took 1,094 s. Its draw of all logic now catches 26 of 30
+(86.7 %, at least 85 %) with one more proved equivalent, and its control
+draw 16 of 20 (80 %, at least 70 %). Survivors 0, 3, 7 and 29 of the first
+draw remain. The regression runs ran with 3 jobs, the mutant ``idle`` runs
+with 1. The power window stays at 109,751.9 to 176,801.9 ns at seed 1. The
+case adds about 31 us of simulated time to ``idle`` (0.739 to 0.770 ms at
+seed 1), because the delta costs one link word and only the lock and the
+status frames take time. The runs took 2.1 to 3.2 s each (2.7 s on average)
+with 3 jobs on a busy machine, which is not comparable with the figures
+above.
+
+Not run: ``make bench-lanes`` and ``make probes`` for this case, and
+``idle`` beyond seed 64. The delta is one value, so bit 17 is only tried
+with bits 16 to 0 of the advance small and the phase fraction 0.
