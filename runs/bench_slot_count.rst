@@ -235,6 +235,8 @@ gives the slot advance, in a copy of ``rtl/``::
    make regress REGRESS_RTL=build/rtl_m13 REGRESS_TESTS=idle REGRESS_SEEDS=1-8 REGRESS_OUT=build/regress_m13
    make regress REGRESS_TESTS=idle REGRESS_SEEDS=1-64
    make regress REGRESS_SEEDS=1-2
+   make bench-lanes LANES_TESTS=idle LANES_SEEDS=1 LANES_JOBS=2
+   PROBES_TESTS=idle PROBES_JOBS=1 make probes
    signoff run signoff/ppmd_chip.toml --only mutants -j 3 --out build/mutants_chip
 
 The mutant failed ``idle`` at seeds 1 to 8, 8 of 8, each with 39 mismatches.
@@ -267,6 +269,14 @@ At seed 1 the first lines are::
      - RTL
      - 1 to 2
      - 28 of 28
+   * - ``idle`` at 2 and 5 lanes (``make bench-lanes``)
+     - RTL
+     - 1
+     - 1 of 1 at each count
+   * - ``idle`` with probes (``make probes``)
+     - RTL
+     - 1
+     - 1 of 1
    * - Mutant check on the top
      - RTL
      - Sign-off draw
@@ -283,6 +293,8 @@ status frames take time. The runs took 2.1 to 3.2 s each (2.7 s on average)
 with 3 jobs on a busy machine, which is not comparable with the figures
 above.
 
-Not run: ``make bench-lanes`` and ``make probes`` for this case, and
-``idle`` beyond seed 64. The delta is one value, so bit 17 is only tried
+At two lanes the case loses lock at 268,732 ns and ``idle`` ends at
+0.659 ms, at five lanes 349,172 ns and 0.826 ms. Not run: ``idle`` beyond
+seed 64, other runs beyond seed 2, the lane counts beyond seed 1, and the
+netlist simulations. The delta is one value, so bit 17 is only tried
 with bits 16 to 0 of the advance small and the phase fraction 0.
