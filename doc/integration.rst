@@ -1096,10 +1096,10 @@ that. Drive ``scan_en``, like the other test inputs, between the rising edge
 of ``clk`` at the pads and 16 ns (40% of the shift period) after it. It then
 settles at every test-enable pin within the remaining 24 ns. The delivered
 layout meets the whole window: changed at the edge, ``scan_en`` holds by at
-least 0.294 ns at the fast corner, and changed 16 ns after it, it settles
-with at least 17.802 ns to spare at the slow corner, at all 5,447 test-enable
+least 0.380 ns at the fast corner, and changed 16 ns after it, it settles
+with at least 17.811 ns to spare at the slow corner, at all 5,431 test-enable
 pins of the top and the partitions' ``scan_en`` pins
-(``runs/release_1_5_2_signoff.rst``).
+(``runs/release_1_5_4_signoff.rst``).
 
 In ``test_mode`` the reset synchronizers are bypassed, so each reset pad acts
 directly on its flops, and the SRAMs are disabled. The SRAMs are covered by
@@ -1154,11 +1154,12 @@ placed logic cell lies within 200 um of a spare of every kind.
 
 A cluster is named ``spare_UNIT_cCOLUMNrROW``, after the unit with the most
 cells in its tile and its place in the grid, and its cells
-``spare_UNIT_cCOLUMNrROW_CELL_INDEX``. In the layouts of release 1.5 the
-partition's clusters are named after lane 0 (5), lane 1 (6), lane 2 (5),
-lane 3 (4) and the scorer (5), and the top's after the arbiter (6), the
-tracking loop (7), the ingest (3), the symbol buffers (3), the frame builder
-(2), the BIST controller (2) and the spine head (1).
+``spare_UNIT_cCOLUMNrROW_CELL_INDEX``. In the partition's layout, that of
+release 1.3.2, the clusters are named after lane 0 (5), lane 1 (6), lane 2
+(5), lane 3 (4) and the scorer (5). In the top's layout of release 1.5.4
+they are named after the tracking loop (7), the arbiter (6), the ingest
+(3), the BIST controller (3), the symbol buffers (2), the frame builder (1),
+the seed table (1) and the spine head (1).
 
 A change uses the spares as follows:
 
@@ -1201,9 +1202,11 @@ symbols of the nearest setting inside the ranges.
 Not yet verified
 ----------------
 
-In release 1.5.3 both levels give SIGNOFF PASS in their record and release
-runs on a clean clone (``runs/release_1_5_3_signoff.rst``). These remain
-outside those runs:
+In release 1.5.4 both levels give SIGNOFF PASS in their release runs on a
+clean clone, and the partition in its record run. The top's record run, on
+the same layout with the bench before its last case, failed only the mutant
+bar, which that case meets (``runs/release_1_5_4_signoff.rst``). These
+remain outside those runs:
 
 - Only seed 1 of each testbench run is signed off. ``make regress`` runs
   every run at seeds 1 to 128 or 256 on the RTL and passes

@@ -482,3 +482,41 @@ levels:
    lanes            8      8      0
 
    regress: 2312 runs, 2312 passed, 0 failed, 1232 s of runs with 4 jobs, 1435 s in all
+
+Release 1.5.4
+-------------
+
+Release 1.5.4 mends the tracking loop's slot count and adds, at the end of
+``idle``, three locks whose pulse lies near fold phase 0
+(``runs/bench_slot_count.rst``). The regression ran on commit 07a65ec,
+whose ``rtl/`` and bench files are those of release 1.5.4, with 4 jobs,
+beside a layout run of the top:
+
+.. code-block:: text
+
+   make regress REGRESS_JOBS=4
+   test         seeds passed failed
+   workload       128    128      0
+   idle           256    256      0
+   resets         128    128      0
+   forwarding     128    128      0
+   overflow       128    128      0
+   intake         256    256      0
+   decisions      128    128      0
+   parameters     128    128      0
+   bist           128    128      0
+   frames         256    256      0
+   restarts       256    256      0
+   virus          256    256      0
+   symbol_range   128    128      0
+   lanes            8      8      0
+
+   regress: 2312 runs, 2312 passed, 0 failed, 1267 s of runs with 4 jobs, 1476 s in all
+
+``make bench-lanes`` on the same commit passed 14 of 14 runs at two lanes
+and 14 of 14 at five.
+
+The release's bench adds a second long-delta lock to ``idle``. On it
+(commit da9b21f, bench as in 2e7f5ff), ``make regress REGRESS_TESTS=idle
+REGRESS_SEEDS=1-256 REGRESS_JOBS=3`` passed 256 of 256 runs (191 s of runs,
+346 s in all). The other runs are those above.

@@ -26,19 +26,19 @@ ppmd_chip,bench_virus_end_ns,115102
 ppmd_chip,bench_virus_start_ns,15351.9
 ppmd_chip,bench_workload_end_ns,197622
 ppmd_chip,bench_workload_start_ns,13471.9
-ppmd_chip,cell_area_um2,606336
+ppmd_chip,cell_area_um2,605157
 ppmd_chip,core_area_um2,6.14881e+06
 ppmd_chip,die_area_um2,1.06662e+07
-ppmd_chip,excepted_endpoints,41668
+ppmd_chip,excepted_endpoints,41540
 ppmd_chip,exceptions,9
-ppmd_chip,hold_slack_ns,0.079304
+ppmd_chip,hold_slack_ns,0.087825
 ppmd_chip,max_delays_ns,46.45
 ppmd_chip,period_ns,6.45
-ppmd_chip,power_mw,172.92
-ppmd_chip,setup_slack_ns,0.152383
-ppmd_chip,synth_cells,23496
-ppmd_chip,timed_endpoints,69102
-ppmd_chip,wire_length_um,2.28636e+06
+ppmd_chip,power_mw,173.381
+ppmd_chip,setup_slack_ns,0.118137
+ppmd_chip,synth_cells,23368
+ppmd_chip,timed_endpoints,68894
+ppmd_chip,wire_length_um,2.27576e+06
 ppmd_chip-eco1,bench_event_interval_cycles,8
 ppmd_chip-eco1,bench_idle_end_ns,176802
 ppmd_chip-eco1,bench_idle_start_ns,109752
